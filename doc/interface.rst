@@ -116,8 +116,9 @@ address   data
 The active bank is the one whose commit was the last to complete, so it is the bank that every tile uses
 for new windows. Both banks are zero after reset.
 
-A packet takes effect at its last beat, and packets take effect in order. A READ sees every WRITE whose
-last beat came before its own.
+A packet takes effect at its last beat, and packets take effect in order. A READ whose beat is presented
+in cycle c' returns the shadow bank after every earlier packet, and the active bank and the status word as
+they are in cycle c' + 1. ``config_last`` is read only together with ``config_valid``.
 
 Errors
 ~~~~~~
@@ -197,8 +198,8 @@ whose last pair B271 is in cycle 1,300:
 
 With every lane idle, the swap is made in cycle 1,128 on every lane, and DONE is due in cycle 1,133.
 
-A lane that has stopped inside a period swaps when the period is abandoned, at most 256 cycles after its
-last valid pair, so no lane can hold a commit open for long.
+A lane that has stopped inside a period swaps when the period is abandoned, 257 cycles after its last
+valid pair at the latest, so no lane can hold a commit open for long.
 
 Reset
 -----
@@ -207,6 +208,7 @@ Reset
 emptied, the shadow, snapshot and active banks are zero, no commit is in progress, the DONE count is 0 and
 the configuration decoder is in resynchronization. There is one clock domain, so this reset is the only one.
 
+- ``rst_n`` must stay low for at least two cycles.
 - If ``rst_n`` is low in cycle a, the outputs in cycles a and a + 1 are those of normal operation, and
   every output is 0 from cycle a + 2 while ``rst_n`` stays low.
 - If ``rst_n`` is first sampled high at edge r, the first transfer that any input port takes is the one

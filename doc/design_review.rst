@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed twice from the requirements and the plan alone, looking for faults that could be
+shown with a concrete case. The first review gave R1 to R12, and a second review of the plan gave S1 to S5.
+Every finding changed the plan, and the specification and interface documents carry the fixes. The last
+column names the test or run that covers each finding; the run names are those of the testbench
+(tb/mlse_tb.sv, vectors in tests/cases) and of the model's unit tests (model/tests). Whether each of them
+passes is recorded in runs/ and the README, not here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Path metrics of 12 bits cannot hold saturated 12-bit transition metrics. With all path metrics 0
+       and one predecessor's branches at 0 and 4,095, the saturated branch reads as -1 modulo 4,096 and
+       wins. A loop model gave 599 wrong decisions of 672 on noiseless data.
+     - high
+     - Path metrics are 14-bit modulo, the least width that holds the spread of 8,190. Transition metrics
+       stay exact and saturated at 4,095. The specification states the departure from the 12-bit wording.
+     - Model tests against an unbounded decoder and the sent symbols, and the 12-bit case as a test.
+       Bench run metric_corners. Loop assertion that compared candidates differ by less than 4,096.
+   * - R2
+     - The cross term 2 (H0 x).(H1 x') had no place in the pipeline. With H0 = 64 I, h1_xx = 32,
+       x = x' = 0000 and y = (96, 96, 64, 64), the true distance is 0 and the plan's split gave -8,192.
+     - high
+     - d = A(x) + K(x') + X(x, x'). A and all 16 K are formed before the loop, X comes from the bank and
+       is selected per state by the survivor variant in loop 1.
+     - Model test of the split against direct distances over random banks and all 256 pairs, with this
+       case. Bench run post_cursor.
+   * - R3
+     - Select, 23-bit sum, saturation, path-metric add and a 16-to-1 compare tree need about 59 gate
+       levels, against about 39 LVT levels in the two 720 ps loop stages.
+     - high
+     - Loop 1 ends at the saturated sums and the path-metric differences. Loop 2 compares transition
+       metrics within a predecessor, then predecessors through the differences, each as an all-pairs
+       compare of four. SLVT goes to the loop first.
+     - Placed mlse_tile at SS with scan, gates, derate and uncertainty: both loop stages within 5% of
+       the period, SLVT share reported (runs/).
+   * - R4
+     - A swap rule on one cycle's valid swapped in the middle of a window after a one-cycle gap on every
+       lane, and never swapped with one lane a cycle out of step.
+     - high
+     - The top tags each lane's first slot in which the lane is between windows, once the swap is armed.
+       Each lane swaps on its own boundary, and the top reports completion after the last one.
+     - Bench run swap_lanes: all-lane gap, one-lane offset, paused lane and idle lanes, every decision
+       checked, completion within 128 + 544 cycles plus the pipeline depth on aligned lanes.
+   * - R5
+     - A write or a second commit during the energy computation or an armed swap changed the bank being
+       loaded, so tiles took a mix of two banks.
+     - high
+     - A commit takes a snapshot, the bank is computed from it and broadcast once, and a commit before
+       the previous one is complete is refused with BUSY.
+     - Bench run commit_race: commit then write in the next cycle, swaps at -1 to +3 cycles around a
+       window boundary, BUSY and status reads.
+   * - R6
+     - A parameter feedthrough of about 600 bits took 22% of each tile's M4 and M6 tracks, and the bank
+       with the cross terms is 960 bits.
+     - medium
+     - A 64-bit bank bus in the row channels, loaded in 15 beats into a shadow copy in every tile.
+     - Tile global route with the pins in place and no overflow. Top global route with channel use within
+       capacity.
+   * - R7
+     - A root clock gate for the sample data registers enabled by the pin's valid misses its setup by up
+       to 130 ps (356 ps input delay, about 450 ps root-to-register latency).
+     - high
+     - Leaf gates beside the sample registers. Only the 16 tile gates sit at the root, enabled from
+       registers, with a 360 ps enable budget derived in the specification.
+     - Top timing after the tree with gating checks on every gate. Bench run wake_gaps: a valid pair in
+       the first cycle after 200 idle cycles on lanes 0 and 15.
+   * - R8
+     - The 73-cycle latency holds only at full rate. Eight idle cycles inside a window make it 81.
+     - medium
+     - Latency is specified at full input rate. Gapped input is exact in function only.
+     - Bench run workload measures the latency (at most 80). Run wake_gaps checks gapped windows.
+   * - R9
+     - A reset released in the middle of a configuration packet made the decoder take a data beat for a
+       header and write it to the shadow bank.
+     - medium
+     - After reset the decoder discards beats up to the first config_last and answers with RESYNC. A
+       packet whose length disagrees with its opcode is dropped with BAD_LENGTH.
+     - Bench run reset: reset released at each beat of a packet, the shadow bank read back, a beat in
+       the first accepting cycle answered with RESYNC and one a cycle earlier ignored.
+   * - R10
+     - The plan's tile and die sizes were understated: LEF areas give about 87 um without the compares and
+       bank copies.
+     - medium
+     - Sizes from LEF areas (a 92 um tile, a 466 x 428 um die). The first synthesis sets the tile size
+       and TILES before the outline is frozen.
+     - Synthesis area report (runs/). The floorplan check holds utilization to at most 52% at the frozen
+       outline.
+   * - R11
+     - Tie order, the window start state and the survivor depth were open, so two readings disagreed.
+       With equal minima at (predecessor 1, branch 0) and (predecessor 0, branch 1), the two index orders
+       pick different winners.
+     - medium
+     - Candidate index 4 p + b with ties to the lowest, best state the lowest of least metric, all path
+       metrics and survivor entries 0 at window start, decision for pair i at step i + 32.
+     - Model unit tests of each rule with this case. Bench run metric_corners.
+   * - R12
+     - A tile whose clock is gated for an idle lane misses the bank load or the swap, and keeps the old
+       bank when its lane resumes.
+     - medium
+     - Every tile clock runs from commit acceptance until completion.
+     - Bench run swap_lanes: commit while some lanes are idle, then resume them, every decision checked.
+   * - S1
+     - A lane that stops in the middle of a window is never between windows, so its tile never swaps, no
+       completion is sent, every later commit is refused and all tile clocks stay on.
+     - high
+     - A period is abandoned after 256 cycles without a valid pair, in the tile and in the top's tracker,
+       which share one module. The lane is then idle and swaps.
+     - Bench run swap_lanes: a lane paused mid-window until its period is abandoned, the commit
+       completes.
+   * - S2
+     - The top inferred a tile's swap from its own tracking while the tile decided for itself. A swap
+       armed in the cycle of a window-A start could reach the tile a cycle late, so the top reported a swap
+       544 cycles early and the next broadcast overwrote the shadow copy.
+     - high
+     - The top alone decides. Its swap tag travels with the lane slot through the tile's stages, and
+       completion is derived from the tags it sent.
+     - Bench runs commit_race and swap_lanes: swaps at every phase around a window boundary, every
+       decision checked.
+   * - S3
+     - An immediate swap on an idle lane changed the energy and cross terms under the last pairs of a
+       window that were still in the pipeline.
+     - medium
+     - The tag also travels on an empty slot, and each active register loads when the tag reaches the
+       stage that reads it.
+     - Bench run swap_lanes: a commit armed within a few cycles of a window's last pair.
+   * - S4
+     - The first configuration packet after a quiet reset was discarded without a response, so the host
+       believed a write had taken effect.
+     - medium
+     - The beat with config_last that ends the discard is answered with RESYNC, and the host sends a NOP
+       after every reset.
+     - Bench run reset, and every run's opening NOP and RESYNC response.
+   * - S5
+     - A completion response and a packet response could fall in the same cycle on a port with no
+       backpressure, and one was lost.
+     - medium
+     - Packet responses have priority. DONE waits for a free cycle, and the commit stays in progress until
+       DONE is sent.
+     - Bench run commit_race: a packet response in the DONE cycle.

@@ -1,0 +1,197 @@
+Verification
+============
+
+Reference model
+---------------
+
+The reference model in ``model/`` is written from the Huntly-MLSE specification and the Huntly-MLSE
+interface alone, without reading the RTL, so that the testbench catches the RTL's mistakes instead of
+sharing them. It is bit-exact and cycle-exact at the pins of ``mlse_top`` and needs Python 3.11 with
+numpy.
+
+``mlse_model.py`` holds the datapath, the energy unit and the pins. Each transition metric is formed as
+A(x) + K(x') + X(x, x') from the packed 960-bit bank, with the symmetric terms expanded as the tile
+wires them, and then saturated. Path metrics are unbounded Python integers, because the specification
+defines the decisions as those of such a decoder. The same decoder can keep its path metrics modulo
+2^W and compare them as loop 2 does (least branch of each predecessor, then the sign of a modulo
+difference), and the tests run it at 14 and at 12 bits. The pin model has a window tracker per lane,
+the configuration decoder, the commit and swap control and the reset rules, and gives every output pin
+in every cycle.
+
+``channel.py`` makes the test data, y = H0 x + H1 x' + noise rounded and saturated to signed 8 bits,
+with x' the previous pair of the same window. Pair 0 of a window sees the previous pair 0000, which is
+the decoder's window start state. ``stimulus.py`` places pairs and packets on the pins.
+
+Model tests
+-----------
+
+The tests use unittest, since pytest is not installed, and take about 15 s::
+
+    python3 -m unittest discover -s model/tests -t .
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - file
+     - what the model is held to
+     - design review
+   * - test_datapath
+     - The split against exact complex distances for 26 banks, 3 samples each and all 256 (x, x')
+       pairs, and the specification's worked example. E0, E1 and X from the expanded bank against
+       direct computation for every pair. The ranges of the width table, with extreme banks and
+       samples. Bank field positions and beats.
+     - R2
+   * - test_decoder
+     - Decisions equal to those of a separate plain decoder (whole paths, exact distances, one
+       minimum over 16 candidates) on noiseless, high-SNR and corner banks, and equal to the sent
+       pairs on noiseless data. 14-bit modulo metrics equal to unbounded ones at every step. 12-bit
+       modulo metrics wrong on noiseless data (555 of 672 decisions) and on the directed case of a
+       saturated branch against an exact match. Ties, best state, window start state, survivor depth
+       and the decision steps.
+     - R1, R11
+   * - test_pins
+     - The worked examples of the interface's Commit and swap section. Decisions 9 cycles after pair
+       i + 32 (73 cycles at full rate) with and without gaps. Abandonment after 256 empty cycles,
+       window start rules, response statuses and their order, a write after a commit, and reset.
+     - R4, R5, R9
+   * - test_vectors
+     - Field positions of the vector files, a generated file replayed through the model, the
+       freshness check, and every decision of the committed post_cursor run against the plain decoder.
+     -
+
+Every test was seen to fail once against a copy of the model with one rule broken on purpose (for
+example ties to the highest candidate, a survivor depth of 33, DONE one cycle late, the error checks
+in another order) or, for the file tests, with a broken encoder, a broken freshness check or one
+decision bit flipped in a copy of the vectors. Those copies are not kept.
+
+Vector runs
+-----------
+
+``model/make_vectors.py`` writes NAME.stim and NAME.expect into ``tests/cases/`` for every run. The
+seeds are fixed, so the files are reproducible, and the generation takes about 11 s. Every file is
+regenerated with::
+
+    python3 model/make_vectors.py
+
+With ``--check`` the generator compares instead of writing and exits with 1 when a file differs or
+is missing, which catches a model change that was not followed by new vectors.
+
+A file begins with comment lines, the first of which says that it is generated. Then there is one hex
+word per line for every cycle from cycle 0, with the fields MSB first:
+
+============ ========================================================================================
+file         fields (bits)
+============ ========================================================================================
+.stim        rst_n (4), sample_valid (16), sample_window_start (16), sample_data (512), config flags
+             (4: bit 1 config_valid, bit 0 config_last), config_data (64)
+.expect      check (4), decision_valid (16), decision_data (64), response flags (4: bit 1
+             response_valid, bit 0 response_last), response_data (64)
+============ ========================================================================================
+
+The stimulus ends with one further line whose rst_n field is F. It marks the end and is not applied.
+Scan inputs are 0 in every run. check is 0 only in cycles 0 and 1, before the first reset has cleared
+the outputs. Every run holds rst_n low in cycles 0 to 4 and sends the NOP in cycle 8, the first
+accepting cycle, which is answered with RESYNC in cycle 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 9 9 48 12
+
+   * - run
+     - cycles
+     - decisions
+     - responses
+     - contents
+     - design review
+   * - workload
+     - 1,791
+     - 21,504
+     - 11
+     - A committed bank, then three window periods at full rate on all 16 lanes with noisy data.
+       Gives the throughput, the latency and the activity for full-load power.
+     - R8
+   * - idle
+     - 1,512
+     - 0
+     - 1
+     - Every valid low and the configuration quiet for 1,500 cycles after the NOP. Activity for idle
+       power.
+     -
+   * - reset
+     - 1,389
+     - 3,100
+     - 36
+     - Five resets after the first: in mid-traffic with decisions and responses due in cycles a and
+       a + 1, during a commit, and one cycle before a DONE, which is still sent. After each of them a
+       pair and a beat in cycle r + 2 (ignored) and in r + 3 (taken). Release with a WRITE cut before
+       its data beat, with its header in r + 3, with its header in r + 2 and with both beats in the
+       ignored cycles.
+     - R9, S4
+   * - swap_lanes
+     - 1,276
+     - 12,141
+     - 20
+     - A commit armed inside a 12-cycle gap on every lane, lane 3 one cycle behind the others, lane 5
+       stopped mid-window until its period is abandoned, and lanes 12 to 15 idle at the commit and
+       started after their swap. A further commit is armed one to four cycles after the last pairs of
+       lanes 12 to 15, which swap at once.
+     - R4, R12, S1, S3
+   * - commit_race
+     - 1,275
+     - 12,560
+     - 33
+     - A WRITE in the cycle after a COMMIT, BUSY while a commit is in progress, a NOP response that
+       delays DONE, COMMITs in cycles d - 2 (refused) and d - 1 (accepted), status reads, and lanes
+       whose window boundary falls one cycle before to three cycles after the arming.
+     - R5, S2, S5
+   * - config_errors
+     - 274
+     - 0
+     - 60
+     - Every opcode, every error and the order of the checks, packets too short and too long, gaps
+       between beats, reads of every address before and after a commit.
+     -
+   * - metric_corners
+     - 1,663
+     - 21,504
+     - 10
+     - A period on the zero bank (every candidate ties), a period on a bank that saturates most
+       metrics, and a period on a bank whose samples repeat, with directed first pairs for a saturated
+       branch against an exact match and for equal minima at candidates 1 and 4.
+     - R1, R11
+   * - wake_gaps
+     - 1,388
+     - 6,926
+     - 6
+     - A pair on lanes 0 and 15 in the first cycle after 200 idle cycles, twice. Windows with random
+       gaps, gaps of 255 (kept) and 256 cycles (abandoned), misplaced window starts and ignored pairs.
+     - R7, R8
+   * - post_cursor
+     - 1,247
+     - 14,336
+     - 9
+     - Two periods with a strong post-cursor tap at high SNR, each on its own bank.
+     - R1, R2
+
+Together the runs take 11,815 cycles. The generator lays each run out from the model's own lane
+trackers and commit log, and stops when a period starts anywhere other than where it was placed or is
+decoded with a different bank from the one its data was made for.
+
+Readings of the specification
+-----------------------------
+
+Where the specification and the interface leave a choice, the model takes the following one.
+
+- A lane that stops inside a period is idle from the cycle after its 256th empty slot, that is 257
+  cycles after its last valid pair, and swaps then.
+- A READ of the active bank presented in cycle c' returns the bank of cycle c' + 1, as for the status
+  word. No vector reads the active bank in cycle d - 1, the one cycle where this matters.
+- ``config_last`` without ``config_valid`` is not a beat. No vector drives it.
+- A reset clears the outputs from cycle a + 2 whatever its length. Every reset in the vectors is at
+  least two cycles long.
+- Every packet response carries the address field of its header, for NOP, COMMIT and BAD_OPCODE too.
+- A DONE due in cycle a + 1 of a reset that starts in cycle a is sent, as an output of normal
+  operation. The reset run has one.
+- A packet that starts in the first accepting cycle after reset is taken by the port and answered with
+  RESYNC, since the decoder discards beats up to the first ``config_last``.

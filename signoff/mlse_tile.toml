@@ -1,0 +1,50 @@
+# Sign-off of one hardened tile
+include = "signoff/mlse_tile.limits.toml"
+design = "designs/mlse_tile.json"
+
+[files]
+synth = "build/mlse_tile/1_synth.v"
+odb = "build/mlse_tile/6_final.odb"
+gds = "build/mlse_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mlse_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mlse_tile/shift.sdc"]
+
+# the tile's own port budgets, from the channel wire delays
+[[timing.port]]
+name = ["lane_*", "bank_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["decision_*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chain after global placement"
