@@ -25,7 +25,7 @@ the decoder's window start state. ``stimulus.py`` places pairs and packets on th
 Model tests
 -----------
 
-The tests use unittest, since pytest is not installed, and take about 15 s::
+The tests use unittest, since pytest is not installed, and take about 8 s::
 
     python3 -m unittest discover -s model/tests -t .
 
@@ -63,13 +63,15 @@ The tests use unittest, since pytest is not installed, and take about 15 s::
 Every test was seen to fail once against a copy of the model with one rule broken on purpose (for
 example ties to the highest candidate, a survivor depth of 33, DONE one cycle late, the error checks
 in another order) or, for the file tests, with a broken encoder, a broken freshness check or one
-decision bit flipped in a copy of the vectors. Those copies are not kept.
+decision bit flipped in a copy of the vectors. At 12 lanes the file tests were seen to fail again with
+two fields swapped or one widened in the encoder and with a decision flipped in the vectors, the pin
+tests with a block of 11 lanes, and the generator on a lane count of 14. Those copies are not kept.
 
 Vector runs
 -----------
 
 ``model/make_vectors.py`` writes NAME.stim and NAME.expect into ``tests/cases/`` for every run. The
-seeds are fixed, so the files are reproducible, and the generation takes about 11 s. Every file is
+seeds are fixed, so the files are reproducible, and the generation takes about 8 s. Every file is
 regenerated with::
 
     python3 model/make_vectors.py
@@ -77,17 +79,24 @@ regenerated with::
 With ``--check`` the generator compares instead of writing and exits with 1 when a file differs or
 is missing, which catches a model change that was not followed by new vectors.
 
-A file begins with comment lines, the first of which says that it is generated. Then there is one hex
-word per line for every cycle from cycle 0, with the fields MSB first:
+The vectors are made for 12 lanes, the model's ``TILES``. Every field is written as whole hex digits,
+so the lane count must be a multiple of 4. A file begins with comment lines, the first of which says
+that it is generated and the third gives the lane count and the field widths. Then there is one hex word
+per line for every cycle from cycle 0, with the fields MSB first:
 
-============ ========================================================================================
-file         fields (bits)
-============ ========================================================================================
-.stim        rst_n (4), sample_valid (16), sample_window_start (16), sample_data (512), config flags
-             (4: bit 1 config_valid, bit 0 config_last), config_data (64)
-.expect      check (4), decision_valid (16), decision_data (64), response flags (4: bit 1
-             response_valid, bit 0 response_last), response_data (64)
-============ ========================================================================================
+============ =========================================================================== ======= ======
+file         fields (bits)                                                               bits    digits
+============ =========================================================================== ======= ======
+.stim        rst_n (4), sample_valid (12), sample_window_start (12), sample_data (384),  480     120
+             config flags (4: bit 1 config_valid, bit 0 config_last), config_data (64)
+.expect      check (4), decision_valid (12), decision_data (48), response flags (4: bit  132     33
+             1 response_valid, bit 0 response_last), response_data (64)
+============ =========================================================================== ======= ======
+
+The testbench has its own ``TILES`` localparam (12) and derives every field from it. It stops on a line
+with any other number of digits, so files of another lane count never run. It cannot see the ``TILES``
+of ``mlse_top``, and Verilator only warns when the port widths differ, so the bench, the model and the
+RTL must change their lane count together.
 
 The stimulus ends with one further line whose rst_n field is F. It marks the end and is not applied.
 Scan inputs are 0 in every run. check is 0 only in cycles 0 and 1, before the first reset has cleared
@@ -106,10 +115,11 @@ accepting cycle, which is answered with RESYNC in cycle 11.
      - design review
    * - workload
      - 1,791
-     - 21,504
+     - 16,128
      - 11
-     - A committed bank, then three window periods at full rate on all 16 lanes with noisy data.
-       Gives the throughput, the latency and the activity for full-load power.
+     - A committed bank, then three window periods at full rate on all 12 lanes with noisy data.
+       Gives the throughput (12 x 448 / 544 = 9.882 pairs per cycle), the latency and the activity
+       for full-load power.
      - R8
    * - idle
      - 1,512
@@ -120,7 +130,7 @@ accepting cycle, which is answered with RESYNC in cycle 11.
      -
    * - reset
      - 1,389
-     - 3,100
+     - 2,352
      - 36
      - Five resets after the first: in mid-traffic with decisions and responses due in cycles a and
        a + 1, during a commit, and one cycle before a DONE, which is still sent. After each of them a
@@ -130,16 +140,16 @@ accepting cycle, which is answered with RESYNC in cycle 11.
      - R9, S4
    * - swap_lanes
      - 1,276
-     - 12,141
+     - 8,557
      - 20
-     - A commit armed inside a 12-cycle gap on every lane, lane 3 one cycle behind the others, lane 5
-       stopped mid-window until its period is abandoned, and lanes 12 to 15 idle at the commit and
+     - A commit armed inside a 12-cycle gap on lanes 0 to 7, lane 3 one cycle behind the others, lane 5
+       stopped mid-window until its period is abandoned, and lanes 8 to 11 idle at the commit and
        started after their swap. A further commit is armed one to four cycles after the last pairs of
-       lanes 12 to 15, which swap at once.
+       lanes 8 to 11, which swap at once.
      - R4, R12, S1, S3
    * - commit_race
      - 1,275
-     - 12,560
+     - 9,420
      - 33
      - A WRITE in the cycle after a COMMIT, BUSY while a commit is in progress, a NOP response that
        delays DONE, COMMITs in cycles d - 2 (refused) and d - 1 (accepted), status reads, and lanes
@@ -154,7 +164,7 @@ accepting cycle, which is answered with RESYNC in cycle 11.
      -
    * - metric_corners
      - 1,663
-     - 21,504
+     - 16,128
      - 10
      - A period on the zero bank (every candidate ties), a period on a bank that saturates most
        metrics, and a period on a bank whose samples repeat, with directed first pairs for a saturated
@@ -162,21 +172,23 @@ accepting cycle, which is answered with RESYNC in cycle 11.
      - R1, R11
    * - wake_gaps
      - 1,388
-     - 6,926
+     - 5,134
      - 6
-     - A pair on lanes 0 and 15 in the first cycle after 200 idle cycles, twice. Windows with random
+     - A pair on lanes 0 and 11 in the first cycle after 200 idle cycles, twice. Windows with random
        gaps, gaps of 255 (kept) and 256 cycles (abandoned), misplaced window starts and ignored pairs.
      - R7, R8
    * - post_cursor
      - 1,247
-     - 14,336
+     - 10,752
      - 9
      - Two periods with a strong post-cursor tap at high SNR, each on its own bank.
      - R1, R2
 
 Together the runs take 11,815 cycles. The generator lays each run out from the model's own lane
 trackers and commit log, and stops when a period starts anywhere other than where it was placed or is
-decoded with a different bank from the one its data was made for.
+decoded with a different bank from the one its data was made for. Lanes that a run names by position
+follow ``TILES`` (the last lane, the last four, a quarter of the lanes), and with ``TILES`` set to 16 in
+a copy of the model the generator gave the earlier 16-lane files again, equal in every vector line.
 
 Readings of the specification
 -----------------------------

@@ -30,6 +30,12 @@ AMBIGUOUS = [40, 0, 0, 0, 0, 0, 40, 0, 20, 0, 0, 0, 0, 0, 0, 40]
 NOISY = 14.0
 HIGH_SNR = 1.5
 
+# Every field of a vector word is whole hex digits, so the lane count must be a multiple of 4.
+if TILES % 4:
+    raise ValueError(f"TILES = {TILES} is not a multiple of 4")
+LANE_DIGITS = TILES // 4
+LAST = TILES - 1
+
 
 def bits(coefficients):
     return model.coefficient_bits(coefficients)
@@ -147,7 +153,7 @@ def reset():
         s.pair(lane, release + 2, (1, 2, 3, 4), True)
     s.beat(release + 2, header(NOP, 0x38), last=True)
     s.beat(release + 3, header(COMMIT, 0x33), last=True)
-    for lane in (0, 5, 10, 15):
+    for lane in (0, TILES // 3, 2 * TILES // 3, LAST):
         run.full_rate(lane, release + 3, ZERO, count=120, source=MAIN)
     s.nop(release + 7, tag=0x34)
     for index, address in enumerate((0, 1, 4, 8)):
@@ -171,10 +177,10 @@ def reset():
     release = s.reset(a, 2)
     s.beat(release + 2, header(WRITE, 0x50, 1), last=False)
     s.beat(release + 3, header(NOP, 0x51), last=True)
-    for lane in range(8):
+    for lane in range(TILES // 2):
         s.pair(lane, release + 2, (9, 10, 11, 12), True)
         run.full_rate(lane, release + 3, ZERO, count=110, source=MAIN)
-    for lane in range(8, TILES):
+    for lane in range(TILES // 2, TILES):
         s.pair(lane, release + 3, (13, 14, 15, 16), False)
         run.full_rate(lane, release + 4, ZERO, count=110, source=MAIN)
     s.nop(release + 7, tag=0x52)
@@ -185,7 +191,7 @@ def reset():
     s.beat(release + 1, header(WRITE, 0x60, 0), last=False)
     s.beat(release + 2, header(WRITE, 0x64, 0), last=True)
     s.nop(release + 3, tag=0x61)
-    for lane in (1, 14):
+    for lane in (1, LAST - 1):
         s.pair(lane, release + 2, (17, 18, 19, 20), True)
         run.full_rate(lane, release + 3, ZERO, count=100, source=MAIN)
     s.nop(release + 7, tag=0x62)
@@ -219,11 +225,13 @@ def swap_lanes():
     cycle = s.write_bank(cycle, bits(MAIN), tag=0x10)
     s.commit(cycle, tag=0x12)
 
-    # period 1 with a 12-cycle gap on every lane, lane 3 one cycle behind, lane 5 stops
+    # period 1 with a 12-cycle gap on the busy lanes, lane 3 one cycle behind, lane 5 stops
+    busy = range(TILES - 4)
+    idle = range(TILES - 4, TILES)
     gap_start = 400
     first = [c for c in range(160, 160 + 544 + 12) if not gap_start <= c < gap_start + 12]
     ends = {}
-    for lane in range(12):
+    for lane in busy:
         cycles = [c + (lane == 3) for c in first]
         if lane == 5:
             cycles = [c for c in cycles if c <= 300]
@@ -236,28 +244,28 @@ def swap_lanes():
     s.read(300, 8, tag=0x23)
     s.read(600, 8, tag=0x24)
 
-    # lanes 12 to 15 idle at the commit, then one period each, a cycle apart
-    for lane in range(12, TILES):
-        last = run.full_rate(lane, 438 + lane, ALTERNATE) - 1
+    # the last four lanes idle at the commit, then one period each, a cycle apart
+    for index, lane in enumerate(idle):
+        last = run.full_rate(lane, 450 + index, ALTERNATE) - 1
     end = run.full_rate(5, 600, ALTERNATE)
-    for lane in range(12):
+    for lane in busy:
         if lane != 5:
             end = max(end, run.full_rate(lane, ends[lane], ALTERNATE))
 
     block = plan(s)
     swaps = commit_at(block, commit).swap_cycles
-    expect(swaps[3] == ends[3] and swaps[12] == commit + model.ARM_DELAY and swaps[5] == 300 + 257,
+    expect(swaps[3] == ends[3] and swaps[idle[0]] == commit + model.ARM_DELAY and swaps[5] == 300 + 257,
            f"swap_lanes: swap cycles {swaps}")
     done = commit_at(block, commit).done_cycle
     for address in range(4, 9):
         s.read(done + address, address, tag=0x25 + address)
 
-    # armed one to four cycles after the last pairs of lanes 12 to 15, which swap at once
+    # armed one to four cycles after the last pairs of the idle lanes, which swap at once
     s.write_bank(done + 20, bits(THIRD), tag=0x30)
     third = last + 1 - model.ARM_DELAY
     s.commit(third, tag=0x32)
     swaps = commit_at(plan(s), third).swap_cycles
-    expect(swaps[12:] == [last + 1] * 4, f"swap_lanes: swap cycles {swaps}")
+    expect(swaps[idle[0]:] == [last + 1] * 4, f"swap_lanes: swap cycles {swaps}")
     s.extend(end + 15)
     s.scramble_idle(run.rng, config=False)
     return run
@@ -401,12 +409,15 @@ def metric_corners():
     def full_scale():
         return [tuple(int(v) for v in rng.choice([-128, 127], 4)) for _ in range(544)]
 
+    # each quarter of the lanes has its own kind of samples in every period
+    quarter = TILES // 4
+
     # period 1 on the zero bank of reset, where every candidate ties
     start = cycle + 4
     for lane in range(TILES):
-        samples = [uniform, uniform, uniform, uniform, lambda: constant(0), lambda: constant(0),
-                   lambda: constant(-128), lambda: constant(-128), None, None, None, None,
-                   full_scale, full_scale, full_scale, full_scale][lane]
+        group, position = divmod(lane, quarter)
+        low = 2 * position < quarter
+        samples = [uniform, lambda: constant(0 if low else -128), None, full_scale][group]
         run.full_rate(lane, start, ZERO, sigma=0.0, samples=samples() if samples else None, source=AMBIGUOUS)
     s.write_bank(start + 4, bits(SATURATING), tag=0x10)
     s.commit(start + 8, tag=0x12)
@@ -414,21 +425,23 @@ def metric_corners():
     # period 2 on a bank that saturates most metrics
     start += 544
     for lane in range(TILES):
-        samples = [None, None, None, None, lambda: constant(0), lambda: constant(0),
-                   lambda: constant(-128), lambda: constant(127), uniform, uniform, uniform, uniform,
-                   full_scale, full_scale, None, None][lane]
+        group, position = divmod(lane, quarter)
+        level = {quarter - 2: -128, quarter - 1: 127}.get(position, 0)
+        low = 2 * position < quarter
+        samples = [None, lambda: constant(level), uniform, full_scale if low else None][group]
         run.full_rate(lane, start, SATURATING, sigma=4.0, samples=samples() if samples else None)
     s.write_bank(start + 40, bits(AMBIGUOUS), tag=0x20)
     s.commit(start + 44, tag=0x22)
 
-    # period 3: noiseless ambiguous channel, and directed first pairs on lanes 12 to 15
+    # period 3: noiseless ambiguous channel, and directed first pairs on the last quarter
     start += 544
     for lane in range(TILES):
-        generated, pairs = channel.period_samples(AMBIGUOUS, rng, 3.0 if 8 <= lane < 12 else 0.0)
-        if lane >= 12:
+        group, position = divmod(lane, quarter)
+        generated, pairs = channel.period_samples(AMBIGUOUS, rng, 3.0 if group == 2 else 0.0)
+        if group == 3:
             for window in range(2):
                 next_state = int(rng.integers(0, 4))
-                branch = 1 if lane < 14 else 0
+                branch = 1 if 2 * position < quarter else 0
                 generated[window] = channel.window_samples(
                     AMBIGUOUS, [0b0010, model.branch_pair(next_state, branch)])[1]
         s.full_rate(lane, start, generated)
@@ -439,7 +452,7 @@ def metric_corners():
 
 
 def wake_gaps():
-    run = Run("wake_gaps", "first pair after 200 idle cycles on lanes 0 and 15, random gaps, "
+    run = Run("wake_gaps", f"first pair after 200 idle cycles on lanes 0 and {LAST}, random gaps, "
                            "misplaced window starts, ignored pairs, gaps of 255 and 256 cycles", 108)
     s = run.stimulus
     rng = run.rng
@@ -450,11 +463,11 @@ def wake_gaps():
     done = commit_at(plan(s), cycle).done_cycle
 
     wake = done + 201
-    for lane in (0, 15):
+    for lane in (0, LAST):
         end = run.full_rate(lane, wake, MAIN, sigma=6.0)
         run.full_rate(lane, end + 200, MAIN, count=120, sigma=6.0)
 
-    for lane in range(1, 15):
+    for lane in range(1, LAST):
         begin = wake + 1 + int(rng.integers(0, 40))
         for _ in range(int(rng.integers(0, 3))):
             s.pair(lane, begin, tuple(int(v) for v in rng.integers(-128, 128, 4)), False)
@@ -509,25 +522,27 @@ RUNS = [workload, idle, reset, swap_lanes, commit_race, config_errors, metric_co
 def stimulus_line(pins):
     data = sum(word << (32 * lane) for lane, word in enumerate(pins.sample_data))
     flags = pins.config_valid << 1 | pins.config_last
-    return (f"{pins.rst_n:01X}{pins.sample_valid:04X}{pins.sample_window_start:04X}{data:0128X}"
-            f"{flags:01X}{pins.config_data:016X}")
+    return (f"{pins.rst_n:01X}{pins.sample_valid:0{LANE_DIGITS}X}{pins.sample_window_start:0{LANE_DIGITS}X}"
+            f"{data:0{8 * TILES}X}{flags:01X}{pins.config_data:016X}")
 
 
 def expectation_line(pins):
     flags = pins.response_valid << 1 | pins.response_last
-    return (f"{pins.check:01X}{pins.decision_valid:04X}{pins.decision_data:016X}"
+    return (f"{pins.check:01X}{pins.decision_valid:0{LANE_DIGITS}X}{pins.decision_data:0{TILES}X}"
             f"{flags:01X}{pins.response_data:016X}")
 
 
 def render(run, outputs):
     heading = [f"// Generated by {COMMAND}, do not edit.", f"// {run.name}: {run.summary}"]
     stimulus = heading + [
-        "// rst_n[4] sample_valid[16] sample_window_start[16] sample_data[512] config_valid,last[4] config_data[64]",
+        f"// {TILES} lanes: rst_n[4] sample_valid[{TILES}] sample_window_start[{TILES}] sample_data[{32 * TILES}] "
+        "config_valid,last[4] config_data[64]",
         *(stimulus_line(pins) for pins in run.stimulus.pins),
-        "F" + "0" * 153,
+        stimulus_line(model.PinInputs(rst_n=0xF)),
     ]
     expectation = heading + [
-        "// check[4] decision_valid[16] decision_data[64] response_valid,last[4] response_data[64]",
+        f"// {TILES} lanes: check[4] decision_valid[{TILES}] decision_data[{4 * TILES}] response_valid,last[4] "
+        "response_data[64]",
         *(expectation_line(pins) for pins in outputs),
     ]
     return "\n".join(stimulus) + "\n", "\n".join(expectation) + "\n"

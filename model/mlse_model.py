@@ -2,7 +2,8 @@
 
 import dataclasses
 
-TILES = 16
+# lanes, one tile each
+TILES = 12
 
 # trellis and windows
 WINDOW_PAIRS = 272

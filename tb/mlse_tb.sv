@@ -4,11 +4,19 @@
 
 module mlse_tb;
 
-  localparam int TILES = 16;
+  localparam int TILES = 12;
+  localparam int SCAN_CHAINS = TILES + 2;
 
-  // vector formats
-  localparam int STIMULUS_BITS = 616;
-  localparam int EXPECTATION_BITS = 152;
+  // vector fields, from bit 0 of a word
+  localparam int SAMPLE_DATA_LSB = 68;
+  localparam int WINDOW_START_LSB = SAMPLE_DATA_LSB + 32 * TILES;
+  localparam int SAMPLE_VALID_LSB = WINDOW_START_LSB + TILES;
+  localparam int RST_N_LSB = SAMPLE_VALID_LSB + TILES;
+  localparam int STIMULUS_BITS = RST_N_LSB + 4;
+  localparam int DECISION_DATA_LSB = 68;
+  localparam int DECISION_VALID_LSB = DECISION_DATA_LSB + 4 * TILES;
+  localparam int CHECK_LSB = DECISION_VALID_LSB + TILES;
+  localparam int EXPECTATION_BITS = CHECK_LSB + 4;
   localparam logic [3:0] END_MARKER = 4'hf;
 
   // windows and decisions
@@ -61,8 +69,8 @@ module mlse_tb;
   logic response_last;
   logic scan_enable;
   logic test_mode;
-  logic [17:0] scan_in;
-  logic [17:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   mlse_top dut (
     .clk(clk),
@@ -102,12 +110,15 @@ module mlse_tb;
   // lane trackers
   typedef struct {
     int due;
+    int lane;
     int window_key;
     int pair;
     int latency;
   } decision_event;
 
-  decision_event pending[TILES][$];
+  // One queue for all lanes, in order of due cycle, because Verilator 5.046 drops the pushes and pops on an
+  // element of an array of queues whose size is not a power of two (12 lanes).
+  decision_event pending[$];
   bit in_period[TILES];
   int pair_count[TILES];
   int empty_slots[TILES];
@@ -212,9 +223,9 @@ module mlse_tb;
         $fclose(file);
         return $sformatf("%s line %0d is not a hex word", path, line_number);
       end
-      if (digits > bits / 4) begin
+      if (digits != bits / 4) begin
         $fclose(file);
-        return $sformatf("%s line %0d has %0d digits, more than %0d", path, line_number, digits, bits / 4);
+        return $sformatf("%s line %0d has %0d digits, not %0d", path, line_number, digits, bits / 4);
       end
       loaded.push_back(word);
     end
@@ -232,14 +243,14 @@ module mlse_tb;
     reason = load_file(stimulus_path, STIMULUS_BITS);
     if (reason != "")
       fail_now(reason);
-    if (loaded[$][615:612] != END_MARKER)
+    if (loaded[$][RST_N_LSB+:4] != END_MARKER)
       fail_now({stimulus_path, " has no end marker on its last line"});
     void'(loaded.pop_back());
     if (loaded.size() == 0)
       fail_now({stimulus_path, " holds no cycles before its end marker"});
     foreach (loaded[cycle]) begin
-      if (loaded[cycle][615:612] > 4'd1)
-        fail_now($sformatf("%s cycle %0d: rst_n field %h", stimulus_path, cycle, loaded[cycle][615:612]));
+      if (loaded[cycle][RST_N_LSB+:4] > 4'd1)
+        fail_now($sformatf("%s cycle %0d: rst_n field %h", stimulus_path, cycle, loaded[cycle][RST_N_LSB+:4]));
       if (loaded[cycle][67:66] != 2'b00)
         fail_now($sformatf("%s cycle %0d: config flags %h", stimulus_path, cycle, loaded[cycle][67:64]));
     end
@@ -251,8 +262,8 @@ module mlse_tb;
     if (loaded.size() != stimulus.size())
       fail_now($sformatf("%s has %0d cycles, the stimulus %0d", expectation_path, loaded.size(), stimulus.size()));
     foreach (loaded[cycle]) begin
-      if (loaded[cycle][151:148] > 4'd1)
-        fail_now($sformatf("%s cycle %0d: check field %h", expectation_path, cycle, loaded[cycle][151:148]));
+      if (loaded[cycle][CHECK_LSB+:4] > 4'd1)
+        fail_now($sformatf("%s cycle %0d: check field %h", expectation_path, cycle, loaded[cycle][CHECK_LSB+:4]));
       if (loaded[cycle][67:66] != 2'b00)
         fail_now($sformatf("%s cycle %0d: response flags %h", expectation_path, cycle, loaded[cycle][67:64]));
       expectation.push_back(loaded[cycle][EXPECTATION_BITS-1:0]);
@@ -261,10 +272,10 @@ module mlse_tb;
   endtask
 
   function automatic void apply(logic [STIMULUS_BITS-1:0] word);
-    rst_n = word[612];
-    sample_valid = word[611:596];
-    sample_window_start = word[595:580];
-    sample_data = word[579:68];
+    rst_n = word[RST_N_LSB];
+    sample_valid = word[SAMPLE_VALID_LSB+:TILES];
+    sample_window_start = word[WINDOW_START_LSB+:TILES];
+    sample_data = word[SAMPLE_DATA_LSB+:32*TILES];
     config_valid = word[65];
     config_last = word[64];
     config_data = word[63:0];
@@ -274,8 +285,8 @@ module mlse_tb;
 
   function automatic void compare_vector(int cycle);
     logic [EXPECTATION_BITS-1:0] word = expectation[cycle];
-    logic [15:0] want_valid = word[147:132];
-    logic [63:0] want_data = word[131:68];
+    logic [TILES-1:0] want_valid = word[DECISION_VALID_LSB+:TILES];
+    logic [4*TILES-1:0] want_data = word[DECISION_DATA_LSB+:4*TILES];
 
     for (int lane = 0; lane < TILES; lane++) begin
       if (decision_valid[lane] !== want_valid[lane])
@@ -297,6 +308,8 @@ module mlse_tb;
 
   function automatic void check_rules(int cycle);
     int count = 0;
+    bit due[TILES] = '{default: 1'b0};
+    decision_event due_events[TILES];
 
     if (response_last !== response_valid)
       broken_rule(cycle, $sformatf("response_last %b with response_valid %b", response_last, response_valid));
@@ -306,18 +319,22 @@ module mlse_tb;
                                      decision_data[4*lane+:4]));
 
     // quiet in reset
-    if (cycle >= 2 && !stimulus[cycle][612] && !stimulus[cycle-1][612] && !stimulus[cycle-2][612])
+    if (cycle >= 2 && !stimulus[cycle][RST_N_LSB] && !stimulus[cycle-1][RST_N_LSB] && !stimulus[cycle-2][RST_N_LSB])
       if (decision_valid !== '0 || decision_data !== '0 || response_valid !== 1'b0 || response_last !== 1'b0 ||
           response_data !== '0)
         broken_rule(cycle, "an output is not 0 two cycles into reset");
 
     // decisions against the lane trackers
+    while (pending.size() > 0 && pending[0].due == cycle) begin
+      decision_event event_due = pending.pop_front();
+      due[event_due.lane] = 1'b1;
+      due_events[event_due.lane] = event_due;
+    end
     for (int lane = 0; lane < TILES; lane++) begin
-      bit due = pending[lane].size() > 0 && pending[lane][0].due == cycle;
       if (decision_valid[lane] === 1'b1)
         count++;
-      if (due) begin
-        decision_event event_due = pending[lane].pop_front();
+      if (due[lane]) begin
+        decision_event event_due = due_events[lane];
         if (decision_valid[lane] === 1'b1) begin
           delivered[event_due.window_key]++;
           decisions_seen++;
@@ -354,9 +371,8 @@ module mlse_tb;
 
   function automatic void drop_from(int cycle);
     int keys[$];
-    for (int lane = 0; lane < TILES; lane++)
-      while (pending[lane].size() > 0 && pending[lane][$].due >= cycle)
-        void'(pending[lane].pop_back());
+    while (pending.size() > 0 && pending[$].due >= cycle)
+      void'(pending.pop_back());
     foreach (response_due[due])
       if (due >= cycle)
         keys.push_back(due);
@@ -433,10 +449,11 @@ module mlse_tb;
     if (step >= WARMUP_PAIRS + SURVIVOR_DEPTH) begin
       decision_event due_event;
       due_event.due = cycle + DECISION_DELAY;
+      due_event.lane = lane;
       due_event.window_key = key;
       due_event.pair = step - SURVIVOR_DEPTH;
       due_event.latency = cycle + DECISION_DELAY - pair_cycle[lane][window][step-SURVIVOR_DEPTH];
-      pending[lane].push_back(due_event);
+      pending.push_back(due_event);
       if (!delivered.exists(key))
         delivered[key] = 0;
     end
@@ -529,7 +546,7 @@ module mlse_tb;
     schedule_done(cycle + 1);
 
     // Outputs stay normal for two cycles after rst_n falls, and nothing due later ever leaves.
-    if (!word[612]) begin
+    if (!word[RST_N_LSB]) begin
       if (!reset_seen)
         first_reset_cycle = cycle;
       reset_seen = 1'b1;
@@ -544,7 +561,7 @@ module mlse_tb;
 
     arm_swaps(cycle);
     for (int lane = 0; lane < TILES; lane++)
-      lane_slot(lane, cycle, word[596+lane], word[580+lane]);
+      lane_slot(lane, cycle, word[SAMPLE_VALID_LSB+lane], word[WINDOW_START_LSB+lane]);
     if (word[65])
       config_beat(cycle, word[63:0], word[64]);
   endfunction
@@ -573,7 +590,7 @@ module mlse_tb;
       bit clean = start + MEASURED_CYCLES <= cycles;
       for (int cycle = start; clean && cycle < start + MEASURED_CYCLES; cycle++) begin
         count += decisions_in_cycle[cycle - first_reset_cycle - 2];
-        if (!stimulus[cycle][612])
+        if (!stimulus[cycle][RST_N_LSB])
           clean = 1'b0;
       end
       if (clean) begin
@@ -636,7 +653,7 @@ module mlse_tb;
       end
       apply(stimulus[cycle]);
       #(low_ns - 0.001);
-      if (expectation[cycle][148])
+      if (expectation[cycle][CHECK_LSB])
         compare_vector(cycle);
       if (reset_seen && cycle >= first_reset_cycle + 2)
         check_rules(cycle);

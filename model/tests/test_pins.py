@@ -32,7 +32,7 @@ def decisions(outputs, lane):
             for cycle, pins in enumerate(outputs) if pins.decision_valid >> lane & 1}
 
 
-def aligned_period(stimulus, start, lanes=range(16), count=544):
+def aligned_period(stimulus, start, lanes=range(model.TILES), count=544):
     for lane in lanes:
         stimulus.full_rate(lane, start, [QUIET] * count)
 
@@ -56,7 +56,7 @@ class InterfaceExamples(unittest.TestCase):
     def test_swap_and_done(self):
         block, outputs = self.scenario()
         commit = block.commits[0]
-        self.assertEqual(commit.swap_cycles, [1301] * 16)
+        self.assertEqual(commit.swap_cycles, [1301] * model.TILES)
         seen = responses(outputs)
         self.assertEqual(seen[1003], model.response_word(COMMIT, 0x42, OK, 0, 0))
         self.assertEqual(seen[1306], model.response_word(COMMIT, 0x42, DONE, 0, 0))
@@ -82,7 +82,7 @@ class InterfaceExamples(unittest.TestCase):
 
     def test_idle_lanes(self):
         block, outputs = self.scenario(idle=True)
-        self.assertEqual(block.commits[0].swap_cycles, [1128] * 16)
+        self.assertEqual(block.commits[0].swap_cycles, [1128] * model.TILES)
         self.assertEqual(responses(outputs)[1133], model.response_word(COMMIT, 0x42, DONE, 0, 0))
 
 

@@ -10,14 +10,27 @@ import make_vectors
 import mlse_model as model
 from . import reference_decoder as reference
 
+TILES = model.TILES
+LANE_MASK = (1 << TILES) - 1
+
+# field positions, from bit 0 of a word
+SAMPLE_DATA_LSB = 68
+WINDOW_START_LSB = SAMPLE_DATA_LSB + 32 * TILES
+SAMPLE_VALID_LSB = WINDOW_START_LSB + TILES
+RST_N_LSB = SAMPLE_VALID_LSB + TILES
+STIMULUS_BITS = RST_N_LSB + 4
+DECISION_DATA_LSB = 68
+DECISION_VALID_LSB = DECISION_DATA_LSB + 4 * TILES
+EXPECTATION_BITS = DECISION_VALID_LSB + TILES + 4
+
 
 def parse_stimulus(line):
     word = int(line, 16)
     return model.PinInputs(
-        rst_n=word >> 612 & 0xF,
-        sample_valid=word >> 596 & 0xFFFF,
-        sample_window_start=word >> 580 & 0xFFFF,
-        sample_data=[word >> (68 + 32 * lane) & model.MASK32 for lane in range(16)],
+        rst_n=word >> RST_N_LSB & 0xF,
+        sample_valid=word >> SAMPLE_VALID_LSB & LANE_MASK,
+        sample_window_start=word >> WINDOW_START_LSB & LANE_MASK,
+        sample_data=[word >> (SAMPLE_DATA_LSB + 32 * lane) & model.MASK32 for lane in range(TILES)],
         config_valid=word >> 65 & 1,
         config_last=word >> 64 & 1,
         config_data=word & model.MASK64,
@@ -30,21 +43,24 @@ def words(text):
 
 class Encoding(unittest.TestCase):
     def test_field_positions(self):
-        pins = model.PinInputs(rst_n=1, sample_valid=0x8001, sample_window_start=0x4002,
-                               sample_data=[0x01020304 * (lane + 1) & model.MASK32 for lane in range(16)],
+        last = TILES - 1
+        digits = TILES // 4
+        pins = model.PinInputs(rst_n=1, sample_valid=1 << last | 1, sample_window_start=1 << (last - 1) | 2,
+                               sample_data=[0x01020304 * (lane + 1) & model.MASK32 for lane in range(TILES)],
                                config_valid=1, config_last=1, config_data=0xFEDCBA9876543210)
         line = make_vectors.stimulus_line(pins)
-        self.assertEqual(len(line), 154)
-        self.assertEqual(line[:9], "180014002")
-        self.assertEqual(line[9:17], "10203040")
-        self.assertEqual(line[129:137], "01020304")
-        self.assertEqual(line[137:], "3FEDCBA9876543210")
+        self.assertEqual(len(line), STIMULUS_BITS // 4)
+        self.assertEqual(line[:1 + 2 * digits], "1" "8" + "0" * (digits - 2) + "1" "4" + "0" * (digits - 2) + "2")
+        self.assertEqual(int(line[1 + 2 * digits:9 + 2 * digits], 16), 0x01020304 * TILES)
+        self.assertEqual(line[-25:-17], "01020304")
+        self.assertEqual(line[-17:], "3FEDCBA9876543210")
         self.assertEqual(parse_stimulus(line), pins)
 
-        outputs = model.PinOutputs(check=1, decision_valid=0x0003, decision_data=0xF000000000000021,
+        outputs = model.PinOutputs(check=1, decision_valid=0x3, decision_data=0xF << (4 * last) | 0x21,
                                    response_valid=1, response_last=1, response_data=0x0203000500000000)
         line = make_vectors.expectation_line(outputs)
-        self.assertEqual(line, "1" "0003" "F000000000000021" "3" "0203000500000000")
+        self.assertEqual(len(line), EXPECTATION_BITS // 4)
+        self.assertEqual(line, "1" + "0" * (digits - 1) + "3" + "F" + "0" * (TILES - 3) + "21" "3" "0203000500000000")
 
     def test_files_replay_through_the_model(self):
         run = make_vectors.config_errors()
@@ -70,10 +86,10 @@ class Encoding(unittest.TestCase):
                 samples = [model.lane_sample(run.stimulus.pins[c].sample_data[placed.lane]) for c in cycles]
                 for index, decision in enumerate(reference.decisions(placed.bank, samples)):
                     word = expected[cycles[index + 48] + model.DECISION_DELAY]
-                    self.assertEqual(word >> (132 + placed.lane) & 1, 1)
-                    self.assertEqual(word >> (68 + 4 * placed.lane) & 15, decision)
+                    self.assertEqual(word >> (DECISION_VALID_LSB + placed.lane) & 1, 1)
+                    self.assertEqual(word >> (DECISION_DATA_LSB + 4 * placed.lane) & 15, decision)
                     checked += 1
-        self.assertEqual(checked, 2 * 16 * 448)
+        self.assertEqual(checked, 2 * TILES * 448)
 
     def test_check_fails_on_stale_files(self):
         with tempfile.TemporaryDirectory() as folder, contextlib.redirect_stdout(io.StringIO()), \

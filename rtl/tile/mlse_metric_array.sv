@@ -1,0 +1,203 @@
+// Loop 1: the 64 transition metrics of a step, and the path metrics of its window for loop 2.
+// Each predecessor takes the quadrature bits of its survivor's newest entry, one-hot from loop 2, as its
+// variant, which selects K(x') and, for every current pair x, one of four cross terms X(x, x').
+// A metric is A(x) + K(x') + X(x, x') in carry-save form, then a 12-bit add and a carry-free zero test of the
+// upper bits for saturation at 4,095. At a window start the variants and path metrics read as zero.
+module mlse_metric_array
+  import mlse_pkg::*;
+(
+  input  logic                                           clk,
+  input  logic                                           test_mode,
+  input  logic                                           enable,
+  input  logic                                           window,
+  input  logic                                           start,
+  input  logic                                           select_a,
+  input  logic                                           select_b,
+  input  logic                                           follows,
+  input  logic [PAIRS-1:0][CURRENT_TERM_WIDTH-1:0]       current_term,
+  input  logic [PAIRS-1:0][PREVIOUS_TERM_WIDTH-1:0]      previous_term,
+  input  logic [CROSS_TERMS-1:0][CROSS_WIDTH-1:0]        cross_terms,
+  input  logic [STATES-1:0][BRANCHES-1:0]                variant_a,
+  input  logic [STATES-1:0][BRANCHES-1:0]                variant_b,
+  input  logic [STATES-1:0][PATH_WIDTH-1:0]              new_path_metric,
+  input  logic [STATES-1:0][PATH_WIDTH-1:0]              path_metric_a,
+  input  logic [STATES-1:0][PATH_WIDTH-1:0]              path_metric_b,
+  output logic [STATES-1:0][PAIRS-1:0][METRIC_WIDTH-1:0] transition_metric,
+  output logic [STATES-1:0][PATH_WIDTH-1:0]              path_metric
+);
+
+  localparam int VARIANTS = BRANCHES;
+
+  // previous pair of state p with variant v (XI, XQ, YI, YQ)
+  function automatic int previous_pair(input int state, input int variant);
+    return 8 * (state / 2) + 4 * (variant / 2) + 2 * (state % 2) + variant % 2;
+  endfunction
+
+  function automatic int quadrant(input int in_phase, input int quadrature);
+    return 2 * quadrature + (in_phase ^ quadrature);
+  endfunction
+
+  // cross term of (x, x') as a sign and an index into the 32 stored values
+  function automatic int cross_index(input int current, input int previous);
+    int current_x;
+    int current_y;
+    int previous_x;
+    int previous_y;
+    int k;
+    int m;
+    int n;
+    current_x = quadrant((current >> 3) & 1, (current >> 2) & 1);
+    current_y = quadrant((current >> 1) & 1, current & 1);
+    previous_x = quadrant((previous >> 3) & 1, (previous >> 2) & 1);
+    previous_y = quadrant((previous >> 1) & 1, previous & 1);
+    k = (current_y - current_x + 4) % 4;
+    m = (previous_x - current_x + 4) % 4;
+    n = (previous_y - current_x + 4) % 4;
+    if (m >= 2) begin
+      m = m - 2;
+      n = (n + 2) % 4;
+    end
+    return 8 * k + 4 * m + n;
+  endfunction
+
+  function automatic bit cross_negative(input int current, input int previous);
+    int current_x;
+    int previous_x;
+    current_x = quadrant((current >> 3) & 1, (current >> 2) & 1);
+    previous_x = quadrant((previous >> 3) & 1, (previous >> 2) & 1);
+    return ((previous_x - current_x + 4) % 4) >= 2;
+  endfunction
+
+  logic                                           metric_clk;
+  logic [STATES-1:0][VARIANTS-1:0]                variant_select;
+  logic [STATES-1:0][PREVIOUS_TERM_WIDTH-1:0]     previous_selected;
+  logic [STATES-1:0][PAIRS-1:0][METRIC_WIDTH-1:0] metric_next;
+  logic [STATES-1:0][PATH_WIDTH-1:0]              path_metric_next;
+
+  // variant of each predecessor
+  for (genvar p = 0; p < STATES; p++) begin : g_variant
+    assign variant_select[p][0] = (select_a && variant_a[p][0]) || (select_b && variant_b[p][0]) || start;
+    for (genvar v = 1; v < VARIANTS; v++) begin : g_select
+      assign variant_select[p][v] = (select_a && variant_a[p][v]) || (select_b && variant_b[p][v]);
+    end
+
+    assign previous_selected[p] =
+        ({PREVIOUS_TERM_WIDTH{variant_select[p][0]}} & previous_term[previous_pair(p, 0)])
+      | ({PREVIOUS_TERM_WIDTH{variant_select[p][1]}} & previous_term[previous_pair(p, 1)])
+      | ({PREVIOUS_TERM_WIDTH{variant_select[p][2]}} & previous_term[previous_pair(p, 2)])
+      | ({PREVIOUS_TERM_WIDTH{variant_select[p][3]}} & previous_term[previous_pair(p, 3)]);
+  end
+
+  // transition metrics
+  for (genvar p = 0; p < STATES; p++) begin : g_state
+    for (genvar x = 0; x < PAIRS; x++) begin : g_pair
+      logic [VARIANTS-1:0][CROSS_WIDTH-1:0] cross_option;
+      logic [VARIANTS-1:0]                  negative_option;
+      logic [CROSS_WIDTH-1:0]               cross_selected;
+      logic                                 negative;
+      logic [DISTANCE_WIDTH-1:0]            current_operand;
+      logic [DISTANCE_WIDTH-1:0]            previous_operand;
+      logic [DISTANCE_WIDTH-1:0]            cross_operand;
+      logic [DISTANCE_WIDTH-1:0]            sum_vector;
+      logic [DISTANCE_WIDTH-1:0]            carry_vector;
+      logic [METRIC_WIDTH:0]                low_sum;
+      logic [DISTANCE_WIDTH-1:METRIC_WIDTH] upper_zero;
+      logic                                 saturated;
+
+      // cross term options, sign folded into the stored value
+      for (genvar v = 0; v < VARIANTS; v++) begin : g_option
+        localparam int INDEX = cross_index(x, previous_pair(p, v));
+        localparam bit NEGATIVE = cross_negative(x, previous_pair(p, v));
+        assign cross_option[v] = cross_terms[INDEX] ^ {CROSS_WIDTH{NEGATIVE}};
+        assign negative_option[v] = NEGATIVE;
+      end
+
+      assign cross_selected =
+          ({CROSS_WIDTH{variant_select[p][0]}} & cross_option[0])
+        | ({CROSS_WIDTH{variant_select[p][1]}} & cross_option[1])
+        | ({CROSS_WIDTH{variant_select[p][2]}} & cross_option[2])
+        | ({CROSS_WIDTH{variant_select[p][3]}} & cross_option[3]);
+      assign negative = |(variant_select[p] & negative_option);
+
+      // carry-save form of A + K + 2 xd, or of A + K + ~(2 xd) + 1 when negative
+      // The carry-in of the negation sits in bit 0 of the carry vector, which the shift leaves free.
+      assign current_operand = DISTANCE_WIDTH'(current_term[x]);
+      assign previous_operand = {{(DISTANCE_WIDTH - PREVIOUS_TERM_WIDTH){previous_selected[p][PREVIOUS_TERM_WIDTH-1]}},
+                                 previous_selected[p]};
+      assign cross_operand = {cross_selected[CROSS_WIDTH-1], cross_selected, negative};
+      assign sum_vector = current_operand ^ previous_operand ^ cross_operand;
+      assign carry_vector = {(current_operand[DISTANCE_WIDTH-2:0] & previous_operand[DISTANCE_WIDTH-2:0])
+                           | (current_operand[DISTANCE_WIDTH-2:0] & cross_operand[DISTANCE_WIDTH-2:0])
+                           | (previous_operand[DISTANCE_WIDTH-2:0] & cross_operand[DISTANCE_WIDTH-2:0]),
+                             negative};
+
+      // low 12 bits
+      assign low_sum = {1'b0, sum_vector[METRIC_WIDTH-1:0]} + {1'b0, carry_vector[METRIC_WIDTH-1:0]};
+
+      // saturation
+      // The distance is never negative, so it is above 4,095 exactly when its upper bits are not all zero.
+      // Each upper bit of sum_vector + carry_vector is zero when its sum and carry bits match the carry that a
+      // zero result below it would produce, which needs no carry chain.
+      assign upper_zero[METRIC_WIDTH] = !(sum_vector[METRIC_WIDTH] ^ carry_vector[METRIC_WIDTH] ^ low_sum[METRIC_WIDTH]);
+      for (genvar i = METRIC_WIDTH + 1; i < DISTANCE_WIDTH; i++) begin : g_upper
+        assign upper_zero[i] = !(sum_vector[i] ^ carry_vector[i] ^ (sum_vector[i-1] | carry_vector[i-1]));
+      end
+      assign saturated = !(&upper_zero);
+      assign metric_next[p][x] = low_sum[METRIC_WIDTH-1:0] | {METRIC_WIDTH{saturated}};
+
+`ifndef SYNTHESIS
+      // distance is never negative
+      logic [DISTANCE_WIDTH-1:0] distance;
+
+      assign distance = sum_vector + carry_vector;
+
+      always @(posedge clk) begin
+        if (enable) begin
+          assert (!distance[DISTANCE_WIDTH-1]);
+        end
+      end
+`endif
+    end
+  end
+
+  // path metrics of the window
+  // When the window's previous step has just left loop 2, its path metrics are not stored yet and come from
+  // the select beside the survivor exchange instead.
+  for (genvar p = 0; p < STATES; p++) begin : g_path
+    logic [PATH_WIDTH-1:0] stored;
+
+    assign stored = window ? path_metric_b[p] : path_metric_a[p];
+    assign path_metric_next[p] = start ? '0 : (follows ? new_path_metric[p] : stored);
+  end
+
+`ifndef SYNTHESIS
+  // path metrics of one window lie within 4,095 of each other
+  for (genvar p = 0; p < STATES; p++) begin : g_first
+    for (genvar q = p + 1; q < STATES; q++) begin : g_second
+      logic [PATH_WIDTH-1:0] offset_difference;
+
+      assign offset_difference = path_metric_next[p] - path_metric_next[q] + PATH_WIDTH'(METRIC_MAX);
+
+      always @(posedge clk) begin
+        if (enable) begin
+          assert (offset_difference <= PATH_WIDTH'(2 * METRIC_MAX));
+        end
+      end
+    end
+  end
+`endif
+
+  // loop 1 registers
+  mlse_clock_gate u_gate (
+    .clk      (clk),
+    .enable   (enable),
+    .test_mode(test_mode),
+    .gated_clk(metric_clk)
+  );
+
+  always_ff @(posedge metric_clk) begin
+    transition_metric <= metric_next;
+    path_metric <= path_metric_next;
+  end
+
+endmodule
