@@ -73,7 +73,7 @@ passes is recorded in runs/ and the README, not here.
      - Leaf gates beside the sample registers. Only the 16 tile gates sit at the root, enabled from
        registers, with a 360 ps enable budget derived in the specification.
      - Top timing after the tree with gating checks on every gate. Bench run wake_gaps: a valid pair in
-       the first cycle after 200 idle cycles on lanes 0 and 15.
+       the first cycle after 200 idle cycles on the first and last lanes (0 and 11).
    * - R8
      - The 73-cycle latency holds only at full rate. Eight idle cycles inside a window make it 81.
      - medium
@@ -91,8 +91,8 @@ passes is recorded in runs/ and the README, not here.
      - The plan's tile and die sizes were understated: LEF areas give about 87 um without the compares and
        bank copies.
      - medium
-     - Sizes from LEF areas (a 92 um tile, a 466 x 428 um die). The first synthesis sets the tile size
-       and TILES before the outline is frozen.
+     - Sizes from LEF areas, then from the first synthesis: 52,275 cells, a 128 um tile, TILES = 12
+       and a 610 x 432 um die. The outline is frozen at RTL freeze.
      - Synthesis area report (runs/). The floorplan check holds utilization to at most 52% at the frozen
        outline.
    * - R11

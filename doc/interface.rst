@@ -12,7 +12,7 @@ Every port is synchronous to ``clk`` except ``rst_n``. Cycle n is the clock peri
 edge n. An input presented in cycle n is sampled at edge n. Every output comes from a register, so an
 output "in cycle n" was loaded at edge n - 1 and is stable for the whole of cycle n.
 
-The tables are at ``TILES`` = 16. Lane buses scale with ``TILES``, and lane k uses bits 32 k + 31 to
+The tables are at ``TILES`` = 12. Lane buses scale with ``TILES``, and lane k uses bits 32 k + 31 to
 32 k of ``sample_data``, bit k of ``sample_valid`` and ``sample_window_start``, bits 4 k + 3 to 4 k of
 ``decision_data`` and bit k of ``decision_valid``.
 
@@ -24,12 +24,12 @@ port                  dir   width   edge   use
 ===================== ===== ======= ====== =========================================================
 clk                   in    1       west   core clock, and shift clock in scan shift
 rst_n                 in    1       west   asynchronous reset, active low
-sample_data           in    512     west   lane k: XI, XQ, YI, YQ in bits 32k+31:32k+24, +23:+16,
+sample_data           in    384     west   lane k: XI, XQ, YI, YQ in bits 32k+31:32k+24, +23:+16,
                                            +15:+8, +7:+0, each signed 8-bit
-sample_valid          in    16      west   the lane's sample is a pair
-sample_window_start   in    16      west   the pair is the first of a window
-decision_data         out   64      east   lane k: the pair decision, XI, XQ, YI, YQ in bits 4k+3 to 4k
-decision_valid        out   16      east   the lane's decision is valid
+sample_valid          in    12      west   the lane's sample is a pair
+sample_window_start   in    12      west   the pair is the first of a window
+decision_data         out   48      east   lane k: the pair decision, XI, XQ, YI, YQ in bits 4k+3 to 4k
+decision_valid        out   12      east   the lane's decision is valid
 config_data           in    64      south  configuration beat
 config_valid          in    1       south  the beat is valid
 config_last           in    1       south  the beat is the last of its packet
@@ -38,8 +38,8 @@ response_valid        out   1       south  the response is valid
 response_last         out   1       south  set with every response_valid, since every response is one beat
 scan_enable           in    1       south  scan shift, 0 in functional mode
 test_mode             in    1       south  test mode (clock gates open), 0 in functional mode
-scan_in               in    18      south  scan chain inputs, chains 0 to 15 through tiles 0 to 15
-scan_out              out   18      south  scan chain outputs
+scan_in               in    14      south  scan chain inputs, chains 0 to 11 through tiles 0 to 11
+scan_out              out   14      south  scan chain outputs
 ===================== ===== ======= ====== =========================================================
 
 A decision bit of 0 means the component +1, and 1 means -1, as in the sample's sign. Neither stream has
@@ -188,7 +188,7 @@ refused with BUSY if a commit is in progress in cycle c' + 1. So a COMMIT in cyc
 one in cycle d - 1 is accepted. A READ of the status word whose beat is presented in cycle c' reports bit 0
 as whether a commit is in progress in cycle c' + 1, and the count of DONE cycles up to c' + 1.
 
-Examples, for a commit in cycle 1,000 on 16 aligned lanes at full rate that are in the middle of a period
+Examples, for a commit in cycle 1,000 on 12 aligned lanes at full rate that are in the middle of a period
 whose last pair B271 is in cycle 1,300:
 
 - Every lane swaps in cycle 1,301, which carries the next period's A0. DONE is due in cycle 1,306.

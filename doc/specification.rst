@@ -2,10 +2,15 @@ Huntly-MLSE specification
 =========================
 
 Huntly-MLSE is the joint 4D maximum-likelihood sequence estimator of the coherent DSP. It takes DP-QPSK
-samples from the equalizer on 16 lanes, decodes each lane with a four-state trellis, and passes the symbol
-pair decisions to the FEC deinterleaver. The block is one top level (``mlse_top``) over ``TILES``
-hardened instances of ``mlse_tile``, one tile per lane, on ASAP7 at 1,125 MHz (889 ps) at SS, 0.63 V,
-100 C. The planned size is 16 tiles of about 24,000 cells and a top of about 12,000 cells of its own.
+samples from the equalizer on one lane per tile, decodes each lane with a four-state trellis, and passes
+the symbol pair decisions to the FEC deinterleaver. The block is one top level (``mlse_top``) over
+``TILES`` hardened instances of ``mlse_tile``, one tile per lane, on ASAP7 at 1,125 MHz (889 ps) at SS,
+0.63 V, 100 C.
+
+The plan was 16 tiles of about 24,000 cells and a top of about 12,000 cells of its own, about 396,000 in
+all. The first synthesis of the whole tile gave 52,275 cells, so ``TILES`` is 12, the count of the
+allowed 12 to 16 that comes nearest the planned total (about 640,000 cells with the top). Every number in
+this document is at 12 tiles unless it says otherwise.
 
 What is seen at the pins (ports, packets, responses, reset and the cycle of every output) is specified in
 the Huntly-MLSE interface document. This document fixes the arithmetic that the model and the RTL must agree
@@ -142,8 +147,9 @@ leaves a window period is given in the interface document (Lanes and windows). I
 period alternate A0, B0, A1, B1 and so on, and a period is abandoned after 256 cycles without a valid
 pair.
 
-The block decodes TILES x 448 / 544 pairs per cycle at full input rate, 13.18 at 16 tiles, which is
-14.8 GBd at 1,125 MHz.
+The block decodes TILES x 448 / 544 pairs per cycle at full input rate, 9.88 at 12 tiles, which is
+11.1 GBd at 1,125 MHz. The requirements' 14.8 GBd needs 16 tiles (13.18 pairs per cycle), so it is not
+met at 12. The lane structure scales to 16 tiles without change.
 
 Bank
 ~~~~
@@ -177,30 +183,39 @@ A tile takes one pair per cycle. Windows A and B alternate through one shared da
 metrics, survivors and window state exist twice.
 
 =========== ============================================================================= ==========
-stage       work                                                                           registers
+stage       work                                                                           flops
 =========== ============================================================================= ==========
 input       lane register: sample, valid, window start, swap tag                           35
-projection  \|y\|^2 and the eight projections (32 signed 8 x 8 products)                   about 160
-terms       A(x) for the 16 current pairs and K(x') for the 16 previous pairs              656
-loop 1      per state, select K and the 16 X values of its survivor variant, 64 sums,      about 860
-            saturated, and the path-metric differences
-loop 2      per next state, least branch of each predecessor, then least predecessor,      1,140
-            new path metric and survivor of the window
-output 1    best state and decision                                                        about 10
+projection  \|y\|^2 and the column sums of the sample, in carry-save form                 323
+terms       A(x) for the 16 current pairs and K(x') for the 16 previous pairs              632
+loop 1      per state, select K and the 16 X values of its survivor variant, 64 sums in    824
+            carry-save form, a 12-bit add and the saturation test
+loop 2      per next state, least branch of each predecessor, the 16 candidate path        384
+            metrics and the least predecessor
+output 1    new path metrics and survivor exchange of the window, best state, decision     1,018
 output 2    tile output register                                                           5
 =========== ============================================================================= ==========
+
+The flop counts are those of the first synthesis. The bank copies add 1,936 and the window control 39.
 
 Loop 1 and loop 2 of one window are two cycles, so a step of A sits in loop 2 while B is in loop 1, and
 nothing can be retimed out of the recursion. The survivor variant that loop 1 needs for step n comes from
 loop 2 of step n - 1 of the same window, one cycle earlier. A stage has about 720 ps after clock to output
 (72 ps), setup, 27 ps of uncertainty and 5% derate, which is about 19 LVT or 23 SLVT gate levels. So we
-keep a carry-propagate add of the path metric out of the compare:
+keep wide carry-propagate adds out of both stages:
 
-- Loop 1 ends with the saturated transition metrics and the six differences PM[p] - PM[q], p < q, read
-  as signed 14-bit values (their true size is below 4,096).
-- Loop 2 first takes the least of the four branches of each predecessor on transition metrics alone (an
-  exact 12-bit compare), then the least predecessor, comparing PM[p] - PM[q] + TMmin[p] - TMmin[q]
-  with zero. Each least-of-four is six comparators with a one-hot select, 120 comparators a tile.
+- Loop 2 keeps each state's winning branch one-hot, so loop 1's variant select is one gate from a flop.
+  Each stored cross term is inverted where its sign is negative, with the carry-in in the free bit 0 of
+  the carry vector. The three operands are summed in carry-save form, and only the low 12 bits are added.
+  Since d is never negative, saturation is a carry-free zero test of the upper 11 bits together with the
+  carry out of the 12-bit add.
+- Loop 2 takes the least of the four branches of each predecessor on transition metrics alone (an exact
+  12-bit compare), forms the 16 candidate path metrics PM[p] + TM beside it, and takes the least
+  predecessor by the sign of the 14-bit modulo difference. Each least-of-four is six comparators with a
+  one-hot select, 120 comparators a tile.
+- The new path metric is selected and the survivors exchanged in the cycle after loop 2, beside output 1.
+  When the same window's next pair follows at once (after a gap in the other window), loop 1 takes the
+  new path metric through a bypass.
 
 If placed timing falls short, the next options are a carry-save or signed-digit form of the sums
 (ASIC Implementation of Redundant Arithmetic CORDIC Processor, section 4.1, Carry Free Radix-2 Addition)
@@ -233,7 +248,7 @@ Top level
 =============================== ================================================================ ==========
 unit                            work                                                             cells
 =============================== ================================================================ ==========
-sample port registers           16 lanes of 34 bits, data behind leaf clock gates enabled by     1,500
+sample port registers           12 lanes of 34 bits, data behind leaf clock gates enabled by     1,100
                                 valid
 configuration decoder           packets on ``config_*``, one response per packet                 2,000
 coefficient banks               shadow, snapshot and active, 128 bits each                       1,000
@@ -262,7 +277,7 @@ Clocks, reset and scan
 There is one clock, ``clk``, in two modes: ``func`` at 889 ps (scan_enable = 0, test_mode = 0) and
 ``shift`` at 10 ns (scan_enable = 1, test_mode = 1).
 
-``clk`` enters at the middle of the west edge. The root buffer drives 16 clock gates, one per tile,
+``clk`` enters at the middle of the west edge. The root buffer drives 12 clock gates, one per tile,
 placed at the root, and the gated tile clocks run along the row channels to each tile. A tile clock is
 enabled during reset, while its lane is inside a window period, for 16 cycles after its lane's last valid
 pair, and from a commit until its completion. The enable is formed from registered signals only. It is
@@ -285,9 +300,9 @@ the snapshot) have no reset. The interface document gives the cycle in which eac
 transfer after reset.
 
 Full scan: every flop except the synchronizer's first stage is a scan flop. Each tile has one chain of
-about 4,800 flops on ``scan_in`` and ``scan_out`` (declared in its RTL), and the top has two chains of
-its own of about 1,300 flops each. Chains 0 to 15 pass through tiles 0 to 15, chains 16 and 17 through the
-spine. A shift of the longest chain takes 4,800 cycles, 48 us at 100 MHz. Clock gates are the kit's ICG
+about 5,200 flops on ``scan_in`` and ``scan_out`` (declared in its RTL), and the top has two chains of
+its own. Chains 0 to 11 pass through tiles 0 to 11, chains 12 and 13 through the spine. A shift of the
+longest chain takes about 5,200 cycles, 52 us at 100 MHz. Clock gates are the kit's ICG
 cell behind a wrapper with ``test_mode`` on its test enable.
 
 Floorplan and sizes
@@ -296,31 +311,36 @@ Floorplan and sizes
 Tile size
 ~~~~~~~~~
 
-We size the tile from the LEF areas. A scan flop (SDFHx1) is 0.36 um^2 and an average logic cell about
-0.11 um^2.
+The plan sized the tile from LEF areas at 24,000 cells (a scan flop, SDFHx1, is 0.36 um^2 and an average
+logic cell about 0.11 um^2), which gave about 92 um. The first synthesis of the whole tile replaces that
+estimate:
 
 =================================== ============ ==========
 part                                cells        um^2
 =================================== ============ ==========
-flops, bank copies included         4,800        1,750
-logic                               19,200       2,110
-tree and repair, 15%                             580
-total                               24,000       4,440
+flops, bank copies included         5,191        1,514
+logic                               47,084       5,432
+synthesized total                   52,275       6,946
+scan flops in place of plain ones                +379
+tree and repair, 15%                             +1,099
+total                                            8,424
 =================================== ============ ==========
 
-At 52% utilization the core is 8,540 um^2, so the tile is about 92 um square. The first synthesis sets the
-final figure, and the outline is frozen at RTL freeze.
+At 52% utilization the core is 16,200 um^2, so the tile is about 128 um square. The logic is over twice
+the plan's because the projections, the 64 sums of loop 1 and the 16 candidate path metrics of each ACS
+are built for speed, with carry-save trees and replicated selects. The flow derives the outline from the
+synthesized area in the same way, and it is frozen at RTL freeze.
 
 Die
 ~~~
 
 The spine is a full-height strip on the west edge, 30 um wide, with the sample port registers beside their
-pins, the clock root and its 16 gates at mid-height and the configuration logic at its south end beside the
-``config_*`` pins. The 4 x 4 array lies east of it. Lane k goes to tile k at row k / 4 and column k % 4,
-row 0 at the south. Channels of 12 um separate the spine from the array, the columns and the rows, and run
-along the south and north edges and east of the array. An 8 um strip on the east edge holds the decision
-port registers. With a tile of side T the die is 98 + 4 T wide and 60 + 4 T tall, 466 x 428 um at
-T = 92.
+pins, the clock root and its 12 gates at mid-height and the configuration logic at its south end beside the
+``config_*`` pins. The array of 4 columns and 3 rows lies east of it. Lane k goes to tile k at row k / 4
+and column k % 4, row 0 at the south. Channels of 12 um separate the spine from the array, the columns and
+the rows, and run along the south and north edges and east of the array. An 8 um strip on the east edge
+holds the decision port registers. With a tile of side T the die is 98 + 4 T wide and 48 + 3 T tall,
+610 x 432 um at T = 128.
 
 The sample and decision pins of a lane sit in the band of its tile's row, on the west and east edges.
 The tile's pins are all on its south edge: lane and swap tag at the west end, decisions at the east end,
@@ -339,13 +359,14 @@ decisions 445 ps output delay, responses 400 ps, against the mean clock arrival 
 period for every port in ``shift``, with a BUFx4_ASAP7_75t_L driver and 5 fF load on every port.
 
 The tile's port budgets come from the longest channel run. The lane of a column-3 tile runs from the
-spine's sample register about 360 um east and up to 330 um north. We assume about 55 ps per 100 um for a
-wire buffered every 60 um on M4 and M5 at SS, so about 380 ps with clock to output, which leaves
-the tile 889 - 380 - 27 = 480 ps. We give the tile inputs (lanes, swap tag, bank bus, reset) an input
-delay of 500 ps and its decision outputs an output delay of 500 ps, which leaves the top 389 ps from the tile
-pin to the decision port register in the east strip, against a run of at most 370 um. The bank bus and
-reset start from row registers beside each row, so their runs are shorter. These wire estimates are to be
-replaced by the top's placed figures.
+spine's sample register about 460 um east along its row's channel, since the sample pins of a lane sit in
+its row's band. We assume about 55 ps per 100 um for a wire buffered every 60 um on M4 and M5 at SS, so
+about 330 ps with clock to output, which leaves the tile 889 - 330 - 27 = 530 ps. We give the tile inputs
+(lanes, swap tag, bank bus, reset) an input delay of 500 ps and its decision outputs an output delay of
+500 ps, which leaves the top 389 ps from the tile pin to the decision port register in the east strip,
+against a run of at most 430 um (about 240 ps). The bank bus and reset start from row registers beside
+each row, so their runs are shorter. The wire figure is an estimate, to be replaced by the top's placed
+figures.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
