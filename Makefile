@@ -1,0 +1,130 @@
+# Huntly-MLSE implementation flow
+
+LEVEL ?= mlse_tile
+THREADS ?= 4
+RTL_FILES ?=
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+export FLOW_HOME ?= /opt/orfs/flow
+
+BUILD := build/$(LEVEL)
+SYNTH := build/synth/$(LEVEL)
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+
+LIBRARY := $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl)
+SETTINGS := flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL)/*.sdc)
+
+export FLOW_LEVEL := $(LEVEL)
+export FLOW_BUILD := $(BUILD)
+export SYNTH_DIR := $(SYNTH)
+export THREADS
+export RTL_FILES
+
+# The RTL list comes from the level's synthesis settings, so that make and Yosys read the same files.
+RTL := $(shell FLOW_LEVEL=$(LEVEL) RTL_FILES="$(RTL_FILES)" tclsh flow/lib/rtl_files.tcl)
+ifneq ($(filter RTL_LIST_ERROR:,$(RTL)),)
+$(error $(RTL))
+endif
+
+.PHONY: all synth floorplan pins power global_place resize place clock route ci-flow check-floorplan check-cases clean-level FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pins: $(BUILD)/3_pins.odb
+power: $(BUILD)/4_power.odb
+global_place: $(BUILD)/5_global_place.odb
+resize: $(BUILD)/6_resize.odb
+place: $(BUILD)/7_detail_place.odb
+clock: $(BUILD)/8_clock.odb
+route: $(BUILD)/9_route.odb
+
+# A stamp holds the content hash of a stage's inputs and is rewritten only when that hash changes, so a stage
+# runs again when an input's content changes, whatever its date.
+define write_stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(sort $(2)) > $(1).new
+	@echo "RTL_FILES=$(RTL_FILES)" >> $(1).new
+	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); echo "stamp $(notdir $(1)) changed"; fi
+endef
+
+# synthesis
+SYNTH_INPUTS := $(RTL) flow/synth/synth.tcl flow/lib/kit.tcl flow/lib/rtl_files.tcl flow/$(LEVEL)/synth.tcl
+
+$(STAMPS)/1_synth.sha: FORCE
+	$(call write_stamp,$@,$(SYNTH_INPUTS))
+
+# Yosys writes its netlist and reports under build/synth; the netlist is then the level's first stage.
+$(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha
+	@mkdir -p $(SYNTH) $(LOGS)
+	@echo "1_synth: $(LEVEL)"
+	@start=$$(date +%s); $(YOSYS) -c flow/synth/synth.tcl > $(LOGS)/1_synth.log 2>&1 \
+		|| { tail -20 $(LOGS)/1_synth.log; exit 1; }; echo "1_synth: $$(( $$(date +%s) - start )) s" | tee $(LOGS)/1_synth.time
+	cp $(SYNTH)/1_synth.v $@
+	@grep -E '^ +[0-9]+ .* cells$$|Chip area' $(SYNTH)/stat.txt
+
+# OpenROAD stages: name, input database and script
+define stage_rule
+$(STAMPS)/$(1).sha: $(2) FORCE
+	$$(call write_stamp,$$@,$(2) flow/$(LEVEL)/$(3).tcl $(LIBRARY) $(SETTINGS))
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).sha
+	@mkdir -p $(LOGS)
+	@echo "$(1): flow/$(LEVEL)/$(3).tcl"
+	@start=$$$$(date +%s); FLOW_STAGE=$(1) $(OPENROAD) -exit -no_init -threads $(THREADS) flow/$(LEVEL)/$(3).tcl \
+		> $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
+		echo "$(1): $$$$(( $$$$(date +%s) - start )) s" | tee $(LOGS)/$(1).time
+	@test -f $$@
+	@cat $(BUILD)/reports/$(1).figures 2>/dev/null || true
+endef
+
+$(eval $(call stage_rule,2_floorplan,$(BUILD)/1_synth.v,floorplan))
+$(eval $(call stage_rule,3_pins,$(BUILD)/2_floorplan.odb,pins))
+$(eval $(call stage_rule,4_power,$(BUILD)/3_pins.odb,power))
+$(eval $(call stage_rule,5_global_place,$(BUILD)/4_power.odb,global_place))
+$(eval $(call stage_rule,6_resize,$(BUILD)/5_global_place.odb,resize))
+$(eval $(call stage_rule,7_detail_place,$(BUILD)/6_resize.odb,detail_place))
+$(eval $(call stage_rule,8_clock,$(BUILD)/7_detail_place.odb,clock))
+$(eval $(call stage_rule,9_route,$(BUILD)/8_clock.odb,route))
+
+# floorplan and scan check on the placed database
+check-floorplan: $(BUILD)/7_detail_place.odb
+	CHECK_DB=$< CHECK_SETUP=flow/$(LEVEL)/setup.tcl CHECK_LIMITS=signoff/$(LEVEL).limits.toml $(OPENROAD) -exit -no_init -threads $(THREADS) \
+		scripts/check_floorplan.tcl
+
+# CI: the flow through global placement, its checks and the floorplan check
+ci-flow: $(BUILD)/5_global_place.odb
+	CHECK_DB=$< FLOW_STAGE=ci_checks $(OPENROAD) -exit -no_init -threads $(THREADS) flow/lib/ci_checks.tcl
+	CHECK_DB=$< CHECK_SETUP=flow/$(LEVEL)/setup.tcl CHECK_LIMITS=signoff/$(LEVEL).limits.toml $(OPENROAD) -exit -no_init -threads $(THREADS) \
+		scripts/check_floorplan.tcl
+
+# The floorplan_bad case must be rejected by both checks, each for every reason listed here.
+CASE := tests/cases/floorplan_bad
+CASE_LOGS := build/$(LEVEL)/cases
+CASE_ENV := CHECK_DB=$(CASE).def CHECK_SETUP=$(CASE).setup.tcl CHECK_LIMITS=signoff/mlse_tile.limits.toml \
+	CHECK_LEFS=$(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x21.lef FLOW_BUILD=$(CASE_LOGS)
+FLOORPLAN_REASONS := outline: utilization: keep-outs: macros: "supply pins:" pins: layers: scan:
+CI_REASONS := constraints: supplies: macro
+
+define expect_rejection
+	@mkdir -p $(CASE_LOGS)
+	@if $(CASE_ENV) $(1) > $(CASE_LOGS)/$(2).log 2>&1; then \
+		echo "$(2): the check passed the bad case"; exit 1; fi
+	@for reason in $(3); do grep -q "^FAIL $$reason" $(CASE_LOGS)/$(2).log \
+		|| { echo "$(2): no failure for $$reason"; exit 1; }; done
+	@grep '^FAIL' $(CASE_LOGS)/$(2).log
+endef
+
+check-cases:
+	$(call expect_rejection,$(OPENROAD) -exit -no_init -threads 1 scripts/check_floorplan.tcl,check_floorplan,$(FLOORPLAN_REASONS))
+	$(call expect_rejection,FLOW_STAGE=ci_checks $(OPENROAD) -exit -no_init -threads 1 flow/lib/ci_checks.tcl,ci_checks,$(CI_REASONS))
+	$(call expect_rejection,CHECK_SDC=$(CASE)_open.sdc FLOW_STAGE=ci_checks $(OPENROAD) -exit -no_init -threads 1 \
+		flow/lib/ci_checks.tcl,ci_checks_open,"timing setup:")
+	@echo "check-cases: both checks rejected the bad case for every listed reason"
+
+clean-level:
+	rm -rf $(BUILD) $(SYNTH)

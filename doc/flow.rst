@@ -1,0 +1,162 @@
+Implementation flow
+===================
+
+Each level of Huntly-MLSE is taken from its RTL to a routed database by Yosys and OpenROAD, driven by the
+Makefile at the root of the repository. A level is picked with ``LEVEL`` (``mlse_tile`` by default,
+``mlse_top`` for the top), and every stage of it has a script of its own in ``flow/LEVEL/``. The scripts
+share a small library in ``flow/lib/`` (kit files, stage databases, constraints, reports and the CI checks)
+and the scan scripts in ``flow/scan/``. The kit's files are read in place from ``$FLOW_HOME/platforms/asap7``.
+
+Running the flow
+----------------
+
+All targets run from the root of the repository. ``THREADS`` sets the thread count of every OpenROAD run
+(4 by default), and ``RTL_FILES`` can replace the level's RTL list for a trial.
+
+=============================== =====================================================================
+target                          result
+=============================== =====================================================================
+``make synth``                  ``build/LEVEL/1_synth.v``, with reports in ``build/synth/LEVEL/``
+``make floorplan``, ``pins``,   the database of that stage and of every stage before it
+``power``, ``global_place``,
+``resize``, ``place``,
+``clock``, ``route``
+``make ci-flow``                the flow through global placement, then the CI checks and the
+                                floorplan check on ``5_global_place.odb``
+``make check-floorplan``        the floorplan check on ``7_detail_place.odb``
+``make check-cases``            both checks on the bad case in ``tests/cases``, which they must reject
+``make clean-level``            removes ``build/LEVEL`` and ``build/synth/LEVEL``
+=============================== =====================================================================
+
+For example ``make place THREADS=8`` builds the placed tile, and ``make ci-flow LEVEL=mlse_tile`` is the
+CI run of the tile.
+
+A stage runs again when the content of one of its inputs changes, not its date. Before each stage make
+writes a stamp under ``build/LEVEL/stamps/`` with the SHA-256 of the stage's script, the library, the
+level's settings and constraints and the database it starts from, and rewrites it only when that list
+changes. Since the stamp of a stage holds the hash of the previous stage's output, a stage that runs again
+and writes the same database leaves the later stages alone. The RTL list and the synthesis settings feed
+only the synthesis stamp, so a change of placement settings never resynthesizes.
+
+Stages
+------
+
+Every OpenROAD stage opens the previous database, reads the Liberty views of both corners (SS for setup,
+FF for hold, LVT, SLVT and RVT) and the level's constraints, and writes ``build/LEVEL/N_STAGE.odb`` with
+the ``.sdc`` it used. Its log is ``build/LEVEL/logs/N_STAGE.log``, and its text reports and figures
+(``N_STAGE.figures``, one figure a line) go to ``build/LEVEL/reports/``.
+
+================= ======================= ================================================================
+stage             script                  work
+================= ======================= ================================================================
+1_synth           ``flow/synth/synth.tcl`` Yosys: read_slang, coarse synthesis without the kit's adder
+                                          map, flops named after their registers, flops mapped to LVT
+                                          DFFHQN, logic mapped by ABC to LVT for the level's delay target
+2_floorplan       ``floorplan.tcl``       outline from the netlist area, rows and tracks, scan swap, tie
+                                          cells, taps and endcaps
+3_pins            ``pins.tcl``            signal pins by group on the level's edges
+4_power           ``power.tcl``           power grid and its connectivity check
+5_global_place    ``global_place.tcl``    initial placement, scan enable tree, timing-driven global
+                                          placement, scan chain stitched by location
+6_resize          ``resize.tcl``          port buffers, electrical repair, two passes of setup repair at
+                                          SS with FF loaded
+7_detail_place    ``detail_place.tcl``    legal placement, grid check, placement reports, global route
+                                          congestion
+8_clock           ``clock.tcl``           clock tree, constraints read again against the tree, setup and
+                                          hold repair, legal placement
+9_route           ``route.tcl``           global route, detailed route and antenna check (the kit has no
+                                          antenna diode to repair with)
+================= ======================= ================================================================
+
+The placement stages report, in ``N_STAGE.figures``: instances, core cells, cell area with taps, core area,
+utilization, SLVT share, worst setup slack and TNS at SS, worst hold slack at FF, and the worst slack and
+logic levels into each register group that ``register_groups`` in ``setup.tcl`` names by instance (for
+the tile, loop 1, loop 2 and the survivors). ``N_STAGE.groups.txt`` holds those paths in full.
+``7_detail_place`` adds the global route usage and overflow, with the router's table in
+``7_detail_place.global_route.txt``.
+
+Synthesis takes its RTL list and delay target from ``flow/LEVEL/synth.tcl``. Settings that several stages
+or the checks use (layers, pins, scan ports, utilization) are in ``flow/LEVEL/setup.tcl``, and a setting
+that only one stage uses is set in that stage's script.
+
+The flow reads the ``func`` constraints of the level with ``scan_enable`` and ``test_mode`` free, so that
+timing repair also sees the scan paths. Sign-off reads each mode's constraints as they stand. After the
+clock tree the constraints are read again with ``::clock_tree_built`` set, so the port budgets count from
+the tree's mean arrival.
+
+The resizer fixes its choice of cells once a session. So SLVT is held back by the order of the repair moves:
+the first pass sizes, buffers and clones in LVT and swaps a cell to SLVT only where they fall short, and a
+second pass with the swap first takes what is left. Flops and clock gates stay LVT.
+
+The tile
+--------
+
+The outline is square and sized from the synthesized netlist. The floorplan stage adds the area of the
+scan twins to the netlist area, adds 15% for the clock tree and timing repair, adds the taps and endcaps,
+and divides by the target utilization of 52%. The core side is rounded up to two rows (0.54 um), and the
+die is the core with a margin of 1.08 um on every side. The stage prints each step. For the first
+synthesis of the tile it gave:
+
+.. code-block:: text
+
+    floorplan: netlist 6946.3 um2 with 5191 flops, scan twins add 378.4 um2
+    floorplan: with 15% for tree and repair and 2370 taps, 8492.2 um2 of cells
+    floorplan: core side 127.98 um at 52% derived, 127.98 um used, die 130.14 um square
+
+Once the outline is frozen, its core side goes in ``frozen_core_um`` in ``flow/mlse_tile/setup.tcl``, and
+the stage then uses it and still prints the derived side.
+
+Every pin is on the south edge, on M5, in five groups from west to east. The pins of a group keep their
+order, and each bus is in bit order.
+
+=========== ================ ======================================================
+group       part of the edge ports
+=========== ================ ======================================================
+lane        0 to 26%         ``lane_data``, ``lane_valid``, ``lane_window_start``, ``bank_swap``
+control     26 to 34%        ``rst_n``, ``scan_enable``, ``test_mode``, ``scan_in``
+bank        34 to 74%        ``bank_data``, ``bank_valid``, ``bank_index``
+scan end    74 to 80%        ``scan_out``
+decision    80 to 100%       ``decision_data``, ``decision_valid``
+=========== ================ ======================================================
+
+``clk`` sits at the middle of the south edge. The grid has M1 and M2 rails on every row, M5 and M6 straps at
+a pitch of 5.4 um (20 rows) and the supply pins ``VDD`` and ``VSS`` on the M6 straps, where the top's M7
+straps join them. Taps stand at most 25 um apart in every row, with endcaps at both ends. Signals route on
+M2 to M6 and clocks on M4 to M6.
+
+Scan swaps every flop for its SDFH twin right after the floorplan, with ``SE`` on ``scan_enable``. In
+global placement the initial placement runs first, and ``flow/scan/enable_tree.tcl`` then builds the scan
+enable's tree by location: the flops of each stripe of 10.8 um are taken in runs of 24 along the stripe,
+each run on a BUFx4 at its centre, each stripe's buffers on a BUFx12f and the stripes on a BUFx16f above the
+port. The timing-driven placement that follows sees that tree. Left to the placer's own repair, the
+enable of 5,191 flops became a chain of 20 buffers and arrived 1.1 ns after the port.
+
+After global placement the chain is stitched from ``scan_in`` to ``scan_out``, whose tie cell from the RTL is
+removed. It takes the flops of one clock net after another, the nets from west to east, and within a net
+runs up and down the same stripes from west to east. Flops behind different clock gates see up to about
+200 ps of skew, so a link between them needs hold buffers: stitched by location alone, the tile had 1,945 of
+its 2,478 hold buffers on scan inputs. Each link inverts, since SDFHx1 has only ``QN``. The tile has no
+synchronizer, so no flop is exempt.
+
+Checks
+------
+
+``make ci-flow`` fails on any of these, in ``flow/lib/ci_checks.tcl`` on the globally placed database:
+
+- a constraint whose name matches nothing, since every warning while the SDC is read is taken as an error;
+- an unconstrained endpoint, an unclocked register or a combinational loop (``check_setup``);
+- a macro that is not placed, lies outside the core, is turned by 90 degrees or overlaps another;
+- a supply pin that is not on ``VDD`` or ``VSS``, or a grid that is not in one piece.
+
+It then runs ``scripts/check_floorplan.tcl``, which holds the database and the settings to the floorplan
+and scan targets: a square outline (and the frozen core side once set), utilization at most 52% with taps,
+every cell centre inside the core and none on a placement blockage, macros turned only by flips, every
+signal port on its edge with the groups in order and ``clk`` near the middle, supply pins on M6, no signal
+layer above the limits file's top layer, and one chain from ``scan_in`` through every flop but the exempt
+ones to ``scan_out``, with ``scan_enable`` on every ``SE``.
+
+``make check-cases`` runs both checks on ``tests/cases/floorplan_bad.def``, five cells and a macro with at
+least one fault of every kind above, and fails unless each check rejects it for every listed reason.
+
+From an empty build folder ``make ci-flow`` took 10 minutes for the tile at 4 threads, most of it in global
+placement (7 minutes).

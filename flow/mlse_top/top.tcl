@@ -1,0 +1,238 @@
+# Procedures of the mlse_top stages: tile views, the stage opener and the top's own figures
+
+proc read_tile_lef {} {
+    if {![file exists $::tile_lef]} { error "tile views: no LEF at $::tile_lef" }
+    read_lef $::tile_lef
+}
+
+# The tile has one Liberty file a corner, written in a session of its own, so each is read into its corner.
+proc read_tile_liberty {} {
+    foreach {corner file} $::tile_liberty {
+        if {![file exists $file]} { error "tile views: no $corner Liberty at $file" }
+        read_liberty -corner $corner $file
+    }
+}
+
+proc open_top_stage {stage} {
+    read_kit_liberty
+    read_tile_liberty
+    read_db [stage_file $stage odb]
+    set_cell_choices
+    set_layers
+    read_constraints
+}
+
+# tile instances by lane, found by name
+proc tile_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::tile_master} continue
+        if {![regexp $::tile_instance_pattern [$inst getName] -> lane]} {
+            error "tiles: $::tile_master instance [$inst getName] has no lane in its name"
+        }
+        if {[dict exists $found $lane]} { error "tiles: two instances of lane $lane" }
+        dict set found $lane $inst
+    }
+    set lanes [expr {$::tile_columns * $::tile_rows}]
+    if {[dict size $found] != $lanes} {
+        error "tiles: [dict size $found] instances of $::tile_master, expected $lanes"
+    }
+    set ordered {}
+    foreach lane [lsort -integer [dict keys $found]] {
+        dict set ordered $lane [dict get $found $lane]
+    }
+    return $ordered
+}
+
+# floorplan regions by x: the spine, the array with its channels, and the east strip
+proc top_region {x} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set die_width [expr {double([[[ord::get_db_block] getDieArea] dx]) / $units}]
+    if {$x < $::spine_width_um * $units} { return spine }
+    if {$x >= ($die_width - $::decision_strip_um) * $units} { return strip }
+    return channels
+}
+
+# The top's own cells and their use of the rows in each region. Taps and endcaps count towards use but not
+# as cells; the tiles count as neither.
+proc report_top_state {} {
+    set block [ord::get_db_block]
+    set stage $::stage
+    set units [$block getDbUnitsPerMicron]
+    set area {spine 0.0 channels 0.0 strip 0.0}
+    set rows {spine 0.0 channels 0.0 strip 0.0}
+    set cells {spine 0 channels 0 strip 0}
+    set channel_logic 0
+    set report [open $::report_dir/$stage.channel_cells.txt w]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set type [$master getType]
+        if {![string match CORE* $type]} continue
+        set box [$inst getBBox]
+        set region [top_region [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set cell_area [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $units / $units}]
+        dict set area $region [expr {[dict get $area $region] + $cell_area}]
+        if {$type in {CORE_WELLTAP CORE_SPACER}} continue
+        dict incr cells $region
+        if {$region eq "channels"} {
+            puts $report "[$inst getName] [$master getName]"
+            if {![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} { incr channel_logic }
+        }
+    }
+    close $report
+    set die_width [expr {double([[$block getDieArea] dx]) / $units}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set height [expr {double([$box yMax] - [$box yMin]) / $units}]
+        set low [expr {double([$box xMin]) / $units}]
+        set high [expr {double([$box xMax]) / $units}]
+        foreach {region from to} [list spine 0 $::spine_width_um channels $::spine_width_um \
+            [expr {$die_width - $::decision_strip_um}] strip [expr {$die_width - $::decision_strip_um}] $die_width] {
+            set overlap [expr {min($high, $to) - max($low, $from)}]
+            if {$overlap > 0} { dict set rows $region [expr {[dict get $rows $region] + $overlap * $height}] }
+        }
+    }
+    record_figure top_cells [expr {[dict get $cells spine] + [dict get $cells channels] + [dict get $cells strip]}]
+    foreach region {spine strip channels} {
+        record_figure ${region}_cells [dict get $cells $region]
+        set share [expr {[dict get $rows $region] > 0 ? [dict get $area $region] / [dict get $rows $region] : 0.0}]
+        record_figure ${region}_utilization [format %.4f $share]
+    }
+    record_figure channel_cells_not_buffers $channel_logic
+}
+
+# Channel use at global route. At the middle of every tile column (row channels) and tile row (column
+# channels), the nets whose guides cross on a channel layer are set against the tracks of those layers in the
+# channel that no supply strap covers.
+proc report_channel_use {} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set units [$block getDbUnitsPerMicron]
+    global_route -allow_congestion -congestion_report_file $::report_dir/$::stage.congestion.rpt
+
+    set tiles [tile_instances]
+    set boxes {}
+    dict for {lane inst} $tiles { dict set boxes $lane [$inst getBBox] }
+    set die [$block getDieArea]
+    set columns $::tile_columns
+    set rows $::tile_rows
+
+    # channel spans, in database units
+    set cuts {}
+    for {set row 0} {$row <= $rows} {incr row} {
+        set low [expr {$row == 0 ? [$die yMin] : [[dict get $boxes [expr {($row - 1) * $columns}]] yMax]}]
+        set high [expr {$row == $rows ? [$die yMax] : [[dict get $boxes [expr {$row * $columns}]] yMin]}]
+        for {set column 0} {$column < $columns} {incr column} {
+            set tile [dict get $boxes [expr {min($row, $rows - 1) * $columns + $column}]]
+            set at [expr {([$tile xMin] + [$tile xMax]) / 2}]
+            lappend cuts [list row_$row column_$column HORIZONTAL $at $low $high]
+        }
+    }
+    for {set column 0} {$column <= $columns} {incr column} {
+        set low [expr {$column == 0 ? round($::spine_width_um * $units) \
+            : [[dict get $boxes [expr {$column - 1}]] xMax]}]
+        set high [expr {$column == $columns ? [$die xMax] - round($::decision_strip_um * $units) \
+            : [[dict get $boxes $column] xMin]}]
+        for {set row 0} {$row < $rows} {incr row} {
+            set tile [dict get $boxes [expr {$row * $columns + min($column, $columns - 1)}]]
+            lappend cuts [list column_$column row_$row VERTICAL [expr {([$tile yMin] + [$tile yMax]) / 2}] $low $high]
+        }
+    }
+
+    # layers along each kind of channel, and the supply straps on them
+    set layers {}
+    foreach {direction names} $::channel_layers {
+        foreach name $names {
+            set layer [$tech findLayer $name]
+            if {$layer eq "NULL" || [$layer getDirection] ne $direction} {
+                error "channels: $name is not a $direction layer"
+            }
+            dict lappend layers $direction $layer
+        }
+    }
+    set straps {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                dict lappend straps [[$box getTechLayer] getName] $shape
+            }
+        }
+    }
+
+    # guides by layer
+    set guides {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getId]]
+            dict lappend guides [[$guide getLayer] getName] $shape
+        }
+    }
+
+    set report [open $::report_dir/$::stage.channels.txt w]
+    puts $report [format "%-10s %-10s %8s %8s %6s" channel at nets tracks use]
+    set worst {row 0.0 column 0.0}
+    foreach cut $cuts {
+        lassign $cut channel place direction at low high
+        set nets {}
+        set tracks 0
+        foreach layer [dict get $layers $direction] {
+            set name [$layer getName]
+            set grid [$block findTrackGrid $layer]
+            set lines [expr {$direction eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+            set covered {}
+            foreach strap [expr {[dict exists $straps $name] ? [dict get $straps $name] : {}}] {
+                lassign $strap x_low y_low x_high y_high
+                if {$direction eq "HORIZONTAL"} {
+                    if {$at < $x_low || $at > $x_high || $y_high < $low || $y_low > $high} continue
+                    lappend covered [list $y_low $y_high]
+                } else {
+                    if {$at < $y_low || $at > $y_high || $x_high < $low || $x_low > $high} continue
+                    lappend covered [list $x_low $x_high]
+                }
+            }
+            foreach line $lines {
+                if {$line < $low || $line > $high} continue
+                set free 1
+                foreach span $covered {
+                    if {$line >= [lindex $span 0] && $line <= [lindex $span 1]} { set free 0; break }
+                }
+                incr tracks $free
+            }
+            if {![dict exists $guides $name]} continue
+            foreach guide [dict get $guides $name] {
+                lassign $guide x_low y_low x_high y_high id
+                if {$direction eq "HORIZONTAL"} {
+                    if {$at < $x_low || $at >= $x_high || $y_high <= $low || $y_low >= $high} continue
+                } else {
+                    if {$at < $y_low || $at >= $y_high || $x_high <= $low || $x_low >= $high} continue
+                }
+                dict set nets $name,$id 1
+            }
+        }
+        set use [expr {$tracks ? double([dict size $nets]) / $tracks : 1.0}]
+        set kind [lindex [split $channel _] 0]
+        dict set worst $kind [expr {max([dict get $worst $kind], $use)}]
+        puts $report [format "%-10s %-10s %8d %8d %6.3f" $channel $place [dict size $nets] $tracks $use]
+    }
+    close $report
+    record_figure row_channel_use_max [format %.3f [dict get $worst row]]
+    record_figure column_channel_use_max [format %.3f [dict get $worst column]]
+
+    set congested 0
+    foreach net [$block getNets] {
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} { incr congested }
+        }
+    }
+    record_figure congested_guides $congested
+}
+
+# a flop of the kit, known by its clock and data output pins
+proc is_flop {master} {
+    if {[$master findMTerm CLK] eq "NULL"} { return 0 }
+    return [expr {[$master findMTerm QN] ne "NULL" || [$master findMTerm Q] ne "NULL"}]
+}
