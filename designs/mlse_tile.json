@@ -50,7 +50,9 @@
       "+test=config_errors",
       "+test=metric_corners",
       "+test=wake_gaps",
-      "+test=post_cursor"
+      "+test=post_cursor",
+      "+test=low_snr",
+      "+test=pause_resume"
     ]
   },
   "flow": {

@@ -49,7 +49,9 @@
       "+test=config_errors",
       "+test=metric_corners",
       "+test=wake_gaps",
-      "+test=post_cursor"
+      "+test=post_cursor",
+      "+test=low_snr",
+      "+test=pause_resume"
     ]
   },
   "flow": {

@@ -25,7 +25,7 @@ the decoder's window start state. ``stimulus.py`` places pairs and packets on th
 Model tests
 -----------
 
-The tests use unittest, since pytest is not installed, and take about 8 s::
+The tests use unittest, since pytest is not installed, and take about 12 s::
 
     python3 -m unittest discover -s model/tests -t .
 
@@ -40,7 +40,8 @@ The tests use unittest, since pytest is not installed, and take about 8 s::
      - The split against exact complex distances for 26 banks, 3 samples each and all 256 (x, x')
        pairs, and the specification's worked example. E0, E1 and X from the expanded bank against
        direct computation for every pair. The ranges of the width table, with extreme banks and
-       samples. Bank field positions and beats.
+       samples. The largest energies over every corner of the coefficient box, which show that only
+       e0[0] and e1[0] can set bit 19. Bank field positions and beats.
      - R2
    * - test_decoder
      - Decisions equal to those of a separate plain decoder (whole paths, exact distances, one
@@ -58,20 +59,27 @@ The tests use unittest, since pytest is not installed, and take about 8 s::
    * - test_vectors
      - Field positions of the vector files, a generated file replayed through the model, the
        freshness check, and every decision of the committed post_cursor run against the plain decoder.
-     -
+       The layouts of low_snr (ties below saturation, gaps on every lane, close branch metrics) and
+       pause_resume (every first period abandoned, one swap cycle for all lanes, decisions that a
+       decoder without the window start state gets wrong).
+     - R11
 
 Every test was seen to fail once against a copy of the model with one rule broken on purpose (for
 example ties to the highest candidate, a survivor depth of 33, DONE one cycle late, the error checks
 in another order) or, for the file tests, with a broken encoder, a broken freshness check or one
 decision bit flipped in a copy of the vectors. At 12 lanes the file tests were seen to fail again with
 two fields swapped or one widened in the encoder and with a decision flipped in the vectors, the pin
-tests with a block of 11 lanes, and the generator on a lane count of 14. Those copies are not kept.
+tests with a block of 11 lanes, and the generator on a lane count of 14. The layout tests of low_snr
+and pause_resume were seen to fail with samples up to 40 on the zero bank, with the workload's bank in
+place of the unit and small taps, with H1 turned by a quarter on the Y polarization of the differential
+channel and with random in-phase bits in its periods. The energy corner test failed with a corner value
+of 128. Those copies are not kept.
 
 Vector runs
 -----------
 
 ``model/make_vectors.py`` writes NAME.stim and NAME.expect into ``tests/cases/`` for every run. The
-seeds are fixed, so the files are reproducible, and the generation takes about 8 s. Every file is
+seeds are fixed, so the files are reproducible, and the generation takes about 11 s. Every file is
 regenerated with::
 
     python3 model/make_vectors.py
@@ -183,12 +191,130 @@ accepting cycle, which is answered with RESYNC in cycle 11.
      - 9
      - Two periods with a strong post-cursor tap at high SNR, each on its own bank.
      - R1, R2
+   * - low_snr
+     - 1,872
+     - 16,128
+     - 9
+     - A period on the zero bank with sample components of at most 24 in magnitude, where all 16
+       candidates tie below saturation. Then a period with H0 = H1 = I and noise of sigma 1.5, and one
+       on taps of 2 and less with noise of sigma 3, both about the size of the signal, the second with
+       a quarter of the slots empty on every lane. In about one step of four two branches of one
+       predecessor lie within 2 of each other (one in a thousand in the workload), so the branch and
+       predecessor compares are tested near their ties.
+     - R1, R11
+   * - pause_resume
+     - 832
+     - 1,170
+     - 10
+     - Every lane stops in the middle of window A or B and its period is abandoned. A stray pair
+       without window start on every idle lane ahead of the arming of a commit, then new periods on a
+       differential channel (H1 = -H0) with the in-phase bits held at 0. There the four states tie on
+       every step, so only the window start state makes state 0 the best and its decisions right.
+     - S1, R11
 
-Together the runs take 11,815 cycles. The generator lays each run out from the model's own lane
+Together the runs take 14,519 cycles. The generator lays each run out from the model's own lane
 trackers and commit log, and stops when a period starts anywhere other than where it was placed or is
-decoded with a different bank from the one its data was made for. Lanes that a run names by position
+decoded with a different bank from the one its data was made for. pause_resume also stops when a stray
+pair comes before its lane is idle or a lane swaps outside the arming cycle, and was seen to do so with
+the arming 20 cycles earlier and with window start on one stray pair. Lanes that a run names by position
 follow ``TILES`` (the last lane, the last four, a quarter of the lanes), and with ``TILES`` set to 16 in
 a copy of the model the generator gave the earlier 16-lane files again, equal in every vector line.
+
+Mutants
+-------
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in control logic, and the bar
+is 26 and 14 caught. Only the draw of the default seed has been run. With the nine runs up to post_cursor
+it caught 24 of 30 and 15 of 20. The runs low_snr and pause_resume were added for the survivors that a
+test can reach, and the check now catches 28 of 30 and 16 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 12 18
+
+   * - mutant
+     - change
+     - before
+     - after
+   * - 3
+     - Tile 4 never applies the window start state (bit 3 of the step stuck at 1 in its zero test).
+     - survived
+     - pause_resume
+   * - 4
+     - Tile 3, ACS 2: the least path metric of a predecessor is 4 low when branch 1 wins and bit 2 is
+       set.
+     - survived
+     - low_snr
+   * - 17
+     - Tile 11, ACS 3: the clock gate enable of the window-A path metric is inverted.
+     - survived
+     - pause_resume, low_snr
+   * - 28
+     - Tile 4, ACS 1, predecessor 1: bit 1 of branch 0's metric stuck at 1 in its compare with
+       branch 3.
+     - survived
+     - low_snr
+   * - 107
+     - The top's tracker of lane 5 takes any valid pair while idle, so a stray pair delays the lane's
+       swap and the DONE response.
+     - survived
+     - pause_resume
+
+Mutant 3 needs a window whose decisions depend on its start state, which random data hardly gives
+because every state can be reached from every state. In the differential periods of pause_resume the
+tile keeps the path metrics of the abandoned window, where state 3 leads, and decodes every in-phase bit
+as 1. Mutant 17 needs a gap inside a window, since at full rate the stored path metric is never read,
+and no earlier run had gaps on the last lane. Mutants 4 and 28 only change a compare within 4 and
+within 2 of a tie, which the noisy runs with their large taps never reach.
+
+The six survivors below change no output that the testbench sees, so no test can catch them. The check
+did not try to prove them equivalent because the design is too large, so the reasons are our own
+reading of the RTL. The runs that abandon periods and idle lanes pass with 12, 90 and 97 in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - mutant
+     - change
+     - why no output changes
+   * - 9
+     - Tile 6: bit 11 of beat 4 of the shadow copy stuck at 0 (bank bit 267, bit 19 of e1[2]).
+     - The bit is never 1, as shown below.
+   * - 12
+     - Bit 2 of lane 5's hold counter stuck at 1 after the decrement, so the counter never reaches 0
+       and tile 5's clock never stops.
+     - Power only, as shown below.
+   * - 90
+     - Tile 3's tracker keeps its position register when a period is abandoned.
+     - The position is read only inside a period, and the pair that starts the next period
+       overwrites it first.
+   * - 97
+     - Tile 7's gap counter counts every slot without a taken pair inside a period (the !slot_valid
+       term is lost).
+     - Inside a period every valid slot is a taken pair, which has priority.
+   * - 98
+     - The bank bus valid of row 1 is not cleared in reset.
+     - At most one beat of a broadcast cut by the reset is written, as shown below.
+   * - 103
+     - The energy unit's pipeline gate enable lacks partial_valid.
+     - The 80 operand steps of a commit issue in consecutive cycles, so vector_valid or
+       product_valid is set whenever partial_valid is.
+
+e1[2] is the energy of H1 x for the X symbol in quadrant 0 and the Y symbol in quadrant 2, which is
+``2 |h_xx - h_xy|^2 + 2 |h_yx - h_yy|^2`` over the entries of H1. Each difference has real and imaginary
+parts of at most 255 in magnitude, so e1[2] is at most 8 x 255^2 = 520,200, below 2^19 = 524,288. The
+model's search over every corner of the coefficient box gives the same largest value, and only e0[0]
+and e1[0] reach 2^19.
+
+With mutant 12, tile 5's clock runs while its lane is idle. Without a valid pair, a bank beat or a swap
+tag, every tile register keeps or recomputes the value it holds, so the outputs are the same and only
+the idle power rises. The testbench has no view of power.
+
+With mutant 98, the row 1 register follows the energy unit's beat valid, which is cleared by the same
+reset, one cycle late. So a reset in the middle of a broadcast writes at most one more beat of that
+broadcast into the shadow copies of row 1. A reset cancels the commit, and the next commit rewrites all
+15 beats before any active register loads from the shadow copy.
 
 Readings of the specification
 -----------------------------

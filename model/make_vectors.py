@@ -26,15 +26,26 @@ ZERO = [0] * 16
 SATURATING = [-128] * 8 + [127, -128] * 4
 # c0_YQ equals c1_YI, so (x, x'(1)) and (x with YQ flipped, x'(0)) give the same sample (R11)
 AMBIGUOUS = [40, 0, 0, 0, 0, 0, 40, 0, 20, 0, 0, 0, 0, 0, 0, 40]
+# H0 = H1 = I and small taps, so that with noise of the same size the metrics stay small and many compares
+# are close
+UNIT = [1, 0, 0, 0, 0, 0, 1, 0, 1, 0, 0, 0, 0, 0, 1, 0]
+WEAK = [2, 1, 0, 0, 0, 0, 2, -1, 1, 0, 0, 1, 0, 0, 1, 0]
+# H1 = -H0, so a sample shows only x - x', and a lane whose in-phase bits never change ties the four states
+DIFFERENTIAL = [40, 0, 0, 0, 0, 0, 40, 0, -40, 0, 0, 0, 0, 0, -40, 0]
 
 NOISY = 14.0
 HIGH_SNR = 1.5
+LOW_SNR = 3.0
+LOW_SNR_UNIT = 1.5
+# sample limit that keeps |y|^2 below 4,096
+SMALL_SAMPLE = 24
 
 # Every field of a vector word is whole hex digits, so the lane count must be a multiple of 4.
 if TILES % 4:
     raise ValueError(f"TILES = {TILES} is not a multiple of 4")
 LANE_DIGITS = TILES // 4
 LAST = TILES - 1
+IN_PHASE = 1 << model.BIT_XI | 1 << model.BIT_YI
 
 
 def bits(coefficients):
@@ -58,14 +69,14 @@ class Run:
         self.rng = np.random.default_rng(seed)
         self.placed = []
 
-    def period(self, lane, cycles, bank, sigma=NOISY, samples=None, window_start=2, source=None):
+    def period(self, lane, cycles, bank, sigma=NOISY, samples=None, window_start=2, source=None, pairs=None):
         """Channel data for one period on the given cycles.
 
         bank is the bank that the period must be decoded with, source the channel that makes the data
         (the same bank unless given).
         """
         source = bank if source is None else source
-        generated, pairs = channel.period_samples(source, self.rng, sigma)
+        generated, pairs = channel.period_samples(source, self.rng, sigma, pairs)
         if samples is not None:
             generated, source = samples, None
         self.stimulus.pairs(lane, list(cycles), generated[:len(cycles)], window_start)
@@ -514,7 +525,81 @@ def post_cursor():
     return run
 
 
-RUNS = [workload, idle, reset, swap_lanes, commit_race, config_errors, metric_corners, wake_gaps, post_cursor]
+def low_snr():
+    run = Run("low_snr", "ties at small metrics on the zero bank, then unit and small taps with noise of the same "
+                         "size on every lane, at full rate and with random gaps", 110)
+    s = run.stimulus
+    rng = run.rng
+    cycle = s.start()
+
+    # period 1 on the zero bank of reset, where all 16 candidates tie well below saturation
+    for lane in range(TILES):
+        samples = [tuple(int(v) for v in rng.integers(-SMALL_SAMPLE, SMALL_SAMPLE + 1, 4)) for _ in range(544)]
+        run.full_rate(lane, cycle, ZERO, samples=samples)
+    s.write_bank(cycle + 4, bits(UNIT), tag=0x10)
+    s.commit(cycle + 8, tag=0x12)
+
+    # period 2 on unit taps at full rate, period 3 on small taps with random gaps on every lane
+    s.write_bank(cycle + 600, bits(WEAK), tag=0x20)
+    s.commit(cycle + 604, tag=0x22)
+    end = 0
+    for lane in range(TILES):
+        following = run.full_rate(lane, cycle + 544, UNIT, sigma=LOW_SNR_UNIT)
+        end = max(end, run.period(lane, run.gapped(following, 544, 0.75), WEAK, sigma=LOW_SNR))
+    s.extend(end + 15)
+    s.scramble_idle(rng, config=False)
+    return run
+
+
+def pause_resume():
+    run = Run("pause_resume", "every lane abandoned mid-window, stray pairs on the idle lanes before an "
+                              "arming, then new periods on a differential channel", 111)
+    s = run.stimulus
+    rng = run.rng
+    cycle = s.start()
+    cycle = s.write_bank(cycle, bits(MAIN), tag=0x10)
+    s.commit(cycle, tag=0x12)
+    start = cycle + model.ARM_DELAY
+
+    # A part period on every lane, which ends with a pair of window B on even lanes and of window A on odd
+    # ones. The last pair of each window is 1010, so state 3 leads the path metrics left behind and its
+    # survivor ends in the quadrature bits 00 of a window start.
+    idle_from = []
+    for lane in range(TILES):
+        count = 100 + 9 * lane
+        pairs = (channel.random_pairs(rng, 272), channel.random_pairs(rng, 272))
+        for window in range(2):
+            pairs[window][(count - window + 1) // 2 - 1] = IN_PHASE
+        cycles = run.gapped(start + 2 * lane, count, 0.9)
+        idle_from.append(run.period(lane, cycles, MAIN, pairs=pairs) + model.ABANDON_CYCLES)
+
+    # commit armed after every lane is idle, with a stray pair on every lane ahead of the arming
+    arm = max(idle_from) + 30
+    second = arm - model.ARM_DELAY
+    s.write_bank(second - 10, bits(DIFFERENTIAL), tag=0x20)
+    s.commit(second, tag=0x22)
+    for lane in range(TILES):
+        stray = arm - 25 + lane
+        expect(stray >= idle_from[lane], f"pause_resume: lane {lane} is not idle in cycle {stray}")
+        s.pair(lane, stray, tuple(int(v) for v in rng.integers(-128, 128, 4)), False)
+
+    # New periods on the differential channel with the in-phase bits held at 0, the first lane's A0 in the
+    # arming cycle. The four states then tie on every step, and only the window start state picks state 0.
+    end = 0
+    for lane in range(TILES):
+        pairs = tuple([pair & ~IN_PHASE for pair in channel.random_pairs(rng, 272)] for _ in range(2))
+        end = max(end, run.full_rate(lane, arm + lane, DIFFERENTIAL, count=140, sigma=4.0, pairs=pairs))
+    block = plan(s)
+    swaps = commit_at(block, second).swap_cycles
+    expect(swaps == [arm] * TILES, f"pause_resume: swap cycles {swaps}")
+    s.read(commit_at(block, second).done_cycle + 1, 8, tag=0x23)
+    s.extend(end + 15)
+    s.scramble_idle(rng, config=False)
+    return run
+
+
+RUNS = [workload, idle, reset, swap_lanes, commit_race, config_errors, metric_corners, wake_gaps, post_cursor,
+        low_snr, pause_resume]
 
 
 # Files

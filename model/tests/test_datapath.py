@@ -1,5 +1,6 @@
 """Metric split, energy unit and bank layout."""
 
+import itertools
 import unittest
 
 import numpy as np
@@ -107,6 +108,17 @@ class EnergyUnit(unittest.TestCase):
             model.pack_bank([0] * 16, [1 << 20, 0, 0, 0], [0] * 4, [0] * 32)
         with self.assertRaises(ValueError):
             model.pack_bank([0] * 16, [0] * 4, [0] * 4, [1 << 20] + [0] * 31)
+
+    def test_bit_19_only_in_energies_of_k_0(self):
+        # Each energy is a convex quadratic of the coefficients, so its largest value lies at a corner of
+        # the coefficient box. Both polarizations of both matrices take the same four corner bytes here.
+        largest = [0] * 4
+        for corner in itertools.product((-128, 127), repeat=4):
+            e0, e1, _ = model.energy_terms(list(corner) * 4)
+            self.assertEqual(e0, e1)
+            largest = [max(a, b) for a, b in zip(largest, e0)]
+        self.assertEqual(largest, [524288, 522244, 520200, 522244])
+        self.assertTrue(all(value < 1 << 19 for value in largest[1:]))
 
 
 class BankLayout(unittest.TestCase):

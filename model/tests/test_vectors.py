@@ -2,6 +2,7 @@
 
 import contextlib
 import io
+import itertools
 import pathlib
 import tempfile
 import unittest
@@ -103,6 +104,69 @@ class Encoding(unittest.TestCase):
             lines[200] = lines[200][:-1] + ("0" if lines[200][-1] != "0" else "1")
             path.write_text("\n".join(lines) + "\n")
             self.assertEqual(make_vectors.main(["--check"] + arguments), 1)
+
+
+def lane_samples(run, placed):
+    return [model.lane_sample(run.stimulus.pins[c].sample_data[placed.lane]) for c in placed.cycles]
+
+
+class Layouts(unittest.TestCase):
+    def test_low_snr_keeps_compares_close(self):
+        run = make_vectors.low_snr()
+        make_vectors.generate(run)
+        zero = [placed for placed in run.placed if placed.bank == make_vectors.ZERO]
+        self.assertEqual(len(zero), TILES)
+        for placed in zero:
+            self.assertTrue(all(model.dot(y, y) < 4096 for y in lane_samples(run, placed)))
+        gapped = [placed for placed in run.placed if placed.cycles[-1] - placed.cycles[0] >= 544]
+        self.assertEqual(sorted(placed.lane for placed in gapped), list(range(TILES)))
+
+        # share of steps in which two branches of one predecessor lie within 2 below saturation
+        steps = close = 0
+        for placed in run.placed:
+            if placed.lane != 0 or placed.bank not in (make_vectors.UNIT, make_vectors.WEAK):
+                continue
+            bank = model.TileBank(model.compute_bank(make_vectors.bits(placed.bank)))
+            windows = [model.WindowDecoder(), model.WindowDecoder()]
+            for index, sample in enumerate(lane_samples(run, placed)):
+                decoder = windows[index % 2]
+                metrics = decoder.transition_metrics(bank, sample)
+                for state, predecessor in itertools.product(range(4), repeat=2):
+                    least = sorted(metrics[predecessor][model.branch_pair(state, b)] for b in range(4))[:2]
+                    if least[1] - least[0] <= 2 and least[1] < model.TM_LIMIT:
+                        close += 1
+                        break
+                steps += 1
+                decoder.step(bank, sample)
+        self.assertEqual(steps, 2 * 544)
+        self.assertGreater(close / steps, 0.1)
+
+    def test_pause_resume_rests_on_the_window_start(self):
+        run = make_vectors.pause_resume()
+        block, _ = make_vectors.generate(run)
+        for lane in range(TILES):
+            periods = [period for period in block.periods if period.lane == lane]
+            self.assertEqual([period.abandoned for period in periods], [True, False])
+        second = block.commits[1]
+        self.assertEqual(len(set(second.swap_cycles)), 1)
+        self.assertEqual(second.done_cycle, second.swap_cycles[0] + model.DONE_DELAY)
+
+        # The differential periods decode to the pairs sent only from the window start state. A decoder
+        # that keeps the path metrics and survivors of the abandoned period gets other decisions.
+        bank = model.TileBank(model.compute_bank(make_vectors.bits(make_vectors.DIFFERENTIAL)))
+        for lane in range(TILES):
+            first, resumed = [placed for placed in run.placed if placed.lane == lane]
+            old_bank = model.TileBank(model.compute_bank(make_vectors.bits(first.bank)))
+            kept = [model.WindowDecoder(), model.WindowDecoder()]
+            for index, sample in enumerate(lane_samples(run, first)):
+                kept[index % 2].step(old_bank, sample)
+            samples = lane_samples(run, resumed)
+            for window in range(2):
+                decisions = model.decode_window(bank, samples[window::2])
+                self.assertEqual(decisions, resumed.pairs[window][16:16 + len(decisions)])
+                kept[window].step_index = 0
+                carried = [kept[window].step(bank, y) for y in samples[window::2]]
+                self.assertNotEqual([d for d in carried if d is not None], decisions, (lane, window))
 
 
 if __name__ == "__main__":

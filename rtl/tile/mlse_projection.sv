@@ -150,11 +150,15 @@ module mlse_projection
       logic [3:0]        last_negative;
 
       always_comb begin
+        int         entry;
+        bit         in_phase;
+        bit         imaginary;
+        logic [3:0] sign;
         for (int index = 0; index < 4; index++) begin
-          automatic int entry = (index >= 2) ? FIRST_ENTRY : SECOND_ENTRY;
-          automatic bit in_phase = (index % 2) == 1;
-          automatic bit imaginary = in_phase != SYMBOL_PLUS;
-          automatic logic [3:0] sign = (!SYMBOL_PLUS && !in_phase) ? 4'b1111 : 4'b0000;
+          entry = (index >= 2) ? FIRST_ENTRY : SECOND_ENTRY;
+          in_phase = (index % 2) == 1;
+          imaginary = in_phase != SYMBOL_PLUS;
+          sign = (!SYMBOL_PLUS && !in_phase) ? 4'b1111 : 4'b0000;
           rows[4*index +: 4] = product_rows(one[index], two[index], negative[index] ^ sign,
                                             rotated_coefficients[8*matrix + 2*entry + int'(imaginary)]);
           last_negative[index] = negative[index][3] ^ sign[3];
