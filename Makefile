@@ -15,6 +15,9 @@ LOGS := $(BUILD)/logs
 
 LIBRARY := $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl)
 SETTINGS := flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL)/*.sdc)
+ifeq ($(LEVEL),mlse_top)
+include flow/mlse_top/top.mk
+endif
 
 export FLOW_LEVEL := $(LEVEL)
 export FLOW_BUILD := $(BUILD)
@@ -90,6 +93,16 @@ $(eval $(call stage_rule,6_resize,$(BUILD)/5_global_place.odb,resize))
 $(eval $(call stage_rule,7_detail_place,$(BUILD)/6_resize.odb,detail_place))
 $(eval $(call stage_rule,8_clock,$(BUILD)/7_detail_place.odb,clock))
 $(eval $(call stage_rule,9_route,$(BUILD)/8_clock.odb,route))
+
+# abstract and timing views of the placed tile for the top, one corner a session
+TILE_VIEW_STAGE ?= build/mlse_tile/7_detail_place.odb
+.PHONY: tile-views
+tile-views: $(TILE_VIEW_STAGE)
+	@mkdir -p build/mlse_tile/views build/mlse_tile/logs
+	for corner in slow typical fast; do \
+		VIEW_STAGE=$< VIEW_CORNER=$$corner VIEW_DIR=build/mlse_tile/views VIEW_PROPAGATED=0 THREADS=$(THREADS) \
+			$(OPENROAD) -exit -no_init flow/mlse_tile/views.tcl > build/mlse_tile/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
 
 # floorplan and scan check on the placed database
 check-floorplan: $(BUILD)/7_detail_place.odb

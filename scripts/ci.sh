@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-export THREADS="${THREADS:-4}"
+export THREADS="${THREADS:-6}"
 out=build/ci
 mkdir -p "$out"
 
@@ -19,15 +19,49 @@ step() {
   echo "=== $name"
   local start=$SECONDS
   if "$@" > "$out/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "pass $name ($((SECONDS - start)) s)"
+    record "$name" 0 $((SECONDS - start))
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $out/$name.log:"
-    tail -n 30 "$out/$name.log"
+    record "$name" 1 $((SECONDS - start))
   fi
 }
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass $1 ($3 s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$1")
+    echo "FAIL $1 ($3 s), last lines of $out/$1.log:"
+    tail -n 30 "$out/$1.log"
+  fi
+}
+
+# The long sign-off run goes beside the flow, since each uses a share of the cores.
+background() {
+  local name="$1"
+  shift
+  echo "=== $name (in the background)"
+  ( start=$SECONDS; "$@" > "$out/$name.log" 2>&1; echo "$? $((SECONDS - start))" > "$out/$name.status" ) &
+  background_jobs+=("$name:$!")
+}
+
+collect() {
+  local entry name status seconds
+  for entry in "${background_jobs[@]}"; do
+    name="${entry%%:*}"
+    wait "${entry##*:}"
+    if [ -s "$out/$name.status" ]; then
+      read -r status seconds < "$out/$name.status"
+    else
+      status=1
+      seconds=0
+    fi
+    record "$name" "$status" "$seconds"
+  done
+}
+
+background_jobs=()
 
 # tools
 for tool in signoff verilator yosys openroad sta python3 make; do
@@ -45,17 +79,18 @@ step model_tests python3 -m unittest discover -s model/tests -t . -v
 step vectors_current python3 model/make_vectors.py --check
 
 # function in sign-off
-step signoff_function signoff run signoff/mlse_top.toml --only lock,design,bench,mutants -j "$THREADS" --out "$out/signoff_function"
+background signoff_function signoff run signoff/mlse_top.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_function"
 
-# tile flow to global placement, with its own constraint and supply checks
+# tile flow to global placement, with its own constraint, supply and floorplan checks
 step tile_flow make ci-flow LEVEL=mlse_tile THREADS="$THREADS"
+step check_cases make check-cases LEVEL=mlse_tile
 
 # early sign-off of both levels
-step early_tile signoff run signoff/mlse_tile.toml --early build/mlse_tile/ci/3_3_global_place.odb -j "$THREADS" --out "$out/early_tile"
+step top_synth make ci-top LEVEL=mlse_top THREADS="$THREADS"
+step early_tile signoff run signoff/mlse_tile.toml --early build/mlse_tile/5_global_place.odb -j "$THREADS" --out "$out/early_tile"
 step early_top signoff run signoff/mlse_top.toml --early build/mlse_top/ci/1_synth.v -j "$THREADS" --out "$out/early_top"
 
-# floorplan and scan targets
-step floorplan_check make check-floorplan LEVEL=mlse_tile
+collect
 
 echo "ci: $passed passed, $failed failed"
 if [ "$failed" -ne 0 ]; then

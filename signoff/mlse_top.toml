@@ -27,3 +27,9 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
+
+[[macro]]
+name = "mlse_tile"
+lef = "build/mlse_tile/views/mlse_tile.lef"
+gds = "build/mlse_tile/6_final.gds"
+lib = { slow = "build/mlse_tile/views/mlse_tile_slow.lib", typical = "build/mlse_tile/views/mlse_tile_typical.lib", fast = "build/mlse_tile/views/mlse_tile_fast.lib" }

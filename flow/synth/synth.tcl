@@ -24,6 +24,22 @@ foreach module $synth_blackboxes {
 read_slang {*}$slang_args {*}$sources
 hierarchy -check -top $level
 
+# read_slang hands the generate variables of a black-boxed module to its instances as parameters, which
+# the hardened macro does not have, so they are taken off the instances again.
+foreach module $synth_blackboxes {
+    tee -q -o $out/blackbox_cells.txt dump t:$module
+    set handle [open $out/blackbox_cells.txt]
+    set matches [regexp -all -inline -line {^\s*parameter \\(\S+)} [read $handle]]
+    close $handle
+    set names {}
+    foreach {line name} $matches {
+        lappend names $name
+    }
+    foreach name [lsort -unique $names] {
+        setparam -unset $name t:$module
+    }
+}
+
 # coarse synthesis, module by module
 synth -top $level -noabc -extra-map +/choices/kogge-stone.v -run :check
 opt -purge
