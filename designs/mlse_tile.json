@@ -1,4 +1,24 @@
 {
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "spec": "doc/specification.rst",
+  "model": "model/mlse_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_pairs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
   "top": "mlse_tile",
   "files": [
     "rtl/common/mlse_pkg.sv",
@@ -60,25 +80,5 @@
     "sdc": [
       "constraints/mlse_tile/func.sdc"
     ]
-  },
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
-    }
-  ],
-  "spec": "doc/specification.rst",
-  "model": "model/mlse_model.py",
-  "macros": [],
-  "platform": "asap7",
-  "goal": {
-    "figure": "bench_pairs_per_cycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
   }
 }

@@ -1,4 +1,26 @@
 {
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "spec": "doc/specification.rst",
+  "model": "model/mlse_model.py",
+  "macros": [
+    "mlse_tile"
+  ],
+  "platform": "asap7",
+  "goal": {
+    "figure": "bench_pairs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
   "top": "mlse_top",
   "files": [
     "rtl/common/mlse_pkg.sv",
@@ -59,25 +81,5 @@
     "sdc": [
       "constraints/mlse_top/func.sdc"
     ]
-  },
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
-    }
-  ],
-  "spec": "doc/specification.rst",
-  "model": "model/mlse_model.py",
-  "macros": [],
-  "platform": "asap7",
-  "goal": {
-    "figure": "bench_pairs_per_cycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
   }
 }

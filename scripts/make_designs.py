@@ -38,6 +38,7 @@ designs = {
         "bench": {"top": "mlse_tb", "files": ["tb/mlse_tb.sv"], "inc": [], "data": ["tests/cases"],
                   "plusargs": plusargs},
         "flow": {"config": "Makefile", "sdc": ["constraints/mlse_top/func.sdc"]},
+        "macros": ["mlse_tile"],
     },
     "mlse_tile": {
         "top": "mlse_tile",
@@ -50,5 +51,5 @@ designs = {
 }
 
 for name, design in designs.items():
-    text = json.dumps({**design, **shared}, indent=2) + "\n"
+    text = json.dumps({**shared, **design}, indent=2) + "\n"
     (root / "designs" / f"{name}.json").write_text(text)
