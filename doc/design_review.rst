@@ -91,8 +91,8 @@ passes is recorded in runs/ and the README, not here.
      - The plan's tile and die sizes were understated: LEF areas give about 87 um without the compares and
        bank copies.
      - medium
-     - Sizes from LEF areas, then from the first synthesis: 52,275 cells, a 128 um tile, TILES = 12
-       and a 610 x 432 um die. The outline is frozen at RTL freeze.
+     - Sizes from LEF areas, then from the first synthesis: 52,275 cells, a 133 um tile, TILES = 12
+       and a 629 x 447 um die. The outline is frozen at RTL freeze.
      - Synthesis area report (runs/). The floorplan check holds utilization to at most 52% at the frozen
        outline.
    * - R11

@@ -92,16 +92,17 @@ The tile
 --------
 
 The outline is square and sized from the synthesized netlist. The floorplan stage adds the area of the
-scan twins to the netlist area, adds 15% for the clock tree and timing repair, adds the taps and endcaps,
+scan twins to the netlist area, adds 20% for the clock tree and timing repair, adds the taps and endcaps,
 and divides by the target utilization of 52%. The core side is rounded up to two rows (0.54 um), and the
-die is the core with a margin of 1.08 um on every side. The stage prints each step. For the first
-synthesis of the tile it gave:
+die is the core with a margin of 1.08 um on every side. The margin comes from the first clocked tile, which
+grew 16% from its netlist with scan twins: 9% in timing-driven placement, 2% in setup repair and 4% in the
+clock tree and hold repair. The stage prints each step, for example:
 
 .. code-block:: text
 
-    floorplan: netlist 6946.3 um2 with 5191 flops, scan twins add 378.4 um2
-    floorplan: with 15% for tree and repair and 2370 taps, 8492.2 um2 of cells
-    floorplan: core side 127.98 um at 52% derived, 127.98 um used, die 130.14 um square
+    floorplan: netlist 6917.2 um2 with 5191 flops, scan twins add 378.4 um2
+    floorplan: with 20% for tree and repair and 2420 taps, 8825.0 um2 of cells
+    floorplan: core side 130.68 um at 52% derived, 130.68 um used, die 132.84 um square
 
 Once the outline is frozen, its core side goes in ``frozen_core_um`` in ``flow/mlse_tile/setup.tcl``, and
 the stage then uses it and still prints the derived side.

@@ -322,11 +322,14 @@ flops, bank copies included         5,191        1,514
 logic                               47,084       5,432
 synthesized total                   52,275       6,946
 scan flops in place of plain ones                +379
-tree and repair, 15%                             +1,099
-total                                            8,424
+tree and repair, 20%                             +1,459
+taps and endcaps                                 +260
+total                                            8,825
 =================================== ============ ==========
 
-At 52% utilization the core is 16,200 um^2, so the tile is about 128 um square. The logic is over twice
+At 52% utilization the core is 17,080 um^2, 130.7 um square, and with a margin of 1.08 um on every side
+the tile is 132.8 um square. The 20% for tree and repair comes from the first clocked tile, which grew 16%
+from its netlist with scan flops. The logic is over twice
 the plan's because the projections, the 64 sums of loop 1 and the 16 candidate path metrics of each ACS
 are built for speed, with carry-save trees and replicated selects. The flow derives the outline from the
 synthesized area in the same way, and it is frozen at RTL freeze.
@@ -340,7 +343,7 @@ pins, the clock root and its 12 gates at mid-height and the configuration logic 
 and column k % 4, row 0 at the south. Channels of 12 um separate the spine from the array, the columns and
 the rows, and run along the south and north edges and east of the array. An 8 um strip on the east edge
 holds the decision port registers. With a tile of side T the die is 98 + 4 T wide and 48 + 3 T tall,
-610 x 432 um at T = 128.
+629 x 447 um at T = 132.8.
 
 The sample and decision pins of a lane sit in the band of its tile's row, on the west and east edges.
 The tile's pins are all on its south edge: lane and swap tag at the west end, decisions at the east end,

@@ -22,10 +22,6 @@ proc kit_liberty {corner flavour} {
     return $files
 }
 
-proc kit_cell {base flavour} {
-    return ${base}_ASAP7_75t_$flavour
-}
-
 proc kit_flavour_of {cell_name} {
     if {![regexp {_ASAP7_75t_(SL|L|R)$} $cell_name -> flavour]} { return "" }
     return $flavour

@@ -9,7 +9,10 @@ link_design $level
 set_cell_choices
 read_constraints
 
-set area_margin 0.15
+# The first clocked tile grew 16% from its netlist with scan twins (9% in timing-driven placement, 2% in
+# setup repair, 4% in the tree and hold repair), so the margin is 20%, which leaves 4% for routing repair
+# and later changes.
+set area_margin 0.20
 set tap_distance_um 25
 
 # netlist area

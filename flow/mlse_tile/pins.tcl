@@ -42,7 +42,7 @@ foreach term [$block getBTerms] {
 }
 if {[llength $missing]} { error "pins: ports in no group: $missing" }
 
-# Keep every other edge empty, so that the top can abut the tiles on those sides.
+# The row channel runs along the south edge, so the other edges get no pins.
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks \
     -exclude top:* -exclude left:* -exclude right:*
 

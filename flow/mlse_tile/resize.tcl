@@ -4,7 +4,7 @@ open_stage 5_global_place
 estimate_parasitics -placement
 
 # ports and electrical limits
-buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+buffer_ports -inputs -outputs -buffer_cell $kit_port_driver
 repair_design
 
 # The resizer fixes its cell choices once a session, so SLVT is held back by the order of the moves: sizing
