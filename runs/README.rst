@@ -20,3 +20,80 @@ first column.
      - DRC
      - cells
      - area (um^2)
+   * - tile-synth-01
+     - mlse_tile
+     - c19b86e
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 52,275
+     - 6,946
+   * - tile-place-01, first
+     - mlse_tile
+     - c19b86e
+     - detailed placement
+     - -111.4
+     - -59,434
+     - +10.2
+     - 0
+     -
+     - 60,279
+     - 8,108
+   * - tile-place-01, third
+     - mlse_tile
+     - c19b86e, flow 6bc2639
+     - detailed placement
+     - -16.4
+     - -580
+     - +6.4
+     - 0
+     -
+     - 60,879
+     - 8,222
+   * - tile-place-01, fourth
+     - mlse_tile
+     - 4b053a9, flow ff79fda
+     - detailed placement
+     - -38.6
+     - -5,081
+     - +8.4
+     - 0
+     -
+     - 60,341
+     - 8,133
+   * - top-place-01, stand-in tile
+     - mlse_top
+     - 4b053a9
+     - detailed placement
+     - -15.0
+     - -20.3
+     - +3.8
+     - 0
+     -
+     - 12,205
+     -
+   * - top-place-01, tile views
+     - mlse_top
+     - 8831af6
+     - detailed placement
+     - +0.8
+     - 0.0
+     - +3.8
+     - 0
+     -
+     - 11,660
+     -
+   * - mutants-01
+     - mlse_top
+     - c19b86e, then 4b053a9
+     - bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -9,22 +9,55 @@ swapped in at each lane's window boundary.
 
 ![Placed top level](doc/images/mlse_top.png)
 
-The picture is the placed top level (__PICTURE_RUN__): the spine with the port registers, configuration
+The picture is the placed top level (run top-place-01, on the views of the placed tile): the spine with the port registers, configuration
 logic and clock root on the west, the 4 x 3 array of tiles, and the decision port registers in the east
 strip.
 
 ## Targets and results
 
-Figures are from commit __COMMIT__ unless a row says otherwise. Each names the run that made it;
-[runs/](runs/README.rst) has the records.
+Each figure names the run that made it and the commit it was made on; [runs/](runs/README.rst) has the
+records. Nothing here is signed off: the full `signoff run` has not been run on either level yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
-__TABLE__
+| core clock, placed tile at SS (5% derate, 27 ps uncertainty, scan and gates in) | worst slack at least -45 ps (5% of 889) | -16.4 ps, loop 1 -6.9, loop 2 -16.4; -38.6 ps after a resynthesis | tile-place-01, c19b86e and 4b053a9 |
+| core clock, placed top on the tile's views | slack at least 0 | +0.8 ps, hold +3.8 ps (ideal clocks) | top-place-01, 8831af6 |
+| throughput | at least 13.16 pairs per cycle (16 tiles) | 9.882 at 12 tiles: **open**, in signoff/pending | bench workload, 4b053a9 |
+| latency, pins to pins at full rate | at most 80 cycles | 73 | bench workload, 4b053a9 |
+| tile size | 48,000 cells in the limits file (the size check allows 1.5 times) | 52,275 synthesized, 60,879 placed | tile-synth-01, tile-place-01 |
+| top size, own cells | 24,000 | 8,865 synthesized, 11,660 placed | top-place-01 |
+| total cells | about 396,000 planned | about 742,000 placed (12 x 60,879 + 11,660) | tile-place-01, top-place-01 |
+| SLVT share | at most 28% of cells at each level | tile 7.5%, top 0.2% | tile-place-01, top-place-01 |
+| tile utilization | 52% | 50.2% | tile-place-01 |
+| tile global-route overflow with pins in place | none | none (24% of resources used) | tile-place-01 |
+| top channel use | within capacity | at most 31% of a row channel's tracks | top-place-01 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 16 of 20 | mutants-01, 4b053a9 |
+| coverage | 90% of lines and branches | not run yet | |
+| static IR drop | tile 1.0%, top 2.0% | not run in sign-off (top grid estimated at 1.44% on a stand-in tile) | |
+| idle power | at most 15% of full load | not measured yet | |
+| setup and hold, routed, every mode and corner | no negative slack | not run yet | |
 
 ## Status
 
-__STATUS__
+Closed for the trial netlist: the specification, interface and design review table; the reference model
+with 36 unit tests; the full RTL of both levels, passing all 11 bench runs in `signoff run --only
+lock,design,bench`; mutants in CI; `TILES` set to 12 from the first synthesis; the tile placed within 5% of
+the period at SS; the top placed on the tile's views; CI (`bash scripts/ci.sh`) passing in a clean clone.
+
+Open:
+- Throughput. At 12 tiles the block decodes 9.882 pairs per cycle (11.1 GBd), below the 13.16 of the
+  locked goal, which assumes 16 tiles. The tile came out at over twice its planned cells, and 12 tiles come
+  nearest the planned total. The row stands in signoff/pending.
+- The tile's logic is over twice the plan's 24,000 cells, so the block is about 742,000 placed cells.
+- Loop margin. The loops meet the placement target with 7% SLVT, but loop 2's 12-bit compares are mapped
+  as ripple chains; a prefix form is the next change.
+- Tile port budgets. The top's runs to the column-3 tiles arrive about 560 ps after the clock, above the
+  tile's 500 ps input budget, which has to move before flat timing.
+- Not yet run: clock trees, routing, GDS, the full `signoff run` of either level, coverage, gate-level
+  simulation, flat timing, the scan flush, the four-state reset simulation, idle power and IR drop.
+- Six mutants survive that change no output; doc/verification.rst gives the reason for each.
+
+RTL freeze has not been declared.
 
 ## Building and testing
 
