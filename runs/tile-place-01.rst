@@ -42,5 +42,12 @@ A parallel-prefix form of these compares (in the RTL, or ABC's classic mapper, w
 Global route with the pins in place used 24% of the tile's routing resources with no overflow, so the
 bank bus and lanes on the south edge do not congest the tile (design review R6).
 
+The fourth run was also taken through the clock tree (flow/mlse_tile/clock.tcl, placement parasitics): setup
+-53.8 ps, TNS -20,227 ps, hold +4.2 ps at FF, SLVT 9.7%, 62,263 cells, 49.3% utilization. The report's
+setup skew of 204 ps is between a window-control register late in the tree (303 ps) and the early clock
+gate of the cross-term copy (126 ps), which the ideal-clock figures above do not see. Its detailed route was
+started and had 3,917 router violations after the first pass; it had not finished when these records were
+written and is not counted.
+
 Not done: flat timing with the top, hold in shift mode, and the tree and route of the fourth run, which are
 in progress and not judged here.
