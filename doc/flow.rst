@@ -84,6 +84,10 @@ timing repair also sees the scan paths. Sign-off reads each mode's constraints a
 clock tree the constraints are read again with ``::clock_tree_built`` set, so the port budgets count from
 the tree's mean arrival.
 
+Nothing is repaired after detailed routing yet. On the first routed tile, with parasitics extracted by the
+kit's rules, 298 endpoints missed hold at FF by up to 21 ps, 294 of them bank beat registers fed from the
+``bank_data`` pins, so a post-route hold repair is the next step of the flow.
+
 The resizer fixes its choice of cells once a session. So SLVT is held back by the order of the repair moves:
 the first pass sizes, buffers and clones in LVT and swaps a cell to SLVT only where they fall short, and a
 second pass with the swap first takes what is left. Flops and clock gates stay LVT.

@@ -45,9 +45,12 @@ bank bus and lanes on the south edge do not congest the tile (design review R6).
 The fourth run was also taken through the clock tree (flow/mlse_tile/clock.tcl, placement parasitics): setup
 -53.8 ps, TNS -20,227 ps, hold +4.2 ps at FF, SLVT 9.7%, 62,263 cells, 49.3% utilization. The report's
 setup skew of 204 ps is between a window-control register late in the tree (303 ps) and the early clock
-gate of the cross-term copy (126 ps), which the ideal-clock figures above do not see. Its detailed route was
-started and had 3,917 router violations after the first pass; it had not finished when these records were
-written and is not counted.
+gate of the cross-term copy (126 ps), which the ideal-clock figures above do not see. Its detailed route
+(flow/mlse_tile/route.tcl, 4,050 s at 4 threads) then finished with no router DRC marker and no antenna
+violation. With parasitics extracted by the kit's rules in a separate script (route.tcl does not report
+timing yet), setup at SS met by +19.0 ps with no negative TNS, and hold at FF missed by up to 20.6 ps on 298
+endpoints, 294 of them bank beat registers fed from the ``bank_data`` pins. Nothing is repaired after
+routing yet, there is no GDS, and this is not a sign-off figure.
 
 Not done: flat timing with the top, hold in shift mode, and the tree and route of the fourth run, which are
 in progress and not judged here.

@@ -53,7 +53,9 @@ Open:
   as ripple chains; a prefix form is the next change.
 - Tile port budgets. The top's runs to the column-3 tiles arrive about 560 ps after the clock, above the
   tile's 500 ps input budget, which has to move before flat timing.
-- Not yet run: clock trees, routing, GDS, the full `signoff run` of either level, coverage, gate-level
+- A first detailed route of the tile finished clean of router markers and antennas, with setup +19.0 ps
+  and hold -20.6 ps on 298 endpoints at FF (extracted, no post-route repair yet; runs/tile-place-01.rst).
+- Not yet run: the top's clock tree and routing, post-route repair, GDS, the full `signoff run` of either level, coverage, gate-level
   simulation, flat timing, the scan flush, the four-state reset simulation, idle power and IR drop.
 - Six mutants survive that change no output; doc/verification.rst gives the reason for each.
 
