@@ -31,7 +31,7 @@ ifneq ($(filter RTL_LIST_ERROR:,$(RTL)),)
 $(error $(RTL))
 endif
 
-.PHONY: all synth floorplan pins power global_place resize place clock route ci-flow check-floorplan check-cases clean-level FORCE
+.PHONY: all synth floorplan pins power global_place resize place clock route final gds ci-flow check-floorplan check-cases clean-level FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -45,6 +45,8 @@ resize: $(BUILD)/6_resize.odb
 place: $(BUILD)/7_detail_place.odb
 clock: $(BUILD)/8_clock.odb
 route: $(BUILD)/9_route.odb
+final: $(BUILD)/10_final.odb
+gds: $(BUILD)/10_final.gds
 
 # A stamp holds the content hash of a stage's inputs and is rewritten only when that hash changes, so a stage
 # runs again when an input's content changes, whatever its date.
@@ -73,7 +75,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/1_synth.sha
 # OpenROAD stages: name, input database and script
 define stage_rule
 $(STAMPS)/$(1).sha: $(2) FORCE
-	$$(call write_stamp,$$@,$(2) flow/$(LEVEL)/$(3).tcl $(LIBRARY) $(SETTINGS))
+	$$(call write_stamp,$$@,$(2) flow/$(LEVEL)/$(3).tcl $(LIBRARY) $(SETTINGS) $(4))
 
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).sha
 	@mkdir -p $(LOGS)
@@ -93,14 +95,28 @@ $(eval $(call stage_rule,6_resize,$(BUILD)/5_global_place.odb,resize))
 $(eval $(call stage_rule,7_detail_place,$(BUILD)/6_resize.odb,detail_place))
 $(eval $(call stage_rule,8_clock,$(BUILD)/7_detail_place.odb,clock))
 $(eval $(call stage_rule,9_route,$(BUILD)/8_clock.odb,route))
+$(eval $(call stage_rule,10_final,$(BUILD)/9_route.odb,final,$(wildcard flow/eco/*.tcl)))
+$(BUILD)/10_final.def: $(BUILD)/10_final.odb
 
-# abstract and timing views of the placed tile for the top, one corner a session
-TILE_VIEW_STAGE ?= build/mlse_tile/7_detail_place.odb
+# GDS: the final DEF with the kit's cell layouts, streamed by KLayout with a technology file whose LEF paths
+# are absolute, so that no via is lost whatever folder the DEF lies in
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_CELLS := $(foreach vt,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(BUILD)/10_final.gds: $(BUILD)/10_final.def scripts/stream_gds.sh
+	@echo "10_final.gds: $(LEVEL)"
+	@start=$$(date +%s); GDS_LEFS="$(GDS_LEFS) $(GDS_EXTRA_LEFS)" GDS_CELLS="$(GDS_CELLS) $(GDS_EXTRA_CELLS)" \
+		bash scripts/stream_gds.sh $(LEVEL) $< $@ > $(LOGS)/10_final_gds.log 2>&1 || { tail -20 $(LOGS)/10_final_gds.log; exit 1; }; \
+		echo "10_final.gds: $$(( $$(date +%s) - start )) s" | tee $(LOGS)/10_final_gds.time
+
+# abstract and timing views of the routed tile for the top, one corner a session, with its built tree and
+# extracted parasitics
+TILE_VIEW_STAGE ?= build/mlse_tile/10_final.odb
 .PHONY: tile-views
 tile-views: $(TILE_VIEW_STAGE)
 	@mkdir -p build/mlse_tile/views build/mlse_tile/logs
 	for corner in slow typical fast; do \
-		VIEW_STAGE=$< VIEW_CORNER=$$corner VIEW_DIR=build/mlse_tile/views VIEW_PROPAGATED=0 THREADS=$(THREADS) \
+		VIEW_STAGE=$< VIEW_CORNER=$$corner VIEW_DIR=build/mlse_tile/views VIEW_PROPAGATED=1 VIEW_EXTRACTED=1 THREADS=$(THREADS) \
 			$(OPENROAD) -exit -no_init flow/mlse_tile/views.tcl > build/mlse_tile/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -141,3 +157,6 @@ check-cases:
 
 clean-level:
 	rm -rf $(BUILD) $(SYNTH)
+
+# project checks outside sign-off, one fragment a group
+include $(sort $(wildcard mk/*.mk))

@@ -20,7 +20,11 @@ target                          result
 ``make floorplan``, ``pins``,   the database of that stage and of every stage before it
 ``power``, ``global_place``,
 ``resize``, ``place``,
-``clock``, ``route``
+``clock``, ``route``, ``final``
+``make gds``                    ``build/LEVEL/10_final.gds``, streamed by KLayout from the final DEF
+``make tile-views``             the tile's LEF and its Liberty at SS, TT and FF, from the final tile
+``make signoff``                both levels to GDS, a whole sign-off run of each, and the project's
+                                own checks (``scripts/signoff_all.sh``)
 ``make ci-flow``                the flow through global placement, then the CI checks and the
                                 floorplan check on ``5_global_place.odb``
 ``make check-floorplan``        the floorplan check on ``7_detail_place.odb``
@@ -66,6 +70,8 @@ stage             script                  work
                                           hold repair, legal placement
 9_route           ``route.tcl``           global route, detailed route and antenna check (the kit has no
                                           antenna diode to repair with)
+10_final          ``final.tcl``           hold and setup repair on extracted parasitics, incremental
+                                          global route, detailed route again, fill, final DEF
 ================= ======================= ================================================================
 
 The placement stages report, in ``N_STAGE.figures``: instances, core cells, cell area with taps, core area,
@@ -84,9 +90,15 @@ timing repair also sees the scan paths. Sign-off reads each mode's constraints a
 clock tree the constraints are read again with ``::clock_tree_built`` set, so the port budgets count from
 the tree's mean arrival.
 
-Nothing is repaired after detailed routing yet. On the first routed tile, with parasitics extracted by the
-kit's rules, 298 endpoints missed hold at FF by up to 21 ps, 294 of them bank beat registers fed from the
-``bank_data`` pins, so a post-route hold repair is the next step of the flow.
+The last repair runs on the routed database. ``10_final`` extracts the wires with the kit's rules, repairs
+hold at FF with a margin of 15 ps and setup at SS, and legalizes the new and resized cells with every other
+cell locked. The incremental global route then gives the changed nets their guides. The detailed router
+takes any wire it finds as part of its net and routes the guide again beside it (716,631 markers in its
+first pass on the tile), so every signal wire is removed first and the whole block is routed again from the
+guides. Fill and decap cells go in last, and the stage writes ``10_final.odb`` and ``10_final.def``.
+``make gds`` streams the DEF with the kit's cell layouts through KLayout, with a technology file whose LEF
+paths are written relative to the DEF's folder, and keeps no GDS when KLayout warns of a missing via, macro
+or LEF.
 
 The resizer fixes its choice of cells once a session. So SLVT is held back by the order of the repair moves:
 the first pass sizes, buffers and clones in LVT and swaps a cell to SLVT only where they fall short, and a
@@ -142,6 +154,31 @@ runs up and down the same stripes from west to east. Flops behind different cloc
 200 ps of skew, so a link between them needs hold buffers: stitched by location alone, the tile had 1,945 of
 its 2,478 hold buffers on scan inputs. Each link inverts, since SDFHx1 has only ``QN``. The tile has no
 synchronizer, so no flop is exempt.
+
+The top
+-------
+
+The top places the 12 tiles as macros from the tile's views. ``make tile-views`` writes the abstract LEF
+and one Liberty file a corner from the final tile, each in an OpenROAD session of its own with the built
+tree and the extracted wires, and from the ``func`` constraints without their driving cells. With several
+corners loaded, every view would take the slow clock-to-output, and the driving cell would be counted into
+every arc. Each Liberty file carries the tile's clock-tree path, and the session also writes the tile's
+mean register latency (``mlse_tile_CORNER.insertion``, in ps), which the top's clock stage reads.
+
+The top's clock tree is built in three steps by ``flow/mlse_top/clock.tcl``:
+
+1. The root gates of the tiles are taken off the clock, and the tree builder builds the spine's tree
+   from the port, with the leaf gates of the sample ports and the coefficient bank among its sinks.
+   Built with the root gates in it, the tree put them at the spine's depth, and given a list of nets
+   (``-clk_nets``) it left the gated branches unbalanced, 280 ps apart.
+2. The root gates join the port's net again beside the tree's root buffer, and each tile clock is
+   buffered as a tree of one sink along its row channel.
+3. BUFx4 stages go in between the port and the spine's tree until the spine's mean register latency
+   meets the tiles' (the arrival at each tile's ``clk`` pin plus the tile's own latency), judged at SS
+   and FF together, so that the registers on both sides of every boundary path see the mean arrival.
+
+The constraints are then read again against the tree, and setup and hold are repaired as in the tile. The
+route and final stages are the tile's, on M2 to M7.
 
 Checks
 ------

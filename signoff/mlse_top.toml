@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/mlse_top/1_synth.v"
-odb = "build/mlse_top/6_final.odb"
-gds = "build/mlse_top/6_final.gds"
+odb = "build/mlse_top/10_final.odb"
+gds = "build/mlse_top/10_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,5 +31,5 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains af
 [[macro]]
 name = "mlse_tile"
 lef = "build/mlse_tile/views/mlse_tile.lef"
-gds = "build/mlse_tile/6_final.gds"
+gds = "build/mlse_tile/10_final.gds"
 lib = { slow = "build/mlse_tile/views/mlse_tile_slow.lib", typical = "build/mlse_tile/views/mlse_tile_typical.lib", fast = "build/mlse_tile/views/mlse_tile_fast.lib" }

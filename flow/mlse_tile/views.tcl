@@ -37,7 +37,19 @@ foreach line [split $text "\n"] {
 }
 eval [join $kept "\n"]
 source $kit_dir/setRC.tcl
-estimate_parasitics -placement
+if {$::env(VIEW_EXTRACTED)} {
+    source flow/eco/eco.tcl
+    extract_routed
+} else {
+    estimate_parasitics -placement
+}
+
+# The top balances its own branch against the tile's registers, so the tile's mean insertion goes with the view.
+if {$clock_tree_built} {
+    set handle [open $view_dir/mlse_tile_$corner.insertion w]
+    puts $handle [format %.2f [mean_clock_arrival clk]]
+    close $handle
+}
 
 write_timing_model -library_name mlse_tile_$corner $view_dir/mlse_tile_$corner.lib
 if {$corner eq "slow"} {

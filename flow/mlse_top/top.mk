@@ -4,7 +4,8 @@
 # so that new views place the top again.
 TILE_VIEWS ?= build/mlse_tile/views
 export TILE_VIEWS
-SETTINGS += $(TILE_VIEWS)/mlse_tile.lef $(TILE_VIEWS)/mlse_tile_slow.lib $(TILE_VIEWS)/mlse_tile_fast.lib
+SETTINGS += $(TILE_VIEWS)/mlse_tile.lef $(TILE_VIEWS)/mlse_tile_slow.lib $(TILE_VIEWS)/mlse_tile_fast.lib \
+	$(TILE_VIEWS)/mlse_tile_slow.insertion $(TILE_VIEWS)/mlse_tile_fast.insertion
 
 # files that the stage scripts source, which the stamps would otherwise miss
 SETTINGS += $(addprefix flow/mlse_top/,top.tcl tiles.tcl clock_root.tcl bumps.tcl scan_chains.tcl)
@@ -13,3 +14,7 @@ SETTINGS += $(addprefix flow/mlse_top/,top.tcl tiles.tcl clock_root.tcl bumps.tc
 .PHONY: ci-top
 ci-top:
 	$(MAKE) synth LEVEL=mlse_top BUILD=build/mlse_top/ci SYNTH=build/mlse_top/ci/synth
+
+# The top's GDS takes the tile's own, streamed by the tile flow.
+GDS_EXTRA_LEFS := $(TILE_VIEWS)/mlse_tile.lef
+GDS_EXTRA_CELLS := build/mlse_tile/10_final.gds

@@ -1,0 +1,53 @@
+# mlse_top final stage: hold and setup repair on extracted parasitics, incremental route of the touched nets,
+# fill, and the final database with its DEF for the GDS
+source flow/lib/flow.tcl
+source flow/eco/eco.tcl
+source flow/mlse_top/top.tcl
+set ::clock_tree_built 1
+open_top_stage 9_route
+
+extract_routed
+report_routed_timing routed_
+
+# The hold margin covers the fast corner's minimum RC in sign-off, which the kit's single set of extraction
+# rules does not give.
+set before [net_signatures]
+set masters [instance_masters]
+global_route -start_incremental
+repair_timing -hold -hold_margin 15
+repair_timing -setup -setup_margin 5
+set locked [lock_instances $masters]
+detailed_placement
+unlock_instances $locked
+check_placement -verbose
+record_figure eco_nets [llength [changed_nets $before]]
+# The incremental pass runs few congestion iterations, so it may leave overflow that the first route had
+# resolved: it is recorded, and the detailed route's markers decide.
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion
+record_figure eco_route_overflow [overflow_of [utl::teeStringEnd]]
+
+# The router takes the wires that it finds as part of each net and routes the guides again beside them,
+# which gave 716,631 markers in its first pass here. Every signal wire is removed, and the guides of the
+# incremental route are kept.
+record_figure eco_wires_destroyed [destroy_wires [signal_nets]]
+
+report_design_state
+report_top_state
+
+# Fill and decaps go in before the router, which then keeps its wires clear of them.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+
+detailed_route -output_drc $report_dir/$stage.drc.rpt -verbose 1
+record_figure route_markers [route_markers $report_dir/$stage.drc.rpt]
+check_antennas -report_file $report_dir/$stage.antenna.rpt
+
+# Extraction drops the router's patches, so the database and the DEF are written first.
+save_stage
+write_def [stage_file $stage def]
+
+extract_routed
+report_routed_timing
