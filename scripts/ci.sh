@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench and mutants in sign-off, the tile flow to global placement,
+# Landing checks: model, bench, coverage and mutants in sign-off, the tile flow to global placement,
 # early sign-off of both levels, and the floorplan check
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -79,7 +79,8 @@ step model_tests python3 -m unittest discover -s model/tests -t . -v
 step vectors_current python3 model/make_vectors.py --check
 
 # function in sign-off
-background signoff_function signoff run signoff/mlse_top.toml --only lock,design,bench,mutants -j 6 --out "$out/signoff_function"
+background signoff_function signoff run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants -j 6 --out "$out/signoff_function"
+background tile_coverage signoff run signoff/mlse_tile.toml --only coverage -j 2 --out "$out/tile_coverage"
 
 # tile flow to global placement, with its own constraint, supply and floorplan checks
 step tile_flow make ci-flow LEVEL=mlse_tile THREADS="$THREADS"
