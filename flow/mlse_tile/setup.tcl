@@ -11,7 +11,7 @@ set free_ports {scan_enable test_mode}
 # outline
 set target_utilization 0.52
 set core_margin_um 1.08
-set frozen_core_um {}
+set frozen_core_um 130.68
 
 # routing layers
 set min_routing_layer M2
