@@ -158,5 +158,12 @@ check-cases:
 clean-level:
 	rm -rf $(BUILD) $(SYNTH)
 
+# Whole sign-off from this checkout: both levels to GDS, a sign-off run of each, then the project's own checks.
+# Every step runs and is listed in build/signoff_all/summary.txt, and any failure fails the target.
+SIGNOFF_CHECKS ?= scan-flush reset-x workload-figures flat-timing clock-report cell-mix loop-slack idle-power
+.PHONY: signoff
+signoff:
+	SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" THREADS=$(THREADS) bash scripts/signoff_all.sh
+
 # project checks outside sign-off, one fragment a group
 include $(sort $(wildcard mk/*.mk))
