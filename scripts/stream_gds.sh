@@ -17,16 +17,18 @@ for file in $GDS_LEFS $GDS_CELLS "$def"; do
 done
 "$python" "$FLOW_HOME/util/generate_klayout_tech.py" --template "$FLOW_HOME/platforms/asap7/KLayout/asap7.lyt" \
     --output "$tech" --lef-files $GDS_LEFS --reference-dir "$folder"
-rm -f "$gds.partial"
+# KLayout takes the format from the file name, so the partial file keeps the .gds ending.
+partial=${gds%.gds}.partial.gds
+rm -f "$partial"
 # def2stream.py exits with the number of cells that found no layout, or of orphan cells.
 log=$folder/$level.stream.log
 klayout -zz -rd design_name="$level" -rd in_def="$def" -rd in_files="$GDS_CELLS" -rd seal_file="" \
-    -rd out_file="$gds.partial" -rd tech_file="$tech" -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py" 2>&1 | tee "$log"
+    -rd out_file="$partial" -rd tech_file="$tech" -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py" 2>&1 | tee "$log"
 [ "${PIPESTATUS[0]}" -eq 0 ] || { echo "stream_gds: KLayout failed"; exit 1; }
 # KLayout only warns, and goes on, where a via, a macro or a LEF is not found: such a GDS is not kept.
 if grep -i -E "warn.*(via|macro|lef|not found|unknown)" "$log"; then
     echo "stream_gds: KLayout warned of a missing view"; exit 1
 fi
-[ -s "$gds.partial" ] || { echo "stream_gds: no GDS written"; exit 1; }
-mv -f "$gds.partial" "$gds"
+[ -s "$partial" ] || { echo "stream_gds: no GDS written"; exit 1; }
+mv -f "$partial" "$gds"
 echo "stream_gds: $gds"

@@ -98,7 +98,7 @@ proc route_markers {report} {
 }
 
 # Timing figures with the present parasitics, recorded under the given prefix.
-proc report_routed_timing {prefix {paths 20}} {
+proc report_routed_timing {{prefix ""} {paths 20}} {
     set setup [sta::worst_slack -max -scene slow]
     set tns [sta::total_negative_slack -max -scene slow]
     set hold [sta::worst_slack -min -scene fast]
@@ -118,4 +118,72 @@ proc overflow_of {text} {
         return $overflow
     }
     return -1
+}
+
+# The scan stitch moves a port to a new net and can leave the old one, still named after the port, driven by
+# a buffer and a tie. A netlist written from the database then joins that net to the port by name, so the
+# chain's last link gets a second driver. Such nets and the cells that drive nothing else are removed.
+proc remove_unloaded {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]] > 0} { return 0 }
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} { return 0 }
+        }
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { lappend inputs $net } else { odb::dbNet_destroy $net }
+    }
+    puts "final: removed [[$inst getMaster] getName] [$inst getName], which drove nothing"
+    odb::dbInst_destroy $inst
+    set count 1
+    foreach net $inputs {
+        if {[llength [$net getBTerms]] > 0} continue
+        set drivers {}
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads } elseif {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+        }
+        if {$loads > 0} continue
+        odb::dbNet_destroy $net
+        foreach driver $drivers { incr count [remove_unloaded $driver] }
+    }
+    return $count
+}
+
+proc remove_orphan_port_nets {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach bterm [$block getBTerms] {
+        set net [$block findNet [$bterm getName]]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+        set drivers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { error "final: net [$net getName] lost its port but still has loads" }
+            lappend drivers [$iterm getInst]
+        }
+        puts "final: net [$net getName] no longer reaches its port"
+        odb::dbNet_destroy $net
+        foreach driver $drivers { incr removed [remove_unloaded $driver] }
+    }
+    return $removed
+}
+
+# An instance named like a net is not legal in a Verilog netlist, so the instance is renamed.
+proc rename_clashing_instances {} {
+    set block [ord::get_db_block]
+    set renamed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$block findNet $name] eq "NULL"} continue
+        if {![$inst rename ${name}_cell]} { error "final: cannot rename instance $name" }
+        puts "final: instance $name renamed ${name}_cell, since a net has its name"
+        incr renamed
+    }
+    return $renamed
 }

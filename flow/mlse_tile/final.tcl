@@ -5,6 +5,10 @@ source flow/eco/eco.tcl
 set ::clock_tree_built 1
 open_stage 9_route
 
+# netlist clean-up after the scan stitch
+record_figure orphan_port_cells [remove_orphan_port_nets]
+record_figure renamed_instances [rename_clashing_instances]
+
 extract_routed
 report_routed_timing routed_
 
@@ -34,8 +38,14 @@ record_figure eco_wires_destroyed [destroy_wires [signal_nets]]
 report_design_state
 
 # Fill and decaps go in before the router, which then keeps its wires clear of them.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each gap takes fill of its neighbours' threshold voltage, so every flavour is offered.
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${base}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
