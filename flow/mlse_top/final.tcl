@@ -1,13 +1,19 @@
-# mlse_top final stage: hold and setup repair on extracted parasitics, incremental route of the touched nets,
-# fill, and the final database with its DEF for the GDS
+# mlse_top final stage: hold and setup repair on global-route parasitics, fill, the one detailed route, and the
+# final database with its DEF for the GDS
 source flow/lib/flow.tcl
 source flow/eco/eco.tcl
 source flow/mlse_top/top.tcl
 set ::clock_tree_built 1
 open_top_stage 9_route
 
-extract_routed
-report_routed_timing routed_
+# netlist clean-up after the scan stitch
+record_figure orphan_port_cells [remove_orphan_port_nets]
+record_figure renamed_instances [rename_clashing_instances]
+
+# The global route is run again, since the router's own state does not travel in the database.
+report_congestion
+estimate_parasitics -global_routing
+report_routed_timing global_
 
 # The hold margin covers the fast corner's minimum RC in sign-off, which the kit's single set of extraction
 # rules does not give.
@@ -27,17 +33,18 @@ utl::teeStringBegin
 global_route -end_incremental -allow_congestion
 record_figure eco_route_overflow [overflow_of [utl::teeStringEnd]]
 
-# The router takes the wires that it finds as part of each net and routes the guides again beside them,
-# which gave 716,631 markers in its first pass here. Every signal wire is removed, and the guides of the
-# incremental route are kept.
-record_figure eco_wires_destroyed [destroy_wires [signal_nets]]
-
 report_design_state
 report_top_state
 
 # Fill and decaps go in before the router, which then keeps its wires clear of them.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each gap takes fill of its neighbours' threshold voltage, so every flavour is offered.
+set fill_cells {}
+foreach flavour {L R SL} {
+    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${base}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
