@@ -622,6 +622,10 @@ module mlse_tb;
     scan_enable = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
+    // rst_n starts high and falls 1 ps later, so that the synchronizer's asynchronous clear sees an edge
+    // whatever start value the simulator gave it. A pin low from time 0 gives no negedge event.
+    rst_n = 1'b1;
+    #0.001;
     apply('0);
 
     if (!$value$plusargs("test=%s", test_name))
