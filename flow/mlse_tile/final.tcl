@@ -1,4 +1,4 @@
-# mlse_tile final stage: hold and setup repair on extracted parasitics, incremental route of the touched nets,
+# mlse_tile final stage: hold and setup repair on global-route parasitics, incremental route of the touched nets,
 # fill, and the final database with its DEF for the GDS
 source flow/lib/flow.tcl
 source flow/eco/eco.tcl
@@ -11,6 +11,14 @@ record_figure renamed_instances [rename_clashing_instances]
 
 extract_routed
 report_routed_timing routed_
+
+# The resizer cannot repair on extracted parasitics (a segmentation fault in setup repair), nor on a global
+# route laid over the detailed one (RSZ-0074). Every signal wire is removed, since the router routes every
+# net again after fill anyway, and the repair runs on a fresh global route, as at the top.
+record_figure eco_wires_destroyed [destroy_wires [signal_nets]]
+report_congestion
+estimate_parasitics -global_routing
+report_routed_timing global_
 
 # The hold margin covers the fast corner's minimum RC in sign-off, which the kit's single set of extraction
 # rules does not give, and flat timing of the tile inside the top, which read 4 to 6 ps worse.
@@ -29,11 +37,6 @@ record_figure eco_nets [llength [changed_nets $before]]
 utl::teeStringBegin
 global_route -end_incremental -allow_congestion
 record_figure eco_route_overflow [overflow_of [utl::teeStringEnd]]
-
-# The router takes the wires that it finds as part of each net and routes the guides again beside them,
-# which gave 716,631 markers in its first pass here. Every signal wire is removed, and the guides of the
-# incremental route are kept.
-record_figure eco_wires_destroyed [destroy_wires [signal_nets]]
 
 report_design_state
 

@@ -39,7 +39,7 @@ eval [join $kept "\n"]
 source $kit_dir/setRC.tcl
 if {$::env(VIEW_EXTRACTED)} {
     source flow/eco/eco.tcl
-    extract_routed
+    extract_routed $view_dir/mlse_tile_$corner.spef
 } else {
     estimate_parasitics -placement
 }

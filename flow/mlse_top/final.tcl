@@ -1,5 +1,5 @@
-# mlse_top final stage: hold and setup repair on global-route parasitics, fill, the one detailed route, and the
-# final database with its DEF for the GDS
+# mlse_top final stage: hold and setup repair on placement parasitics, global route, fill, the one detailed
+# route, and the final database with its DEF for the GDS
 source flow/lib/flow.tcl
 source flow/eco/eco.tcl
 source flow/mlse_top/top.tcl
@@ -10,28 +10,18 @@ open_top_stage 9_route
 record_figure orphan_port_cells [remove_orphan_port_nets]
 record_figure renamed_instances [rename_clashing_instances]
 
-# The global route is run again, since the router's own state does not travel in the database.
-report_congestion
-estimate_parasitics -global_routing
-report_routed_timing global_
-
-# The hold margin covers the fast corner's minimum RC in sign-off, which the kit's single set of extraction
-# rules does not give.
-set before [net_signatures]
-set masters [instance_masters]
-global_route -start_incremental
+# Repair on the global route's estimate stopped in its incremental route (GRT-0228, an edge usage of 65535),
+# so the repair runs on placement parasitics before one fresh global route, which the detailed route follows.
+# The clock wires are estimated on M5 as in the clock stage, not at the kit's 51 ohm/um, which put the
+# spine's registers 150 ps later than the tree was balanced for.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_routed_timing placed_
 repair_timing -hold -hold_margin 15
 repair_timing -setup -setup_margin 5
-set locked [lock_instances $masters]
 detailed_placement
-unlock_instances $locked
 check_placement -verbose
-record_figure eco_nets [llength [changed_nets $before]]
-# The incremental pass runs few congestion iterations, so it may leave overflow that the first route had
-# resolved: it is recorded, and the detailed route's markers decide.
-utl::teeStringBegin
-global_route -end_incremental -allow_congestion
-record_figure eco_route_overflow [overflow_of [utl::teeStringEnd]]
+report_congestion
 
 report_design_state
 report_top_state
