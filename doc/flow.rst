@@ -68,10 +68,10 @@ stage             script                  work
                                           congestion
 8_clock           ``clock.tcl``           clock tree, constraints read again against the tree, setup and
                                           hold repair, legal placement
-9_route           ``route.tcl``           global route, detailed route and antenna check (the kit has no
-                                          antenna diode to repair with)
-10_final          ``final.tcl``           hold and setup repair on extracted parasitics, incremental
-                                          global route, detailed route again, fill, final DEF
+9_route           ``route.tcl``           global route, and for the tile also detailed route and antenna
+                                          check (the kit has no antenna diode to repair with)
+10_final          ``final.tcl``           hold and setup repair, global route, fill, one detailed route of
+                                          every net, extraction, final DEF
 ================= ======================= ================================================================
 
 The placement stages report, in ``N_STAGE.figures``: instances, core cells, cell area with taps, core area,
@@ -90,12 +90,17 @@ timing repair also sees the scan paths. Sign-off reads each mode's constraints a
 clock tree the constraints are read again with ``::clock_tree_built`` set, so the port budgets count from
 the tree's mean arrival.
 
-The last repair runs on the routed database. ``10_final`` extracts the wires with the kit's rules, repairs
-hold at FF with a margin of 15 ps and setup at SS, and legalizes the new and resized cells with every other
-cell locked. The incremental global route then gives the changed nets their guides. The detailed router
-takes any wire it finds as part of its net and routes the guide again beside it (716,631 markers in its
-first pass on the tile), so every signal wire is removed first and the whole block is routed again from the
-guides. Fill and decap cells go in last, and the stage writes ``10_final.odb`` and ``10_final.def``.
+The last repair runs in ``10_final``. It first records the routed timing: OpenROAD's extraction with the
+kit's rules is written as SPEF and read back (``extract_routed`` in ``flow/eco/eco.tcl``), since the timer
+otherwise sees no wire delay at all. The resizer cannot repair on that SPEF (setup repair stopped with a
+segmentation fault) or on a global route laid over detailed wires (RSZ-0074), and the detailed router takes
+any wire it finds as part of its net and routes the guide again beside it (716,631 markers in one pass).
+So the tile's stage removes every signal wire, routes globally again, repairs hold at FF with a margin of
+15 ps and setup at SS on that route's estimate, legalizes the changed cells with every other cell locked
+and gives the changed nets their guides incrementally. At the top the incremental route stopped with
+GRT-0228, so the top repairs on placement parasitics and then routes globally once. Fill and decap cells of
+all three threshold flavours go in before the one detailed route of every net, and the stage writes
+``10_final.odb`` and ``10_final.def`` before the closing extraction.
 ``make gds`` streams the DEF with the kit's cell layouts through KLayout, with a technology file whose LEF
 paths are written relative to the DEF's folder, and keeps no GDS when KLayout warns of a missing via, macro
 or LEF.
@@ -171,14 +176,19 @@ The top's clock tree is built in three steps by ``flow/mlse_top/clock.tcl``:
    from the port, with the leaf gates of the sample ports and the coefficient bank among its sinks.
    Built with the root gates in it, the tree put them at the spine's depth, and given a list of nets
    (``-clk_nets``) it left the gated branches unbalanced, 280 ps apart.
-2. The root gates join the port's net again beside the tree's root buffer, and each tile clock is
-   buffered as a tree of one sink along its row channel.
+2. The root gates join the port's net again beside the tree's root buffer. Each tile clock gets
+   BUFx12f repeaters (SLVT) every 80 um along its path, down the spine and east along the channel under
+   the tile's row, and the nearer tiles get BUFx4 stages at their gate until every tile pin is within
+   20 ps of the farthest at SS. A second run of the tree builder on these nets stopped with CTS-0065, and
+   ``repair_clock_nets`` alone left the far tile's pin at 2 ns.
 3. BUFx4 stages go in between the port and the spine's tree until the spine's mean register latency
    meets the tiles' (the arrival at each tile's ``clk`` pin plus the tile's own latency), judged at SS
    and FF together, so that the registers on both sides of every boundary path see the mean arrival.
 
 The constraints are then read again against the tree, and setup and hold are repaired as in the tile. The
-route and final stages are the tile's, on M2 to M7.
+clock wires are estimated on M5 in this stage and in the final one. The route stage of the top is a global
+route only, and the final stage routes on M2 to M7. runs/top-clock-01 gives the trials behind these
+choices, and the root gates' gating checks that the balanced tree leaves open.
 
 Checks
 ------

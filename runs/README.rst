@@ -97,3 +97,58 @@ first column.
      -
      -
      -
+   * - tile-route-01, clock
+     - mlse_tile
+     - 512af8e
+     - clock tree
+     - -53.8
+     - -20,227
+     - +4.2
+     - 0
+     -
+     - 62,263
+     - 8,417
+   * - tile-route-01, final (no wire delay)
+     - mlse_tile
+     - 512af8e, stage fb4f25d
+     - final, GDS, views
+     - +19.0
+     - 0
+     - -11.9
+     -
+     - 0
+     - 63,486
+     - 8,507
+   * - top-clock-01, balanced tree
+     - mlse_top
+     - 39e713c (trial views)
+     - clock tree
+     - -357.9
+     - -5,000
+     - -55.2
+     -
+     -
+     - 17,175
+     -
+   * - top-clock-01, early enable branch
+     - mlse_top
+     - not kept
+     - clock tree
+     - -129.0
+     -
+     - -303.9
+     -
+     -
+     -
+     -
+   * - signoff-01, tile
+     - mlse_tile
+     - c9d55ce
+     - sign-off, FAIL
+     - -165.8
+     - -76,580
+     - +4.5
+     -
+     - 0
+     - 63,486
+     - 8,443
