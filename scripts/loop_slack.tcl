@@ -74,9 +74,7 @@ record routed_nets $wired of $routable
 source scripts/parasitics.tcl
 if {$wired == $routable} {
     rename_clashing_nets [ord::get_db_block]
-    extract_routed
-    write_spef [file rootname $result_file].spef
-    read_spef [file rootname $result_file].spef
+    extract_routed [file rootname $result_file].spef
     record parasitics extracted
     check_annotation [file rootname $result_file].annotation.txt
 } else {

@@ -45,8 +45,7 @@ foreach net [$block getNets] {
 }
 if {$wired} {
     source flow/eco/eco.tcl
-    extract_routed
-    write_spef $view_dir/$name.spef
+    extract_routed $view_dir/$name.spef 0
 }
 
 # The checks print where their views came from.

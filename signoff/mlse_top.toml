@@ -22,11 +22,23 @@ from = ["rst_n"]
 modes = ["func", "shift"]
 reason = "asynchronous reset pin, released through the two-stage reset synchronizer in the spine"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_tile[*].u_tile.scan_in"]
+modes = ["func"]
+reason = "in mode func every scan flop inside the tile takes its functional input (scan_enable = 0), so nothing from scan_in is captured; the tile's Liberty view cannot show that case analysis"
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["response_data[43]", "response_data[44]", "response_data[45]", "response_data[46]"]
+reason = "bits 3 to 6 of the response's status field are 0 in every status code of the interface (0x00 to 0x05 and 0x80)"
 
 [[macro]]
 name = "mlse_tile"

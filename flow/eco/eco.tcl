@@ -4,12 +4,12 @@
 # Parasitics extracted by the kit's rules, for every corner in the session.
 # The extracted parasitics stay in the database, and the timer only sees them once they are read back as
 # SPEF. Without that it times every net with no wire at all (a tile slack of +19 ps was -138 ps).
-proc extract_routed {{spef ""}} {
+proc extract_routed {{spef ""} {read_back 1}} {
     if {$spef eq ""} { set spef $::report_dir/$::stage.spef }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules
     write_spef $spef
-    read_spef $spef
+    if {$read_back} { read_spef $spef }
 }
 
 # {net {connections}}: each signal net's instance pins with their masters and places, so that a net whose pins
