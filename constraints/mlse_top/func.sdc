@@ -56,10 +56,11 @@ set_false_path -setup -to [get_ports scan_out[*]]
 
 # reset
 # rst_n is asynchronous and reaches only the synchronizer's first stage, which clears at once. Its release is
-# bounded like any other input by the recovery check, after the 400 ps that the outside takes, so that it is
-# taken at a known edge. A max delay that ignored clock latency stopped counting the tree once it was built,
-# and failed by the whole mean arrival.
+# bounded like any other input, within the cycle after the 400 ps that the outside takes, so that it is taken
+# at a known edge. The bound is the period less the setup uncertainty and counts the tree's latency at both
+# ends: with -ignore_clock_latency it failed by the whole mean arrival once the tree was built.
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
+set_max_delay -from [get_ports rst_n] 862
 # The pin has no hold relation to clk, and the second stage absorbs a release too close to an edge.
 set_false_path -hold -from [get_ports rst_n]

@@ -50,8 +50,9 @@ set_output_delay {*}$outside -max 4000 [get_ports scan_out[*]]
 
 # reset
 # rst_n is asynchronous and reaches only the synchronizer's first stage, which clears at once. Its release is
-# bounded as in mode func, by the recovery check after the input delay.
+# bounded as in mode func, within the cycle after the input delay, less the setup uncertainty.
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$outside -max 4000 [get_ports rst_n]
+set_max_delay -from [get_ports rst_n] 9973
 # The pin has no hold relation to clk, and the second stage absorbs a release too close to an edge.
 set_false_path -hold -from [get_ports rst_n]
