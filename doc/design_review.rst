@@ -43,7 +43,7 @@ passes is recorded in runs/ and the README, not here.
        compare of four. SLVT goes to the loop first.
      - Placed mlse_tile at SS with scan, gates, derate and uncertainty: both loop stages within 5% of
        the period (runs/tile-place-01). Routed mlse_tile with extracted parasitics: the loop stage slacks
-       from ``make loop-slack`` and the SLVT share from ``make cell-mix`` (runs/tile-route-01).
+       from ``make loop-slack`` and the SLVT share from ``make cell-mix`` (runs/checks-01).
    * - R4
      - A swap rule on one cycle's valid swapped in the middle of a window after a one-cycle gap on every
        lane, and never swapped with one lane a cycle out of step.
@@ -74,7 +74,7 @@ passes is recorded in runs/ and the README, not here.
      - Leaf gates beside the sample registers. Only the tile gates, one per tile, sit at the root, enabled from
        registers, with a 360 ps enable budget derived in the specification.
      - Top timing after the tree with gating checks on every gate: the top's clock stage
-       (runs/top-clock-01) and ``make clock-report`` on the routed top (runs/top-route-01). Bench run
+       (runs/top-clock-01) and ``make clock-report`` on the routed top (runs/checks-01). Bench run
        wake_gaps: a valid pair in the first cycle after 200 idle cycles on the first and last lanes (0 and
        11).
    * - R8
@@ -97,7 +97,7 @@ passes is recorded in runs/ and the README, not here.
      - Sizes from LEF areas, then from the first synthesis: 52,275 cells, a 133 um tile, TILES = 12
        and a 629 x 447 um die. The outline is frozen at RTL freeze.
      - Synthesis area report (runs/tile-synth-01). The floorplan check, and ``make cell-mix`` on the
-       final tile, hold utilization to at most 52% at the frozen outline (runs/tile-route-01).
+       final tile, hold utilization to at most 52% at the frozen outline (runs/checks-01).
    * - R11
      - Tie order, the window start state and the survivor depth were open, so two readings disagreed.
        With equal minima at (predecessor 1, branch 0) and (predecessor 0, branch 1), the two index orders

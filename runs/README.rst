@@ -152,3 +152,36 @@ first column.
      - 0
      - 63,486
      - 8,443
+   * - top-route-01, clock
+     - mlse_top
+     - 99beb02
+     - clock tree
+     - -331.7
+     - -5,386
+     - -53.6
+     -
+     -
+     - 17,291
+     -
+   * - top-route-01, final
+     - mlse_top
+     - 99beb02
+     - final, GDS
+     - -370.3
+     - -31,959
+     - -91.3
+     - 0
+     - 0
+     - 18,625
+     -
+   * - signoff-01, top
+     - mlse_top
+     - 99beb02
+     - sign-off, FAIL
+     - -370.3
+     - -31,990
+     - -62.1
+     -
+     -
+     - 18,625
+     -
