@@ -73,3 +73,72 @@ final stage's repair never saw these paths. The three failing checks stand in si
 that survived are 8 (the clock of the cross-term gate inverted), 14 (one bit of a projection row stuck at
 0), 24 (a variant select stuck at 1) and 106 (the bank copy's reset of the energy enable stuck off). No
 test has been written for them yet.
+
+Top
+---
+
+``signoff run signoff/mlse_top.toml -j 6 --record`` on the top's final database and GDS (runs/top-route-01),
+with the tile as a macro by its views and GDS, and its RTL standing for it in simulation. The run started
+on the configuration of 99beb02 and took 84 minutes, 82 of them in the DRC deck over 567 windows::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 24 s
+    FAIL  structure    5 of 6 items passed, 30 s
+    PASS  design       14 of 14 items passed, 34 s
+    PASS  equiv        6 of 6 items passed, 39 s
+    PASS  placement    4 of 4 items passed, 53 s
+    PASS  rtl          6 of 6 items passed, 120 s
+    FAIL  crossings    2 of 3 items passed, 131 s
+    PASS  parasitics   3 of 3 items passed, 232 s
+    PASS  grid         7 of 7 items passed, 311 s
+    FAIL  slack        29 of 36 items passed, 330 s
+    FAIL  electrical   7 of 13 items passed, 330 s
+    PASS  power        3 of 3 items passed, 348 s
+    PASS  corners      11 of 11 items passed, 349 s
+    FAIL  clocks       5 of 10 items passed, 379 s
+    FAIL  constrained  18 of 19 items passed, 379 s
+    PASS  exceptions   3 of 3 items passed, 379 s
+    PASS  macros       7 of 7 items passed, 380 s
+    PASS  sdc          20 of 20 items passed, 380 s
+    PASS  bench        14 of 14 items passed, 422 s
+    PASS  coverage     3 of 3 items passed, 459 s
+    FAIL  gatesim      0 of 22 items passed, 516 s
+    PASS  routing      6 of 6 items passed, 638 s
+    PASS  lvs          7 of 7 items passed, 755 s
+    FAIL  ir           1 of 2 items passed, 891 s
+    PASS  mutants      2 of 2 items passed, 1285 s
+    PASS  drc          3 of 3 items passed, 4942 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    OPEN  goals        1 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL mlse_top (not signed off): 19 passed; failed: gatesim, structure, crossings, ir, slack, clocks, electrical, constrained, levels; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's own failures, each in signoff/pending with its figure:
+
+- slack: setup -370.3 ps at SS (301 endpoints), the synchronized reset into the decision port registers in
+  the east strip; -230.4 ps at TT and -149.5 ps at FF on the same path. Hold -62.1 ps at FF (32
+  endpoints), ``config_valid`` into ``u_config_decoder.beat_valid_reg``.
+- electrical: 2,185 scan enable pins at up to 42 ns, in every mode and corner.
+- clocks: port registers up to 91 ps (SS), 107 ps (TT) and 116 ps (FF) from the mean arrival against
+  44.5 ps; two clock pins at 169 ps at TT.
+- gatesim: every run stops on an assertion of the tile's RTL (``mlse_metric_array.sv:183``), which checks
+  path metrics that have no reset, from random start states.
+- ir: the VSS drop is 14.0% (98.1 mV) at one cell in a row channel, against 2%; VDD is at 1.33%.
+- levels: the tile's own run fails.
+
+Three more failed on the configuration of that time and pass since 5b28d30 and 435b2dc, in a run of
+``signoff run signoff/mlse_top.toml --only structure,crossings,constrained``: structure (four status bits
+of ``response_data`` that are 0 in every status code, now listed), crossings (``scan_in`` into the tiles in
+mode func, now listed with its reason) and constrained (``rst_n``, bounded again by a max delay)::
+
+    PASS  structure    7 of 7 items passed, 28 s
+    PASS  crossings    4 of 4 items passed, 67 s
+    PASS  constrained  19 of 19 items passed, 249 s
+
+Other figures: 409.9 mW at TT on the workload for the block, mutants 28 of 30 and 16 of 20, lines and
+branches at 100%, DRC clean on the sampled windows, LVS traced without device extraction. Not run again
+after the fixes: the whole top run, which takes about 85 minutes.

@@ -7,59 +7,85 @@ The block is a top level, `mlse_top`, over `TILES` = 12 hardened `mlse_tile` ins
 ASAP7 at 1,125 MHz (889 ps) at SS, 0.63 V, 100 C. Coefficients arrive as configuration packets and are
 swapped in at each lane's window boundary.
 
-![Placed top level](doc/images/mlse_top.png)
+![Routed top level](doc/images/mlse_top.png)
 
-The picture is the placed top level (run top-place-01, on the views of the placed tile): the spine with the port registers, configuration
+The picture is the routed top level with its 12 routed tiles (run top-route-01), metals M2 to M7 only,
+drawn from the final GDS by `scripts/gds_picture.py`: the spine with the port registers, configuration
 logic and clock root on the west, the 4 x 3 array of tiles, and the decision port registers in the east
-strip.
+strip. [doc/images/mlse_tile.png](doc/images/mlse_tile.png) is the routed tile alone (run tile-route-01).
 
 ## Targets and results
 
-Each figure names the run that made it and the commit it was made on; [runs/](runs/README.rst) has the
-records. Nothing here is signed off: the full `signoff run` has not been run on either level yet.
+Each figure names the run that made it; [runs/](runs/README.rst) has the records. The figures were
+measured on the flow of commit 99beb02 (the tile's database from the final stage as it stood at fb4f25d)
+with the RTL of 4b053a9, and recorded in the commit that carries this text. Nothing is signed off:
+`signoff run` ends in SIGNOFF FAIL on both levels (runs/signoff-01), and every failing item is listed in
+`signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, placed tile at SS (5% derate, 27 ps uncertainty, scan and gates in) | worst slack at least -45 ps (5% of 889) | -16.4 ps, loop 1 -6.9, loop 2 -16.4; -38.6 ps after a resynthesis | tile-place-01, c19b86e and 4b053a9 |
-| core clock, placed top on the tile's views | slack at least 0 | +0.8 ps, hold +3.8 ps (ideal clocks) | top-place-01, 8831af6 |
-| throughput | at least 13.16 pairs per cycle (16 tiles) | 9.882 at 12 tiles: **open**, in signoff/pending | bench workload, 4b053a9 |
-| latency, pins to pins at full rate | at most 80 cycles | 73 | bench workload, 4b053a9 |
-| tile size | 48,000 cells in the limits file (the size check allows 1.5 times) | 52,275 synthesized, 60,879 placed | tile-synth-01, tile-place-01 |
-| top size, own cells | 24,000 | 8,865 synthesized, 11,660 placed | top-place-01 |
-| total cells | about 396,000 planned | about 742,000 placed (12 x 60,879 + 11,660) | tile-place-01, top-place-01 |
-| SLVT share | at most 28% of cells at each level | tile 7.5%, top 0.2% | tile-place-01, top-place-01 |
-| tile utilization | 52% | 50.2% | tile-place-01 |
-| tile global-route overflow with pins in place | none | none (24% of resources used) | tile-place-01 |
-| top channel use | within capacity | at most 31% of a row channel's tracks | top-place-01 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 28 of 30, 16 of 20 | mutants-01, 4b053a9 |
-| coverage | 90% of lines and branches | not run yet | |
-| static IR drop | tile 1.0%, top 2.0% | not run in sign-off (top grid estimated at 1.44% on a stand-in tile) | |
-| idle power | at most 15% of full load | not measured yet | |
-| setup and hold, routed, every mode and corner | no negative slack | not run yet | |
+| setup at SS, tile, routed | no negative slack | -165.8 ps (loop 1, 1,192 endpoints): **open** | signoff-01 |
+| hold at FF, tile, routed | no negative slack | +4.5 ps | signoff-01 |
+| setup at SS, top, routed | no negative slack | -370.3 ps (reset to the decision strip, 301 endpoints): **open** | signoff-01 |
+| hold at FF, top, routed | no negative slack | -62.1 ps (configuration inputs, 32 endpoints): **open** | signoff-01 |
+| root gates' gating checks at SS | met | -236.5 to -266.8 ps on the 12 root gates, routed: **open** | top-clock-01, checks-01 |
+| flat timing of the whole block, setup at SS / hold at FF (func) | no negative slack | -370.3 ps / -37.9 ps; top to tile -350.4 ps at SS: **open** | checks-01 |
+| clock arrival of the boundary registers | within 44.5 ps of their mean | -77.8 to +79.4 ps at SS, -51.0 to +87.2 ps at FF: **open** | checks-01 |
+| insertion delay and skew | (reported) | tile 283.7 ps mean, skew 56.9 ps at SS; top spine 723.0 ps mean, skew 136.4 ps at SS (447.3 and 153.3 ps at FF) | checks-01 |
+| scan flush of the final netlists | every chain shifts | tile 1 chain of 5,191; top 14 chains (12 of 5,191 through the tiles, 1,005 and 1,006) | checks-01 |
+| four-state reset simulation | no unknown control output after reset | 0 at both levels | checks-01 |
+| throughput | at least 13.16 pairs per cycle (16 tiles) | 9.882 at 12 tiles: **open**, in signoff/pending | signoff-01 (bench workload) |
+| latency, pins to pins at full rate | at most 80 cycles | 73 | signoff-01 (bench workload) |
+| tile size | 48,000 cells (the size check allows 1.5 times) | 52,006 synthesized, 63,486 placed and routed | tile-route-01 |
+| top size, own cells | 24,000 | 18,625 routed | top-route-01 |
+| SLVT share | at most 28% of cells at each level | tile 9.5%, top 5.9% | tile-route-01, checks-01 |
+| tile utilization | 52% at the frozen outline | 49.8% (130.68 um core) | tile-route-01 |
+| global-route overflow | none | tile none (24.1%), top none (6.6%) | tile-route-01, top-route-01 |
+| router markers after detailed route | none | tile 0, top 0 | tile-route-01, top-route-01 |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.37%, top VDD 1.33%, VSS 14.0%: **open** | signoff-01 |
+| power on the workload, TT | (recorded) | tile 33.0 mW, top 409.9 mW for the block | signoff-01 |
+| idle power | at most 15% of full load | 0.61% for the 12 tiles, 1.17% for the block (2.623 and 5.210 mW against 432.0 and 446.1 mW) | checks-01 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 27 of 30 and 19 of 20, top 28 of 30 and 16 of 20 | signoff-01 |
+| coverage | 90% of lines and branches | tile 100% and 100%, top 100% and 100% | signoff-01 |
 
 ## Status
 
-Closed for the trial netlist: the specification, interface and design review table; the reference model
-with 36 unit tests; the full RTL of both levels, passing all 11 bench runs in `signoff run --only
-lock,design,bench`; mutants in CI; `TILES` set to 12 from the first synthesis; the tile placed within 5% of
-the period at SS; the top placed on the tile's views; CI (`bash scripts/ci.sh`) passing in a clean clone.
+Closed: the specification, interface and design review table; the reference model with 36 unit tests;
+the full RTL of both levels, passing all 11 bench runs in sign-off, and the tile's netlist passing all 22
+gate-level runs; both levels taken through scan, clock tree, routing, fill and GDS with no router marker
+or antenna; the tile's views written one corner a session with wire delay; coverage and mutants in CI,
+which passed in a clean clone with an empty HOME at 435b2dc (9 steps); the project's own checks
+(doc/checks.rst), each seen to fail on its bad input.
+
+RTL freeze is declared at commit 4b053a9, the last change to `rtl/`, with the tile outline frozen at a
+130.68 um core side (52% of the trial netlist with taps and a 20% margin; 49.8% used after routing). From
+here an RTL change needs a reason from a report, a review finding or a failing test, named in its commit.
 
 Open:
+- Tile setup. With wire delay the routed tile misses by 165.8 ps at SS, in loop 1 (loop 2 -61.1 ps).
+  The final stage of run tile-route-01 repaired on timing without wire delay, because OpenROAD's
+  extraction only reaches the timer once written and read back as SPEF. The stage now repairs on a fresh
+  global route (a test reached -49.5 ps on the global-route estimate), but it has not been run through
+  to a new tile database, since the top's run depends on the tile's views.
+- Tile electrical and clock slew: 26 pins over 0.32 ns at SS, and one clock pin at 144 ps at TT.
+- Root gates. The tile clocks need about 490 ps at SS from the port to the far tile's pin, so the
+  balanced spine sits near 760 ps, against the 450 ps that the specification's enable budget assumes, and
+  every root gate misses its gating setup by 237 to 267 ps on the routed top. A branch that clocked the enable registers early
+  fixed most of that but broke hold on 1,263 endpoints (runs/top-clock-01).
+- Top timing. The synchronized reset reaches the decision port registers in the east strip in 1.1 ns on
+  the routed wires (-370.3 ps), the configuration inputs miss hold at FF by 62.1 ps, the spine's tree
+  spreads its registers over 153 ps at FF, and flat, the lane data into the column-3 tiles miss by 350 ps
+  at SS (runs/checks-01).
+- Top electrical and power grid: 2,185 scan enable pins with transitions up to 42 ns, and a static VSS
+  drop of 14% at one channel cell, whose cause is not yet traced.
+- Top gate-level simulation: the tile's RTL, which stands for the macro there, carries loop assertions on
+  path metrics without reset, and they fire from random start states.
 - Throughput. At 12 tiles the block decodes 9.882 pairs per cycle (11.1 GBd), below the 13.16 of the
-  locked goal, which assumes 16 tiles. The tile came out at over twice its planned cells, and 12 tiles come
-  nearest the planned total. The row stands in signoff/pending.
-- The tile's logic is over twice the plan's 24,000 cells, so the block is about 742,000 placed cells.
-- Loop margin. The loops meet the placement target with 7% SLVT, but loop 2's 12-bit compares are mapped
-  as ripple chains; a prefix form is the next change.
-- Tile port budgets. The top's runs to the column-3 tiles arrive about 560 ps after the clock, above the
-  tile's 500 ps input budget, which has to move before flat timing.
-- A first detailed route of the tile finished clean of router markers and antennas, with setup +19.0 ps
-  and hold -20.6 ps on 298 endpoints at FF (extracted, no post-route repair yet; runs/tile-place-01.rst).
-- Not yet run: the top's clock tree and routing, post-route repair, GDS, the full `signoff run` of either level, coverage, gate-level
-  simulation, flat timing, the scan flush, the four-state reset simulation, idle power and IR drop.
-- Six mutants survive that change no output; doc/verification.rst gives the reason for each.
-
-RTL freeze has not been declared.
+  locked goal, which assumes 16 tiles. The row stands in signoff/pending.
+- The tile's logic is over twice the plan's 24,000 cells, so the block is about 780,000 (12 x 63,486 + 18,625) cells.
+- Mutant survivors in the tile's draw (8, 14, 24 and 106, runs/signoff-01) have no test yet.
+- The scan stitch leaves a buffer and tie on a net named after `scan_out`; the final stage removes them,
+  and the stitch itself is not fixed.
 
 ## Building and testing
 
@@ -73,15 +99,23 @@ The test command, which CI runs as `.ci/run`:
     bash scripts/ci.sh
 
 It runs the model's unit tests, checks that the committed vectors are those the model generates, runs
-`signoff run signoff/mlse_top.toml --only lock,design,bench,mutants`, takes the tile through global
-placement with the flow's own constraint and supply checks, runs `signoff run --early` on both levels and
-holds the placed tile to the floorplan and scan targets.
+`signoff run signoff/mlse_top.toml --only lock,design,bench,coverage,mutants` and the tile's coverage,
+takes the tile through global placement with the flow's own constraint and supply checks, runs
+`signoff run --early` on both levels and holds the placed tile to the floorplan and scan targets.
 
-The flow, stage by stage (see [doc/flow.rst](doc/flow.rst)):
+The whole sign-off, from a clean checkout (several hours on 8 threads):
 
-    make place LEVEL=mlse_tile THREADS=8     # synthesis to detailed placement of the tile
-    make tile-views                          # the tile's LEF and Liberty for the top
-    make place LEVEL=mlse_top THREADS=8      # the top on the tile's views
+    make signoff THREADS=8
+
+It builds both levels to GDS, writes the tile's views, runs `signoff run` on `mlse_tile` and then
+`mlse_top` in every mode and corner, and then the project's own checks, and lists every result in
+`build/signoff_all/summary.txt`. The flow, stage by stage (see [doc/flow.rst](doc/flow.rst)):
+
+    make final LEVEL=mlse_tile THREADS=8     # synthesis to the routed, filled tile
+    make gds                                 # the tile's GDS
+    make tile-views THREADS=8                # the tile's LEF and Liberty for the top
+    make final LEVEL=mlse_top THREADS=8      # the top on the tile's views
+    make gds LEVEL=mlse_top
 
 `build/` is scratch; link it to a folder of your own, for example under `/var/cache`, before a long run.
 
@@ -93,6 +127,7 @@ The flow, stage by stage (see [doc/flow.rst](doc/flow.rst)):
 - [doc/design_review.rst](doc/design_review.rst): the faults found in the plan and what covers each.
 - [doc/verification.rst](doc/verification.rst): the model, the vector runs and the mutants.
 - [doc/flow.rst](doc/flow.rst): the implementation flow.
+- [doc/checks.rst](doc/checks.rst): the project's own checks outside sign-off.
 - [runs/](runs/README.rst): the run table and records.
 
 The path metrics are 14-bit modulo where the requirements say 12-bit, because 12 bits cannot hold the
