@@ -109,7 +109,10 @@ RTL must change their lane count together.
 The stimulus ends with one further line whose rst_n field is F. It marks the end and is not applied.
 Scan inputs are 0 in every run. check is 0 only in cycles 0 and 1, before the first reset has cleared
 the outputs. Every run holds rst_n low in cycles 0 to 4 and sends the NOP in cycle 8, the first
-accepting cycle, which is answered with RESYNC in cycle 11.
+accepting cycle, which is answered with RESYNC in cycle 11. The testbench starts ``rst_n`` high and lowers
+it 1 ps later, so that the synchronizer's asynchronous clear sees a falling edge. Gate-level simulation
+starts every register and variable at random, and with ``rst_n`` already 0 at time 0 there was no edge, the
+clear waited for the first clock and the decision pins were still set two cycles into reset.
 
 .. list-table::
    :header-rows: 1
