@@ -109,7 +109,9 @@ The whole sign-off, from a clean checkout (several hours on 8 threads):
 
 It builds both levels to GDS, writes the tile's views, runs `signoff run` on `mlse_tile` and then
 `mlse_top` in every mode and corner, and then the project's own checks, and lists every result in
-`build/signoff_all/summary.txt`. The flow, stage by stage (see [doc/flow.rst](doc/flow.rst)):
+`build/signoff_all/summary.txt`. It has not yet run end to end in one go: the runs in runs/ took its steps
+one at a time, and the tile's final stage in its committed form has been run only up to its repair
+(runs/tile-route-01). The flow, stage by stage (see [doc/flow.rst](doc/flow.rst)):
 
     make final LEVEL=mlse_tile THREADS=8     # synthesis to the routed, filled tile
     make gds                                 # the tile's GDS
