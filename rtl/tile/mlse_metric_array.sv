@@ -162,12 +162,19 @@ module mlse_metric_array
 
 `ifndef SYNTHESIS
       // distance is never negative
+      // The terms come from registers without reset, so the check starts after the first window start. Gate-level
+      // runs of the top begin from random register states, in which it fired at the first clock edge; a start
+      // in the first two edges, before the window control's reset has taken, does not count.
       logic [DISTANCE_WIDTH-1:0] distance;
+      logic [1:0] settled = 2'b00;
+      logic terms_defined = 1'b0;
 
       assign distance = sum_vector + carry_vector;
 
       always @(posedge clk) begin
-        if (enable) begin
+        settled <= {settled[0], 1'b1};
+        if (settled[1] && enable && start) terms_defined <= 1'b1;
+        if (enable && terms_defined) begin
           assert (!distance[DISTANCE_WIDTH-1]);
         end
       end
