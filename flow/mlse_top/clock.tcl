@@ -36,31 +36,9 @@ dict for {lane tile} [tile_instances] {
 }
 if {[llength $root_gates] != [dict size [tile_instances]]} { error "clock: [llength $root_gates] root gates found" }
 
-# Port registers, found as sign-off finds them: the ends of checked paths from the inputs and the starts of
-# paths to the outputs. Sign-off holds them within 5% of the period of the top's mean arrival, which the
-# spine's tree, spread over about 140 ps, cannot do. So they get a tree of their own below.
-set inputs {}
-foreach port [all_inputs] {
-    if {[get_full_name $port] ne $clock_port} { lappend inputs $port }
-}
-set register_clocks {}
-foreach pin [all_registers -clock_pins] {
-    if {![string match $root_gate_pattern [[[$pin instance] cell] name]]} { dict set register_clocks [get_full_name $pin] 1 }
-}
-set port_registers {}
-foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-    if {![$end is_path_delay] && [$end is_check]} {
-        set pin [[$end target_clk_path] pin]
-        if {[dict exists $register_clocks [get_full_name $pin]]} { dict set port_registers [full_name $pin] $pin }
-    }
-}
-set outputs {}
-foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
-    if {[$end is_output_delay]} { lappend outputs [$end pin] }
-}
-foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
-    if {[dict exists $register_clocks [get_full_name $pin]]} { dict set port_registers [full_name $pin] $pin }
-}
+# Port registers, found as sign-off finds them. Sign-off holds them within 5% of the period of the top's mean
+# arrival, which the spine's tree, spread over about 140 ps, cannot do. So they get a tree of their own below.
+set port_registers [port_register_pins]
 
 # A port register on the port's net leaves it, and one behind a leaf gate takes its gate along. Every register
 # in the east strip (the decision ports and the strip's reset register) gets a root of its own there instead:

@@ -1,12 +1,13 @@
-# mlse_top ECO stage: threshold swaps on the routed database, timed on the final stage's extracted parasitics
+# mlse_top ECO stage on the routed database: threshold swaps, a placement-and-route round of slew splits and
+# hold buffers, and a second pass of swaps on the round's own extraction
 source flow/lib/flow.tcl
 source flow/eco/eco.tcl
 source flow/eco/swaps.tcl
+source flow/eco/reroute.tcl
 source flow/mlse_top/top.tcl
 set ::clock_tree_built 1
 open_top_stage 10_final
 
-# The swaps change no wire, so the final stage's SPEF holds for every net.
 set spef $report_dir/10_final.spef
 if {![file exists $spef]} { error "eco: no parasitics at $spef" }
 read_spef $spef
@@ -15,8 +16,159 @@ record_figure before_slvt_share_pct [slvt_percent]
 
 record_figure setup_swaps [eco_setup_swaps 3 15]
 record_figure hold_swaps [eco_hold_swaps 3 12]
+report_routed_timing swapped_
+
+# Port registers' clocks. Routed, the strip's decision port registers came 48 to 86 ps before the top's mean
+# arrival at SS, and within 18 ps of it at FF, since the strip's feed is mostly wire, which scales less between
+# corners than the spine's cells do; and the spine's port registers spread from -45 to +50 ps at SS
+# (runs/signoff-03, measured again on its database). Sign-off holds every port register within 5% of the
+# period of the mean at every corner. Delay stages go in at the strip's root, and ahead of the leaf buffers
+# whose port registers come early, while they make the worst offset over both corners smaller; a leaf whose
+# registers come late takes a faster flavour.
+source /opt/signoff/sdc.tcl
+set port_window_ps [expr {0.05 * [get_property [get_clocks clk] period]}]
+set port_delay_cell BUFx4_ASAP7_75t_L
+
+# {pin {slow ps fast ps}}: each port register's offset from the mean arrival of all the top's registers
+proc port_offsets {} {
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    set found {}
+    foreach corner {slow fast} {
+        set mean [expr {[tcl::mathop::+ {*}[lmap {pin corners} $latencies { dict get $corners $corner }]] / [dict size $latencies]}]
+        dict for {pin corners} $latencies {
+            set name [string map {\\ ""} [get_full_name $pin]]
+            if {![dict exists $::port_registers $name]} continue
+            dict set found $name $corner [sta::time_sta_ui [expr {[dict get $corners $corner] - $mean}]]
+        }
+    }
+    if {[dict size $found] != [dict size $::port_registers]} {
+        error "eco: [dict size $found] of [dict size $::port_registers] port registers have a clock arrival"
+    }
+    return $found
+}
+
+proc worst_offset {offsets {names {}}} {
+    set worst 0.0
+    dict for {name corners} $offsets {
+        if {[llength $names] && $name ni $names} continue
+        dict for {corner offset} $corners { set worst [expr {max($worst, abs($offset))}] }
+    }
+    return $worst
+}
+
+proc release_touch {inst} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+    }
+}
+
+# Delay stages ahead of an instance's input A while the worst offset of the named registers gets smaller; the
+# last stage that does not help is taken out again. Returns the number kept.
+proc stages_ahead {inst names prefix {limit 6}} {
+    set block [ord::get_db_block]
+    set before [worst_offset [port_offsets] $names]
+    set kept 0
+    for {set stage 0} {$stage < $limit} {incr stage} {
+        release_touch $inst
+        set input [$inst findITerm A]
+        lassign [pin_location_um $input] x y
+        insert_buffer -net [[$input getNet] getName] -load_pins [get_pins [$inst getName]/A] \
+            -buffer_cell $::port_delay_cell -location [list $x $y] -buffer_name ${prefix}_$stage -net_name ${prefix}_${stage}_net
+        set stage_inst ""
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set stage_inst [$iterm getInst] }
+        }
+        set after [worst_offset [port_offsets] $names]
+        if {$after >= $before} {
+            # the stage comes out again: its load goes back on the net ahead of it
+            set upstream [[$stage_inst findITerm A] getNet]
+            set output [[$stage_inst findITerm Y] getNet]
+            $input disconnect
+            $input connect $upstream
+            odb::dbInst_destroy $stage_inst
+            odb::dbNet_destroy $output
+            break
+        }
+        set before $after
+        set inst $stage_inst
+        incr kept
+    }
+    return $kept
+}
+
+proc eco_port_clocks {} {
+    set ::port_registers [port_register_pins]
+    set offsets [port_offsets]
+    record_figure port_offset_before_ps [format %.1f [worst_offset $offsets]]
+    set block [ord::get_db_block]
+    # the strip's registers, behind the strip's root
+    set strip_root [$block findInst clock_strip_root]
+    if {$strip_root eq "NULL"} { error "eco: no clock_strip_root" }
+    set strip_names {}
+    set leaves {}
+    dict for {name pin} $::port_registers {
+        set iterm [sta::sta_to_db_pin $pin]
+        set leaf ""
+        foreach driver [[$iterm getNet] getITerms] {
+            if {[$driver isOutputSignal]} { set leaf [$driver getInst] }
+        }
+        if {$leaf eq ""} { error "eco: port register $name has no clock driver" }
+        dict lappend leaves [$leaf getName] $name
+    }
+    set strip_start [expr {[[$block getDieArea] xMax] - round($::decision_strip_um * [$block getDbUnitsPerMicron])}]
+    dict for {name pin} $::port_registers {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        if {$x >= $strip_start} { lappend strip_names $name }
+    }
+    if {![llength $strip_names]} { error "eco: no port register in the strip" }
+    record_figure port_strip_stages [stages_ahead $strip_root $strip_names clock_strip_eco]
+    # leaves of the other port registers: early ones get a stage, late ones a faster flavour
+    set offsets [port_offsets]
+    set stages 0
+    set faster 0
+    dict for {leaf names} $leaves {
+        if {[lindex $names 0] in $strip_names} continue
+        set early 0.0
+        set late 0.0
+        foreach name $names {
+            dict for {corner offset} [dict get $offsets $name] {
+                set early [expr {min($early, $offset)}]
+                set late [expr {max($late, $offset)}]
+            }
+        }
+        set inst [$block findInst $leaf]
+        if {$early < -($::port_window_ps - 8.0) && $late < $::port_window_ps - 30.0} {
+            incr stages [stages_ahead $inst $names clock_port_eco_[incr ::port_leaf_count] 2]
+        } elseif {$late > $::port_window_ps - 8.0 && [kit_flavour_of [[$inst getMaster] getName]] ne "SL"} {
+            release_touch $inst
+            if {[swap_flavour [get_cells [$inst getName]] SL]} { incr faster }
+        }
+    }
+    record_figure port_leaf_stages $stages
+    record_figure port_leaf_faster $faster
+    set after [worst_offset [port_offsets]]
+    record_figure port_offset_after_ps [format %.1f $after]
+    return $after
+}
+set port_leaf_count 0
+
+# After the swaps the top kept 6 pins over the slew limit on long wire buffers and 23 hold misses into the
+# lane stages beside the near tiles, which sign-off read 5.5 ps worse than this stage (runs/signoff-03): the
+# nets over the limit are split, each hold miss under the margin gets a buffer, and the round is routed.
+eco_route_begin
+eco_port_clocks
+record_figure slew_splits [eco_slew_splits BUFx12f_ASAP7_75t_L]
+record_figure hold_buffers [eco_hold_buffers 10 20 BUFx2_ASAP7_75t_R]
+record_figure eco_route_markers [eco_route_end [eco_fill_cells] $report_dir/$stage.drc.rpt]
+extract_routed
+report_routed_timing split_
+
+record_figure late_setup_swaps [eco_setup_swaps 3 15]
+record_figure late_hold_swaps [eco_hold_swaps 3 12]
 
 report_routed_timing
+record_figure slew_pins [expr {[llength [slew_violations]] / 2}]
 record_figure slvt_share_pct [slvt_percent]
 report_top_state
 

@@ -1,4 +1,4 @@
-# Scan chains through the lane stages and the spine. Each lane stage leads its tile's chain. The spine and the
+# Scan chains through the lane stages and the spine. Each lane stage ends its tile's chain. The spine and the
 # east strip share the two chains after the tiles', each starting and ending beside its pins at the south end
 # of the spine. The first runs up the west half of its flops and down the east half. The second runs along the
 # south channel to the east strip, up the strip, back along the north channel and down the easternmost spine
@@ -29,8 +29,11 @@ proc link_flops {link flops} {
     return $link
 }
 
-# Lane k's stage goes into chain k just ahead of tile k, west to east under the tile, so that the chain stays
-# in the row channel and shifts on the tile's own clock.
+# Lane k's stage goes into chain k just after tile k, west to east under the tile, so that the chain stays in
+# the row channel and shifts on the tile's own clock. Behind the tile rather than ahead of it, the stage leaves
+# every tile input as synthesis connected it: ahead of it, the stage drove each tile's scan_in, which the
+# equivalence, RTL and crossing checks all read as a changed macro input (runs/signoff-03). The port moves from
+# the tile's scan_out to the stage's last flop.
 set own_chain {}
 set stage_flops 0
 dict for {lane tile} [tile_instances] {
@@ -40,10 +43,22 @@ dict for {lane tile} [tile_instances] {
         lassign [$inst getLocation] x y
         lappend flops [list $x $inst]
     }
-    set tile_input [$tile findITerm $scan_in_port]
-    set link [$tile_input getNet]
-    if {$link eq "NULL"} { error "scan chains: the tile of lane $lane has no net on $scan_in_port" }
-    $tile_input disconnect
+    set tile_output [$tile findITerm $scan_out_port]
+    set link [$tile_output getNet]
+    if {$link eq "NULL"} { error "scan chains: the tile of lane $lane has no net on $scan_out_port" }
+    set ports [$link getBTerms]
+    if {[llength $ports] != 1 || [llength [$link getITerms]] != 1} {
+        error "scan chains: the $scan_out_port net of the tile of lane $lane drives [llength $ports] ports and\
+            [expr {[llength [$link getITerms]] - 1}] cells, where one port alone was expected"
+    }
+    # The tile's output gets a net of its own: the netlist joins a net named like a port to that port, so
+    # the port's old net, which took the port's name in synthesis, goes once the port has moved.
+    set port [lindex $ports 0]
+    $port disconnect
+    $tile_output disconnect
+    odb::dbNet_destroy $link
+    set link [odb::dbNet_create $block tile_scan_out_$lane]
+    $tile_output connect $link
     set ordered {}
     foreach item [lsort -integer -index 0 $flops] {
         set flop [lindex $item 1]
@@ -51,7 +66,7 @@ dict for {lane tile} [tile_instances] {
         dict set own_chain $flop $lane
         incr stage_flops
     }
-    $tile_input connect [link_flops $link $ordered]
+    $port connect [link_flops $link $ordered]
 }
 record_figure scan_lane_stage_flops $stage_flops
 

@@ -379,3 +379,35 @@ proc check_register_clocks {step} {
     puts "clock check after $step: $checked clock pins reach $::clock_port"
     return $checked
 }
+
+# Port registers, found as sign-off finds them: the ends of checked paths from the inputs and the starts of
+# paths to the outputs, as {name clock pin}, with the root gates left out.
+proc port_register_pins {} {
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ne $::clock_port} { lappend inputs $port }
+    }
+    set register_clocks {}
+    foreach pin [all_registers -clock_pins] {
+        if {![string match $::root_gate_pattern [[[$pin instance] cell] name]]} { dict set register_clocks [get_full_name $pin] 1 }
+    }
+    set found {}
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        if {![$end is_path_delay] && [$end is_check]} {
+            set pin [[$end target_clk_path] pin]
+            if {[dict exists $register_clocks [get_full_name $pin]]} {
+                dict set found [string map {\\ ""} [get_full_name $pin]] $pin
+            }
+        }
+    }
+    set outputs {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+        if {[$end is_output_delay]} { lappend outputs [$end pin] }
+    }
+    foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+        if {[dict exists $register_clocks [get_full_name $pin]]} {
+            dict set found [string map {\\ ""} [get_full_name $pin]] $pin
+        }
+    }
+    return $found
+}
