@@ -75,8 +75,8 @@ stage             script                  work
                                           check (the kit has no antenna diode to repair with)
 10_final          ``final.tcl``           hold and setup repair, global route, fill, one detailed route of
                                           every net, extraction, final DEF
-11_eco            ``eco.tcl``             threshold swaps on the routed database, timed on the
-                                          final stage's SPEF
+11_eco            ``eco.tcl``             threshold swaps on the routed database; at the top, one
+                                          placement-and-route round of new buffers, and swaps again
 ================= ======================= ================================================================
 
 The placement stages report, in ``N_STAGE.figures``: instances, core cells, cell area with taps, core area,
@@ -106,14 +106,32 @@ and gives the changed nets their guides incrementally. At the top the incrementa
 GRT-0228, so the top repairs on placement parasitics and then routes globally once. Fill and decap cells of
 all three threshold flavours go in before the one detailed route of every net, and the stage writes
 ``10_final.odb`` and ``10_final.def`` before the closing extraction.
-The ECO stage ``11_eco`` fixes what the routed database still misses without touching a wire. The kit
-draws each cell alike in every threshold flavour, with the same footprint and pin shapes, so a swap of
-flavour changes no route and the final stage's SPEF stays true of every net. The stage reads that SPEF,
-then swaps every cell on a path under 3 ps of setup slack at SS one flavour faster (RVT to LVT, LVT to
-SLVT), worst paths first, in rounds until no path is left or the level's SLVT aim is reached. A swap that
-puts a path under 15 ps of hold slack at FF is taken back. Cells on paths under 12 ps of hold go one flavour
-slower where setup keeps its margin. Flops and clock gates keep their flavour. The stage writes
-``11_eco.odb`` and ``11_eco.def``, which the GDS, the tile's views, sign-off and every project check read.
+The ECO stage ``11_eco`` fixes what the routed database still misses (``flow/eco/swaps.tcl``, and at the
+top ``flow/eco/reroute.tcl``):
+
+1. Threshold swaps on the final stage's SPEF. The kit draws each cell alike in every threshold flavour, with
+   the same footprint and pin shapes, so a swap changes no route. Every cell on a path under the setup margin
+   at SS goes one flavour faster (RVT to LVT, LVT to SLVT), worst paths first, in rounds until no path is left
+   or the level's SLVT aim is reached; a swap that puts a path under 15 ps of hold slack at FF is taken back.
+   Cells on paths under 12 ps of hold go one flavour slower where setup keeps its margin. Flops and clock
+   gates keep their flavour. At the tile this is the whole stage.
+2. At the top, one placement-and-route round. The global route's guides are loaded for incremental change,
+   and fill stays in place. The port registers' clocks get delay stages (below). Each net with a pin over
+   its slew limit is split: its loads are halved along their larger spread, and the half farther from the
+   driver goes behind a new buffer at its centre (half way to it for one or two loads). Each hold miss under
+   10 ps whose endpoint has 20 ps of setup gets a slow buffer beside it. Fill within a few microns of each
+   new cell comes out, the new cells are legalised with a site's gap on each side while every other cell is
+   locked, the gaps get fill without decaps, the wires of every net whose pins changed or moved are removed,
+   and the global and detailed routers route those nets. Where the detailed router stops on a pin with no
+   access point (DRT-1231), that pin's net loses its wires and it runs again, up to four times. The round
+   ends with a new extraction and a second pass of swaps on it.
+
+The same round on the tile, to split its two nets over the slew limit, did not converge: the detailed router
+kept 115 markers through 64 iterations, most of them spacing between untouched clock trunks and the rails
+on M1 and M2, and shorts on the split net (runs/tile-eco-01). The tile's stage stays with the swaps.
+
+The stage writes ``11_eco.odb`` and ``11_eco.def``, which the GDS, the tile's views, sign-off and every
+project check read.
 
 ``make gds`` streams the DEF with the kit's cell layouts through KLayout, with a technology file whose LEF
 paths are written relative to the DEF's folder, and keeps no GDS when KLayout warns of a missing via, macro
@@ -214,8 +232,10 @@ the reset gates ahead of its ``D``. The stage's cells stay out of the spine's fe
 them between the fixed flops and the tile pins.
 
 The top's chains are stitched after global placement by ``flow/mlse_top/scan_chains.tcl``. Lane k's stage
-leads tile k's chain, from ``scan_in[k]`` west to east under the tile and then into the tile's
-``scan_in``, so that chain shifts on the tile's clock and stays in its channel. The spine and the strip share
+ends tile k's chain: from ``scan_in[k]`` through the tile, then from the tile's ``scan_out`` west to east
+under the tile to ``scan_out[k]``, so that chain shifts on the tile's clock and stays in its channel. Ahead
+of the tile, as before, the stage drove each tile's ``scan_in``, a macro input that the equivalence, RTL and
+crossing checks then read as changed (runs/signoff-03). The spine and the strip share
 the two chains after the tiles' by location. The 12 enable registers go into the spine chain one after
 another, behind the chain's flop nearest them, and a lockup latch on the early tap follows them
 (``scan_lockup_early_tap``, DLLx1, open while its clock is low). The enable registers take the shift clock
@@ -253,6 +273,16 @@ Every cell that the stage adds to the clock is marked ``dont_touch`` with its ne
 cloned the port tree's root buffer. After the tree, each repair and each legal placement, the stage traces
 every clock pin of a register, latch, clock gate and tile back to ``clk`` through buffers, inverters and
 clock gates, and stops when one does not reach it. The final stage checks the same after its repairs.
+
+Routed, the strip's decision port registers came 48 to 86 ps before the mean at SS and within 18 ps of it
+at FF, since the strip's feed is mostly wire, which scales less between corners than cells do, and the
+spine's port registers spread from -45 to +50 ps at SS (runs/signoff-03). The ECO stage therefore measures
+each port register's offset from the mean on the routed parasitics at SS and FF, as sign-off does, and puts
+BUFx4 stages ahead of the strip's root, and ahead of each leaf buffer whose port registers come early, for
+as long as each stage makes the worst offset of those registers over both corners smaller; a leaf buffer
+whose registers come late takes SLVT. On the final database of runs/top-route-03 this took the worst offset
+from 88.0 to 41.0 ps in the stage's own timing, with 3 stages at the strip, 40 at leaves and 7 leaves in
+SLVT; the round's detailed route did not end in that run, so sign-off has not read it.
 
 The constraints are then read again against the tree, and setup and hold are repaired as in the tile, with
 a hold uncertainty of 28 ps on the port registers during the repair. The clock wires are estimated on M5 in

@@ -306,3 +306,80 @@ first column.
      -
      - 22,246
      -
+   * - tile-eco-01, failed
+     - mlse_tile
+     - 030b70d, flow of the commit adding this row
+     - ECO round, 115 markers
+     - +7.0
+     - 0
+     - +8.3
+     -
+     - 115
+     -
+     -
+   * - tile-route-04, failed
+     - mlse_tile
+     - 030b70d, final with a 20% slew margin
+     - final and ECO
+     - -12.6
+     - -193
+     - +8.2
+     -
+     - 0
+     - 75,558
+     -
+   * - top-route-03, trial, bank rows in channels, failed
+     - mlse_top
+     - 3b6cdce, flow of the commit adding this row
+     - final
+     - -170.5
+     - -321
+     - -123.2
+     - 0
+     - 0
+     - 25,185
+     -
+   * - top-route-03, final
+     - mlse_top
+     - 3b6cdce, flow of the commit adding this row
+     - final
+     - -80.5
+     - -2,780
+     - -10.1
+     - 0
+     - 0
+     -
+     -
+   * - top-route-03, ECO swaps
+     - mlse_top
+     - 3b6cdce, flow of the commit adding this row
+     - ECO swaps, GDS
+     - -51.5
+     - -231
+     - -8.3
+     -
+     -
+     - 22,226
+     -
+   * - top-route-03, ECO round, stopped
+     - mlse_top
+     - 3b6cdce, flow of the commit adding this row
+     - ECO route, killed for memory
+     -
+     -
+     -
+     -
+     - 1,702 (iteration 1)
+     -
+     -
+   * - signoff-04, top
+     - mlse_top
+     - 3b6cdce, flow of the commit adding this row
+     - sign-off, FAIL
+     - -51.5
+     -
+     - -15.8
+     -
+     -
+     - 22,226
+     -

@@ -16,7 +16,7 @@ name = "shift"
 sdc = ["constraints/mlse_tile/shift.sdc"]
 
 # the tile's own port budgets: lane and swap tag from the lane stage beside the tile, the bank bus and reset
-# from the row registers in the spine
+# from the row registers in the row channel and the reset registers of each region
 [[timing.port]]
 name = ["lane_*", "bank_swap"]
 modes = ["func"]

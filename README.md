@@ -9,43 +9,50 @@ swapped in at each lane's window boundary.
 
 ![Routed top level](doc/images/mlse_top.png)
 
-The picture is the routed top level with its 12 routed tiles (run top-route-02), metals M2 to M7 only,
-drawn from the final GDS by `scripts/gds_picture.py`: the spine with the port registers, configuration
-logic and clock root on the west, the 4 x 3 array of tiles, and the decision port registers in the east
-strip. [doc/images/mlse_tile.png](doc/images/mlse_tile.png) is the routed tile alone (run tile-route-03).
+The picture is the routed top level with its 12 routed tiles (run top-route-03, the database that
+signoff-04 read), metals M2 to M7 only, drawn from the final GDS by `scripts/gds_picture.py`: the spine
+with the port registers, configuration logic and clock root on the west, the 4 x 3 array of tiles, and the
+decision port registers in the east strip. [doc/images/mlse_tile.png](doc/images/mlse_tile.png) is the
+routed tile alone (run tile-route-03).
 
 ## Targets and results
 
 Each figure names the run that made it; [runs/](runs/README.rst) has the records. The tile's figures come
 from run tile-route-03 and its sign-off run signoff-02, on commit 8a013ef (RTL of 3b6cdce). The top's
-figures come from run top-route-02 on the same commit, with a sign-off run that left out bench, coverage,
-mutants, gatesim and DRC (signoff-03); its grid and static drop come from that run's second part, on the
-ECO stage of 0197414. The old RTL's figures of signoff-01 are given for comparison. The later commit
-5115513 changes no behaviour of the flow. Nothing is signed off.
+figures come from run top-route-03 and its whole sign-off run signoff-04, on the flow of this commit and
+the RTL of 3b6cdce: the top through its final stage and the ECO stage's threshold swaps, without the
+stage's new placement-and-route round, whose detailed route had not ended when sign-off had to start. The
+top's gate-level runs passing come from a sign-off run of gatesim alone on the same database with the
+assertion change of this commit (runs/signoff-04). Nothing is signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | SIGNOFF FAIL: transition open (10 pins up to 331 ps at SS, 19 up to 339.5 ps at FF), and two pending rows that had nothing left under them, now removed: **open** | signoff-02 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF FAIL: transition open (10 pins up to 331 ps at SS, 19 up to 339.5 ps at FF), and two pending rows that had nothing left under them, since removed: **open** | signoff-02 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup, hold, transition, the port registers' window and levels open; equiv, rtl and crossings failed only on their pending rows, now removed: **open** | signoff-04 |
 | setup at SS, tile, routed | no negative slack | +2.3 ps (was -165.8 in signoff-01) | signoff-02 |
 | hold at FF, tile, routed | no negative slack | +8.6 ps | signoff-02 |
-| transition, tile | 320 ps | 10 pins up to 331.2 ps at SS, 19 up to 339.5 ps at FF: **open** | signoff-02 |
+| transition, tile | 320 ps | 10 pins up to 331.2 ps at SS, 19 up to 339.5 ps at FF, after three attempts (a split routed on the routed tile did not route clean; a 20% slew margin gave 46 pins up to 447.7 ps): **open** | signoff-02, tile-eco-01, tile-route-04 |
 | clock slew at TT, tile | 60 ps | every clock pin within 60 ps (was 144 ps) | signoff-02 |
-| setup at SS, top, routed | no negative slack | -79.8 ps (bank bus into the far tiles, 23 endpoints); -370.3 ps on the old RTL: **open** | signoff-03, signoff-01 |
-| hold at FF, top, routed | no negative slack | -11.0 ps (lookahead into lane stages, 38 endpoints); -62.1 ps on the old RTL: **open** | signoff-03, signoff-01 |
-| root gates' gating checks at SS | met | not read apart in signoff-03, whose five worst setup paths are all the bank bus into the tiles; +143.6 ps at the clock stage of top-clock-03; -236.5 to -266.8 ps on the old RTL | signoff-03, top-clock-03, checks-01 |
-| port registers' clock arrival | within 44.5 ps of their mean | 85.5 ps at SS, 97 of 595 over; 91 ps on the old RTL: **open** | signoff-03, signoff-01 |
+| setup at SS, top, routed | no negative slack | -51.5 ps (bank bus into the far tile of the top row, 12 endpoints; -79.8 ps in signoff-03, -370.3 ps on the old RTL): **open** | signoff-04 |
+| hold at FF, top, routed | no negative slack | -15.8 ps (lookahead into lane stages, 43 endpoints, func and shift; -11.0 ps in signoff-03): **open** | signoff-04 |
+| transition, top | 320 ps | 6 pins up to 382.9 ps on long wire buffers (446.1 ps in signoff-03): **open** | signoff-04 |
+| root gates' gating checks at SS | met | not read apart; every path under 0 in signoff-04 is the bank bus into the tiles; +143.6 ps at the clock stage of top-clock-03; -236.5 to -266.8 ps on the old RTL | signoff-04, top-clock-03, checks-01 |
+| port registers' clock arrival | within 44.5 ps of their mean | 88.0 ps at SS, 99 of 595 over (85.5 ps in signoff-03); the ECO round's delay stages read 41.0 ps in the flow's own timing, not signed off: **open** | signoff-04, top-route-03 |
+| top, equivalence and macro inputs | equiv, rtl, crossings pass | pass but for their pending rows, now removed (the tiles' scan_in as synthesized) | signoff-04 |
+| gate-level runs, top | every run passes | 24 of 24, with the transition-metric assertion held off until the first window start | signoff-04 (gatesim alone) |
+| scan flush | every chain shifts known, right bits | top 14 chains (1,219, 1,231 and 12 of 5,271 flops), tile 1 chain of 5,236 | signoff-04 (make scan-flush) |
 | flat timing of the whole block | no negative slack | not run on the new top; -370.3 ps on the old RTL | checks-01 |
-| static IR drop | tile 1.0%, top 2.0% | tile passes (the sign-off ir check); top 1.26% VDD and 1.54% VSS (was 14.0% VSS in signoff-01) | signoff-02, signoff-03 |
+| static IR drop | tile 1.0%, top 2.0% | tile and top pass (the sign-off ir check); top 1.26% VDD and 1.54% VSS in signoff-03 (was 14.0% VSS in signoff-01) | signoff-02, signoff-04, signoff-03 |
 | throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-02 (bench workload) |
 | latency, pins to pins at full rate | at most 80 cycles | 75 | signoff-02 (bench workload) |
 | die area | tile 17,640 to 17,650 um^2, top 281,000 to 281,050 um^2 | tile 17,646.5 um^2 (132.84 um square), top 281,021.8 um^2 (629.36 x 446.52 um) | tile-route-03, top-route-01 |
 | tile size | 48,000 cells (the size check allows 1.5 times when synthesized) | 64,000 synthesized, 75,524 placed and routed | tile-route-03 |
 | tile utilization | 52% at the frozen outline | 53.1% (130.68 um core): **open** | tile-route-03 |
 | SLVT share | at most 28% of cells at each level | tile 11.3% | tile-route-03 |
-| router markers after detailed route | none | tile 0 | tile-route-03 |
+| router markers after detailed route | none | tile 0, top 0 | tile-route-03, top-route-03 |
 | idle power | at most 15% of full load | 0.56% for the 12 tiles (2.470 against 438.0 mW at TT), an estimate on the tile's clock-stage database before the synthesis change; block not yet measured | doc/power.rst |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 | mutants-02 |
-| coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-02 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20; the top's check passes again | mutants-02, signoff-04 |
+| coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-02, signoff-04 |
 
 ## Size
 
@@ -76,20 +83,32 @@ Closed:
 - Hand-off views and their read-back (`make handoff`, `make handoff-check`), and the idle power check with
   ten bad cases (`make idle-power`, `make idle-power-bad`), each run on the tile; not yet on the release
   databases.
-- CI (`.ci/run`) passed in a clean clone with an empty HOME at 9d722dc, 9 steps in 751 s.
+- The tiles' scan inputs as synthesized: each lane stage now ends its tile's chain instead of leading it,
+  so equiv, rtl and crossings pass at the top (runs/signoff-04), and the scan flush passes on all 14 chains.
+- The top's gate-level runs: 24 of 24 pass once the tile RTL's transition-metric assertion, which fired at
+  the first clock edge from random start states, starts after the first window start (runs/signoff-04).
+- CI (`.ci/run`) passed in a clean clone with an empty HOME at 9d722dc, 9 steps in 751 s; it has not run on
+  this commit.
 
 Open:
-- Tile transition: 10 pins at SS and 19 at FF over 320 ps, on wire-bound nets (a bank bus bit into its
-  lane's beat registers, and a repair buffer driving 31 pins). They need a stronger driver or a split after
-  routing, which the ECO stage does not do yet. This is the only item in the tile's sign-off left open.
+- Tile transition: 10 pins at SS and 19 at FF over 320 ps, up to 339.5 ps, on two wire-bound nets
+  (runs/signoff-02). Three attempts missed: faster driver flavours (5 ps), a split of each net routed on the
+  routed tile, whose detailed route kept 115 markers through 64 iterations on untouched clock trunks
+  (runs/tile-eco-01), and a 20% slew margin in the final repair, which rebuilt the reset tree into one
+  69-pin net and left 46 pins up to 447.7 ps (runs/tile-route-04). It stays in signoff/pending with its best
+  figure. The tile is therefore not signed off, and neither is the top (levels).
 - Tile utilization is 53.1% against 52%, since the delay-mapped netlist is 7% larger.
-- The top on the new architecture is routed (runs/top-route-02), and its sign-off without the long checks
-  (runs/signoff-03) fails on: setup -79.8 ps (the bank bus into the far tiles keeps a 500 ps budget), hold
-  -11.0 ps, 6 pins up to 446 ps of transition, the port registers' window (85.5 ps), and the tiles' scan_in
-  now coming from the lane stages (equiv, rtl, crossings). The grid and the static drop pass since the ECO
-  stage releases the clock cells' dont_touch mark before global_connect. Each is a row in signoff/pending. DRC,
-  gatesim and flat timing have not run on the new top.
-- Idle and full-load power of the block, and the hand-off of the top, wait for the top's final databases.
+- Top setup: -51.5 ps on 12 endpoints, the bank bus from its row register in the spine into the far tile
+  of the top row. Row registers in the row channels took the clock stage to -6.8 ps but stretched the
+  spine's tree into the channels, which broke hold by 123 ps (runs/top-route-03); a tree of their own in
+  the channels, or a clock from the early tap, is the next step.
+- Top hold (-15.8 ps, 43 endpoints into the lane stages), transition (6 pins up to 382.9 ps) and the port
+  registers' window (88.0 ps): the top's ECO stage now has a placement-and-route round for each (hold
+  buffers, slew splits, delay stages ahead of the early port registers' leaves, which read 41.0 ps in the
+  flow's own timing); its detailed route had not ended when sign-off started, so none of it is signed off.
+- DRC of the top on this database: see runs/signoff-04.
+- Flat timing, the clock report, idle and full-load power of the block, and the hand-off of the top have
+  not run on this top.
 - One `make signoff` from a clean checkout has not been run end to end.
 
 ## Building and testing
