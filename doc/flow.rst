@@ -115,8 +115,10 @@ top ``flow/eco/reroute.tcl``):
    or the level's SLVT aim is reached; a swap that puts a path under 15 ps of hold slack at FF is taken back.
    Cells on paths under 12 ps of hold go one flavour slower where setup keeps its margin. Flops and clock
    gates keep their flavour. At the tile this is the whole stage.
-2. At the top, one placement-and-route round. The global route's guides are loaded for incremental change,
-   and fill stays in place. The port registers' clocks get delay stages (below). Each net with a pin over
+2. At the top, when ``route_round`` is set in ``flow/mlse_top/eco.tcl``, one placement-and-route round. It is
+   off until its detailed route has run to the end at the top (runs/top-route-03). The global route's
+   guides are loaded for incremental change, and fill stays in place. The port registers' clocks get delay
+   stages (below). Each net with a pin over
    its slew limit is split: its loads are halved along their larger spread, and the half farther from the
    driver goes behind a new buffer at its centre (half way to it for one or two loads). Each hold miss under
    10 ps whose endpoint has 20 ps of setup gets a slow buffer beside it. Fill within a few microns of each

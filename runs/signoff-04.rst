@@ -4,9 +4,11 @@ Top sign-off after the chain order change, ECO swaps only
 ``signoff run CONFIG -j 8 --out build/signoff/top_noround_01``, whole, where CONFIG is a copy of
 ``signoff/mlse_top.toml`` whose ``[files]`` name the folder of this run. The database is the top of run
 top-route-03 (the sign-off run there, with the bank registers in the spine) through its final stage, then
-the ECO stage's first step alone: the committed ``flow/mlse_top/eco.tcl`` with its placement-and-route round
-and second pass of swaps left out, run as a script of its own, since the round's detailed route had not
-ended by the time this run had to start. The tile is the one of tile-route-03, with the views of
+the ECO stage's first step alone: ``flow/mlse_top/eco.tcl`` with its placement-and-route round and second
+pass of swaps left out, run as a script of its own, since the round's detailed route had not ended by the
+time this run had to start. The round was then committed switched off (``route_round``), and ``make eco
+LEVEL=mlse_top`` with the committed stage on the same final database wrote the same ``11_eco.def`` byte for
+byte, and a GDS that differs only in its header's date. The tile is the one of tile-route-03, with the views of
 signoff-02 (below). Its GDS was streamed with ``scripts/stream_gds.sh`` as ``make gds`` does.
 
 The run's own lines, each check's first line and its failures::

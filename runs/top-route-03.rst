@@ -82,3 +82,7 @@ Its first iteration ended with 1,702 markers. Half way through the second, the k
 run and a mutant run of the tile RTL's assertion change ran beside it. It was not started again in this
 session, so whether the round routes clean at the top, and what sign-off reads of it, is open. Sign-off of
 the swaps alone is runs/signoff-04.
+
+The round is therefore committed switched off (``route_round`` in ``flow/mlse_top/eco.tcl``), and the ECO
+stage as committed is the swaps alone. ``make eco LEVEL=mlse_top`` with it, on the final database above,
+gave the database that sign-off read in runs/signoff-04 (next section).

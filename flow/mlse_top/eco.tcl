@@ -1,5 +1,6 @@
-# mlse_top ECO stage on the routed database: threshold swaps, a placement-and-route round of slew splits and
-# hold buffers, and a second pass of swaps on the round's own extraction
+# mlse_top ECO stage on the routed database: threshold swaps, and (when route_round is set) a
+# placement-and-route round of port clock stages, slew splits and hold buffers, with a second pass of swaps on
+# the round's own extraction
 source flow/lib/flow.tcl
 source flow/eco/eco.tcl
 source flow/eco/swaps.tcl
@@ -156,16 +157,23 @@ set port_leaf_count 0
 # After the swaps the top kept 6 pins over the slew limit on long wire buffers and 23 hold misses into the
 # lane stages beside the near tiles, which sign-off read 5.5 ps worse than this stage (runs/signoff-03): the
 # nets over the limit are split, each hold miss under the margin gets a buffer, and the round is routed.
-eco_route_begin
-eco_port_clocks
-record_figure slew_splits [eco_slew_splits BUFx12f_ASAP7_75t_L]
-record_figure hold_buffers [eco_hold_buffers 10 20 BUFx2_ASAP7_75t_R]
-record_figure eco_route_markers [eco_route_end [eco_fill_cells] $report_dir/$stage.drc.rpt]
-extract_routed
-report_routed_timing split_
+# The round is off until its detailed route has run to the end at the top: its first run was killed for
+# memory in the router's second iteration (runs/top-route-03), and on the tile the same round kept 115
+# markers (runs/tile-eco-01). Off, the stage is the swaps alone, as sign-off read it in runs/signoff-04.
+set route_round 0
+record_figure eco_route_round $route_round
+if {$route_round} {
+    eco_route_begin
+    eco_port_clocks
+    record_figure slew_splits [eco_slew_splits BUFx12f_ASAP7_75t_L]
+    record_figure hold_buffers [eco_hold_buffers 10 20 BUFx2_ASAP7_75t_R]
+    record_figure eco_route_markers [eco_route_end [eco_fill_cells] $report_dir/$stage.drc.rpt]
+    extract_routed
+    report_routed_timing split_
 
-record_figure late_setup_swaps [eco_setup_swaps 3 15]
-record_figure late_hold_swaps [eco_hold_swaps 3 12]
+    record_figure late_setup_swaps [eco_setup_swaps 3 15]
+    record_figure late_hold_swaps [eco_hold_swaps 3 12]
+}
 
 report_routed_timing
 record_figure slew_pins [expr {[llength [slew_violations]] / 2}]

@@ -21,7 +21,8 @@ Each figure names the run that made it; [runs/](runs/README.rst) has the records
 from run tile-route-03 and its sign-off run signoff-02, on commit 8a013ef (RTL of 3b6cdce). The top's
 figures come from run top-route-03 and its whole sign-off run signoff-04, on the flow of this commit and
 the RTL of 3b6cdce: the top through its final stage and the ECO stage's threshold swaps, without the
-stage's new placement-and-route round, whose detailed route had not ended when sign-off had to start. The
+stage's new placement-and-route round, which is committed switched off since its detailed route has not yet
+run to the end at the top. The
 top's gate-level runs passing come from a sign-off run of gatesim alone on the same database with the
 assertion change of this commit (runs/signoff-04). Nothing is signed off.
 
@@ -105,7 +106,8 @@ Open:
 - Top hold (-15.8 ps, 43 endpoints into the lane stages), transition (6 pins up to 382.9 ps) and the port
   registers' window (88.0 ps): the top's ECO stage now has a placement-and-route round for each (hold
   buffers, slew splits, delay stages ahead of the early port registers' leaves, which read 41.0 ps in the
-  flow's own timing); its detailed route had not ended when sign-off started, so none of it is signed off.
+  flow's own timing). Its only run at the top was killed for memory in the router's second iteration, so it
+  is committed switched off (`route_round` in `flow/mlse_top/eco.tcl`) and none of it is signed off.
 - DRC of the top on this database: see runs/signoff-04.
 - Flat timing, the clock report, idle and full-load power of the block, and the hand-off of the top have
   not run on this top.
