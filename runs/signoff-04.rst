@@ -69,7 +69,41 @@ What it shows
 - Bench, coverage and mutants pass on the top; the mutants' survivors are 11 (a beat register bit stuck at
   0) and 14 (the enable reset register inverted), as in runs/mutants-02.
 
-DRC was still running when this record was written; its result, if it came, is in runs/README.rst.
+The run's last checks::
+
+    PASS  drc          3 of 3 items passed, 3703 s
+            note: the deck ran on 567 of the die's 2835 windows; --seed draws others
+            note: 737948 markers lie in 18 rules that stock blocks break too, and are not judged
+    OPEN  levels       0 of 1 items passed, 0 s
+            fail mlse_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        4 of 4 items passed, 0 s
+    FAIL  record       6 of 16 items passed, 0 s
+            fail bench_latency_cycles: 75, recorded as 73 (within 1.46)
+            fail hold_slack_ns: -0.015755, recorded as -0.0621 (within 0.0178)
+            fail power_mw: 16.23, recorded as 409.86 (within 8.2)
+            (and seven more)
+    SIGNOFF FAIL mlse_top (not signed off): 21 passed; failed: equiv, rtl, crossings, record; open: gatesim, slack, clocks, electrical, levels
+
+DRC passes on the windows it drew. ``record`` fails because runs/signoff.csv still holds the top's figures
+of signoff-01 (old RTL); this run was made without ``--record``, since it is not the release run. ``levels``
+fails because the tile's GDS that the top merges is the one written again this session (below), which no
+tile sign-off has judged.
+
+Gate-level runs after the assertion change
+------------------------------------------
+
+``signoff run CONFIG --only gatesim -j 4`` on the same database, from a worktree with the tile RTL's
+assertion changed as in 3f08e10 and the top's gatesim row taken out of ``signoff/pending``. A first version,
+which still checked in the cycle of a start, fired at line 175 at the first edge (``[1000] %Error``), since
+the window control's random state can read as a start before its reset takes. With the first two edges left
+out::
+
+    FAIL  gatesim      24 of 25 items passed, 96 s
+            fail pending/*: nothing fails under the pending row mlse_top:gatesim:*: remove the row
+
+(the worktree's pending file still had the row at that moment). ``--only lock,design,bench,coverage,mutants``
+on the top and ``--only design,bench,coverage,mutants`` on the tile, from the same worktree, passed every
+check, with the top's mutant survivors unchanged (11, 14, 90, 91, 99, 100, 103).
 
 Tile views
 ----------

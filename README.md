@@ -29,7 +29,7 @@ assertion change of this commit (runs/signoff-04). Nothing is signed off.
 | target | limit | measured | run |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | SIGNOFF FAIL: transition open (10 pins up to 331 ps at SS, 19 up to 339.5 ps at FF), and two pending rows that had nothing left under them, since removed: **open** | signoff-02 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL: setup, hold, transition, the port registers' window and levels open; equiv, rtl and crossings failed only on their pending rows, now removed: **open** | signoff-04 |
+| top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed: setup, hold, transition, the port registers' window and levels open; equiv, rtl and crossings failed only on their pending rows, now removed; gatesim on the tile RTL's assertion, which passes 24 of 24 once changed; record against signoff-01's figures: **open** | signoff-04 |
 | setup at SS, tile, routed | no negative slack | +2.3 ps (was -165.8 in signoff-01) | signoff-02 |
 | hold at FF, tile, routed | no negative slack | +8.6 ps | signoff-02 |
 | transition, tile | 320 ps | 10 pins up to 331.2 ps at SS, 19 up to 339.5 ps at FF, after three attempts (a split routed on the routed tile did not route clean; a 20% slew margin gave 46 pins up to 447.7 ps): **open** | signoff-02, tile-eco-01, tile-route-04 |
@@ -43,6 +43,7 @@ assertion change of this commit (runs/signoff-04). Nothing is signed off.
 | gate-level runs, top | every run passes | 24 of 24, with the transition-metric assertion held off until the first window start | signoff-04 (gatesim alone) |
 | scan flush | every chain shifts known, right bits | top 14 chains (1,219, 1,231 and 12 of 5,271 flops), tile 1 chain of 5,236 | signoff-04 (make scan-flush) |
 | flat timing of the whole block | no negative slack | not run on the new top; -370.3 ps on the old RTL | checks-01 |
+| DRC, top | sign-off's deck passes | passes (567 of 2,835 windows drawn), 3,703 s | signoff-04 |
 | static IR drop | tile 1.0%, top 2.0% | tile and top pass (the sign-off ir check); top 1.26% VDD and 1.54% VSS in signoff-03 (was 14.0% VSS in signoff-01) | signoff-02, signoff-04, signoff-03 |
 | throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-02 (bench workload) |
 | latency, pins to pins at full rate | at most 80 cycles | 75 | signoff-02 (bench workload) |
@@ -88,8 +89,8 @@ Closed:
   so equiv, rtl and crossings pass at the top (runs/signoff-04), and the scan flush passes on all 14 chains.
 - The top's gate-level runs: 24 of 24 pass once the tile RTL's transition-metric assertion, which fired at
   the first clock edge from random start states, starts after the first window start (runs/signoff-04).
-- CI (`.ci/run`) passed in a clean clone with an empty HOME at 9d722dc, 9 steps in 751 s; it has not run on
-  this commit.
+- CI (`.ci/run`) passed in a clean clone with an empty HOME at e810902, 9 steps in 758 s; the commits after
+  it change the top's ECO stage and documents, which CI does not run.
 
 Open:
 - Tile transition: 10 pins at SS and 19 at FF over 320 ps, up to 339.5 ps, on two wire-bound nets
@@ -108,7 +109,6 @@ Open:
   buffers, slew splits, delay stages ahead of the early port registers' leaves, which read 41.0 ps in the
   flow's own timing). Its only run at the top was killed for memory in the router's second iteration, so it
   is committed switched off (`route_round` in `flow/mlse_top/eco.tcl`) and none of it is signed off.
-- DRC of the top on this database: see runs/signoff-04.
 - Flat timing, the clock report, idle and full-load power of the block, and the hand-off of the top have
   not run on this top.
 - One `make signoff` from a clean checkout has not been run end to end.
