@@ -114,3 +114,26 @@ runs/tile-eco-01, so ``11_eco.odb`` and the GDS that this run read were written 
 stage from the same final database; their views differ from those of signoff-02 by up to 29.5 ps in the
 ``bank_data[16]``, ``bank_data[22]``, ``bank_index`` and ``rst_n`` arcs (runs/tile-eco-01). The tile's own
 sign-off (signoff-02) is on the old database.
+
+Flat timing
+-----------
+
+``make flat-timing STA_THREADS=4`` on the same top database and the tile's database in ``build/`` (the one
+written again this session), each tile linked flat with its SPEF, 39 minutes::
+
+    flat-timing: func_SS: setup_wns_ps -133.5        setup_failing_endpoints 1149
+    flat-timing: func_SS: top_to_tile -133.5 failing 1077 from u_bank_broadcast.row_data[160]_reg/QN to g_tile[11].u_tile/u_bank_copy.g_beat[4].beat_data[32]_reg/D
+    flat-timing: func_SS: tile_to_top 88.8 failing 0
+    flat-timing: func_FF: hold_wns_ps -18.7          hold_failing_endpoints 109
+    flat-timing: func_FF: top_to_tile 23.7 failing 0   tile_to_top 47.8 failing 0
+    flat-timing: shift_SS: setup_wns_ps 4741.1       setup_failing_endpoints 0
+    flat-timing: shift_FF: hold_wns_ps -15.6         hold_failing_endpoints 43
+    flat-timing: shift_FF: worst_path -15.6 from top g_tile[8].u_lane_lookahead.lookahead_data[4]_reg/QN to top g_tile[8].u_lane_stage.lane_data[4]_reg/D
+    flat-timing: FAIL, 3 of 4 sessions failed
+
+Flat, the bank bus from the spine into the top row's far tile misses by 133.5 ps at the beat registers
+inside the tile, against -51.5 ps at the tile's pin with the tile's views: the views' setup arcs for the
+bank pins come from the database of signoff-02, while the flat run reads the tile database written again
+this session, whose input buffers differ (runs/tile-eco-01). The lane stages' hold misses are the same
+paths as in sign-off. The new chain link from each tile's ``scan_out`` into its lane stage has 47.8 ps of
+hold at FF.

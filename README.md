@@ -42,7 +42,7 @@ assertion change of this commit (runs/signoff-04). Nothing is signed off.
 | top, equivalence and macro inputs | equiv, rtl, crossings pass | pass but for their pending rows, now removed (the tiles' scan_in as synthesized) | signoff-04 |
 | gate-level runs, top | every run passes | 24 of 24, with the transition-metric assertion held off until the first window start | signoff-04 (gatesim alone) |
 | scan flush | every chain shifts known, right bits | top 14 chains (1,219, 1,231 and 12 of 5,271 flops), tile 1 chain of 5,236 | signoff-04 (make scan-flush) |
-| flat timing of the whole block | no negative slack | not run on the new top; -370.3 ps on the old RTL | checks-01 |
+| flat timing of the whole block | no negative slack | func: setup -133.5 ps at SS (1,149 endpoints, the bank bus into the far tile's beat registers), hold -18.7 ps at FF (109); shift: setup met, hold -15.6 ps (43, lane stages); -370.3 ps on the old RTL: **open** | signoff-04 (make flat-timing), checks-01 |
 | DRC, top | sign-off's deck passes | passes (567 of 2,835 windows drawn), 3,703 s | signoff-04 |
 | static IR drop | tile 1.0%, top 2.0% | tile and top pass (the sign-off ir check); top 1.26% VDD and 1.54% VSS in signoff-03 (was 14.0% VSS in signoff-01) | signoff-02, signoff-04, signoff-03 |
 | throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-02 (bench workload) |
@@ -109,8 +109,9 @@ Open:
   buffers, slew splits, delay stages ahead of the early port registers' leaves, which read 41.0 ps in the
   flow's own timing). Its only run at the top was killed for memory in the router's second iteration, so it
   is committed switched off (`route_round` in `flow/mlse_top/eco.tcl`) and none of it is signed off.
-- Flat timing, the clock report, idle and full-load power of the block, and the hand-off of the top have
-  not run on this top.
+- Flat timing fails (runs/signoff-04): the bank bus into the far tile misses by 133.5 ps at its beat
+  registers, and the lane stages' hold as in sign-off. The clock report, idle and full-load power of the
+  block, and the hand-off of the top have not run on this top.
 - One `make signoff` from a clean checkout has not been run end to end.
 
 ## Building and testing
