@@ -19,12 +19,12 @@ routed tile alone (run tile-route-03).
 
 Each figure names the run that made it; [runs/](runs/README.rst) has the records. The tile's figures come
 from run tile-route-03 and its sign-off run signoff-02, on commit 8a013ef (RTL of 3b6cdce). The top's
-figures come from run top-route-03 and its whole sign-off run signoff-04, on the flow of this commit and
-the RTL of 3b6cdce: the top through its final stage and the ECO stage's threshold swaps, without the
-stage's new placement-and-route round, which is committed switched off since its detailed route has not yet
-run to the end at the top. The
-top's gate-level runs passing come from a sign-off run of gatesim alone on the same database with the
-assertion change of this commit (runs/signoff-04). Nothing is signed off.
+figures come from run top-route-03 and its whole sign-off run signoff-04, on the flow of 769f2e1 with the
+ECO stage as committed in 1849f40, and the RTL of 3b6cdce: the top through its final stage and the ECO
+stage's threshold swaps, without the stage's new placement-and-route round, which is committed switched off
+since its detailed route has not yet run to the end at the top. The top's gate-level runs passing come from
+a sign-off run of gatesim alone on the same database with the assertion change of 3f08e10 (runs/signoff-04).
+Nothing is signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
