@@ -15,6 +15,8 @@ LOGS := $(BUILD)/logs
 
 LIBRARY := $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl)
 SETTINGS := flow/$(LEVEL)/setup.tcl $(wildcard constraints/$(LEVEL)/*.sdc)
+# scripts that the ECO stage sources beyond its own; the top adds the placement-and-route round's
+ECO_INPUTS := flow/eco/eco.tcl flow/eco/swaps.tcl
 ifeq ($(LEVEL),mlse_top)
 include flow/mlse_top/top.mk
 endif
@@ -98,7 +100,7 @@ $(eval $(call stage_rule,8_clock,$(BUILD)/7_detail_place.odb,clock))
 $(eval $(call stage_rule,9_route,$(BUILD)/8_clock.odb,route))
 $(eval $(call stage_rule,10_final,$(BUILD)/9_route.odb,final,flow/eco/eco.tcl))
 $(BUILD)/10_final.def: $(BUILD)/10_final.odb
-$(eval $(call stage_rule,11_eco,$(BUILD)/10_final.odb,eco,flow/eco/eco.tcl flow/eco/swaps.tcl flow/eco/reroute.tcl))
+$(eval $(call stage_rule,11_eco,$(BUILD)/10_final.odb,eco,$(ECO_INPUTS)))
 $(BUILD)/11_eco.def: $(BUILD)/11_eco.odb
 
 # GDS: the final DEF with the kit's cell layouts, streamed by KLayout with a technology file whose LEF paths

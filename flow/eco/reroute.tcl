@@ -4,21 +4,6 @@
 # A round: eco_route_begin, the edits, eco_route_end. The edits are timed on the parasitics read before them;
 # the new nets have none until the round's extraction.
 
-# The pins over their slew limit at any corner, from the timer's violator report, as {pin net} pairs.
-proc slew_violations {} {
-    utl::teeStringBegin
-    report_check_types -max_slew -violators
-    set text [utl::teeStringEnd]
-    set found {}
-    foreach line [split $text \n] {
-        if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> name]} continue
-        set pins [get_pins -quiet $name]
-        if {![llength $pins]} { error "eco: slew report names $name, which is no pin" }
-        lappend found $name [get_full_name [get_nets -of_objects $pins]]
-    }
-    return $found
-}
-
 proc pin_location_um {iterm} {
     lassign [$iterm getAvgXY] ok x y
     if {!$ok} {
@@ -141,7 +126,6 @@ proc eco_hold_buffers {hold_margin setup_margin cell {rounds 3} {prefix eco_hold
                 lappend names [get_full_name $pin]
             }
         }
-        set ends $names
         set this_round 0
         set skipped 0
         foreach name $names {
@@ -157,7 +141,7 @@ proc eco_hold_buffers {hold_margin setup_margin cell {rounds 3} {prefix eco_hold
             incr added
             incr this_round
         }
-        puts "eco: hold round $round, [llength $ends] endpoints under $hold_margin ps, $this_round buffered,\
+        puts "eco: hold round $round, [llength $names] endpoints under $hold_margin ps, $this_round buffered,\
             $skipped left for setup or at a port"
         if {!$this_round} break
     }

@@ -128,17 +128,27 @@ proc slvt_percent {} {
     return [format %.2f [expr {100.0 * $slvt / $total}]]
 }
 
-# Transition: the driver of each net with a pin over its slew limit goes one flavour faster.
-proc eco_slew_swaps {} {
-    set faster {R L L SL}
+# The pins over their slew limit at any corner, from the timer's violator report, as {pin net} pairs.
+proc slew_violations {} {
     utl::teeStringBegin
     report_check_types -max_slew -violators
     set text [utl::teeStringEnd]
-    set changed {}
+    set found {}
     foreach line [split $text \n] {
         if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $line -> name]} continue
-        set net [get_nets -of_objects [get_pins $name]]
-        foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+        set pins [get_pins -quiet $name]
+        if {![llength $pins]} { error "eco: slew report names $name, which is no pin" }
+        lappend found $name [get_full_name [get_nets -of_objects $pins]]
+    }
+    return $found
+}
+
+# Transition: the driver of each net with a pin over its slew limit goes one flavour faster.
+proc eco_slew_swaps {} {
+    set faster {R L L SL}
+    set changed {}
+    foreach {pin net} [slew_violations] {
+        foreach driver [get_pins -of_objects [get_nets $net] -filter "direction==output"] {
             set inst [$driver instance]
             if {[dict exists $changed $inst]} continue
             set flavour [kit_flavour_of [master_of $inst]]

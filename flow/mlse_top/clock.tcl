@@ -392,18 +392,6 @@ proc tile_register_arrival {corner} {
 }
 
 # A stage is taken out by moving its loads back to its input net.
-proc remove_stage {inst} {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-}
-
 # Lane stage branches. Each lane's stage takes a BUFx8 beside it, fed from the tile's pin net, and delay stages
 # ahead of that buffer bring the stage's mean arrival to the mean of the tile's registers, the pin's arrival
 # plus the tile's insertion, judged at the worse of SS and FF.

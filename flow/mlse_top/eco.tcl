@@ -82,13 +82,7 @@ proc stages_ahead {inst names prefix {limit 6}} {
         }
         set after [worst_offset [port_offsets] $names]
         if {$after >= $before} {
-            # the stage comes out again: its load goes back on the net ahead of it
-            set upstream [[$stage_inst findITerm A] getNet]
-            set output [[$stage_inst findITerm Y] getNet]
-            $input disconnect
-            $input connect $upstream
-            odb::dbInst_destroy $stage_inst
-            odb::dbNet_destroy $output
+            remove_stage $stage_inst
             break
         }
         set before $after

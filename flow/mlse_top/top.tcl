@@ -411,3 +411,16 @@ proc port_register_pins {} {
     }
     return $found
 }
+
+# A delay stage comes out: its loads go back on the net ahead of it.
+proc remove_stage {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
