@@ -308,7 +308,7 @@ first column.
      -
    * - tile-eco-01, failed
      - mlse_tile
-     - 030b70d, flow of the commit adding this row
+     - 030b70d, flow 769f2e1
      - ECO round, 115 markers
      - +7.0
      - 0
@@ -330,7 +330,7 @@ first column.
      -
    * - top-route-03, trial, bank rows in channels, failed
      - mlse_top
-     - 3b6cdce, flow of the commit adding this row
+     - 3b6cdce, flow 769f2e1
      - final
      - -170.5
      - -321
@@ -341,7 +341,7 @@ first column.
      -
    * - top-route-03, final
      - mlse_top
-     - 3b6cdce, flow of the commit adding this row
+     - 3b6cdce, flow 769f2e1
      - final
      - -80.5
      - -2,780
@@ -352,7 +352,7 @@ first column.
      -
    * - top-route-03, ECO swaps
      - mlse_top
-     - 3b6cdce, flow of the commit adding this row
+     - 3b6cdce, flow 769f2e1
      - ECO swaps, GDS
      - -51.5
      - -231
@@ -363,7 +363,7 @@ first column.
      -
    * - top-route-03, ECO round, stopped
      - mlse_top
-     - 3b6cdce, flow of the commit adding this row
+     - 3b6cdce, flow 769f2e1
      - ECO route, killed for memory
      -
      -
@@ -374,7 +374,7 @@ first column.
      -
    * - signoff-04, top
      - mlse_top
-     - 3b6cdce, flow of the commit adding this row
+     - 3b6cdce, flow 769f2e1
      - sign-off, FAIL
      - -51.5
      -
@@ -382,4 +382,26 @@ first column.
      -
      -
      - 22,226
+     -
+   * - tile-eco-01, ECO swaps written again
+     - mlse_tile
+     - 030b70d
+     - ECO swaps
+     - +2.3
+     - 0
+     - +8.3
+     -
+     -
+     -
+     -
+   * - signoff-04, flat timing
+     - mlse_top and 12 tiles
+     - 3b6cdce, flow 1849f40
+     - flat sta, FAIL
+     - -133.5
+     - -24,900
+     - -18.7
+     -
+     -
+     -
      -

@@ -89,8 +89,8 @@ Closed:
   so equiv, rtl and crossings pass at the top (runs/signoff-04), and the scan flush passes on all 14 chains.
 - The top's gate-level runs: 24 of 24 pass once the tile RTL's transition-metric assertion, which fired at
   the first clock edge from random start states, starts after the first window start (runs/signoff-04).
-- CI (`.ci/run`) passed in a clean clone with an empty HOME at e810902, 9 steps in 758 s; the commits after
-  it change the top's ECO stage and documents, which CI does not run.
+- CI (`.ci/run`) passed in a clean clone with an empty HOME at c36834e, 9 steps in 630 s (and at e810902 in
+  758 s); the commits after c36834e change only documents and run records.
 
 Open:
 - Tile transition: 10 pins at SS and 19 at FF over 320 ps, up to 339.5 ps, on two wire-bound nets
