@@ -98,7 +98,7 @@ $(eval $(call stage_rule,6_resize,$(BUILD)/5_global_place.odb,resize))
 $(eval $(call stage_rule,7_detail_place,$(BUILD)/6_resize.odb,detail_place))
 $(eval $(call stage_rule,8_clock,$(BUILD)/7_detail_place.odb,clock))
 $(eval $(call stage_rule,9_route,$(BUILD)/8_clock.odb,route))
-$(eval $(call stage_rule,10_final,$(BUILD)/9_route.odb,final,flow/eco/eco.tcl))
+$(eval $(call stage_rule,10_final,$(BUILD)/9_route.odb,final,flow/eco/eco.tcl flow/eco/swaps.tcl flow/eco/reroute.tcl))
 $(BUILD)/10_final.def: $(BUILD)/10_final.odb
 $(eval $(call stage_rule,11_eco,$(BUILD)/10_final.odb,eco,$(ECO_INPUTS)))
 $(BUILD)/11_eco.def: $(BUILD)/11_eco.odb

@@ -102,7 +102,10 @@ segmentation fault) or on a global route laid over detailed wires (RSZ-0074), an
 any wire it finds as part of its net and routes the guide again beside it (716,631 markers in one pass).
 So the tile's stage removes every signal wire, routes globally again, repairs hold at FF with a margin of
 15 ps and setup at SS on that route's estimate, legalizes the changed cells with every other cell locked
-and gives the changed nets their guides incrementally. At the top the incremental route stopped with
+and gives the changed nets their guides incrementally. Before that, every signal net over 220 ps on the
+global route is split once, as the ECO round splits (below): routed, the nets that broke the 320 ps limit
+had read 5 to 49% faster on the global route, so no margin on the estimate bounded them, and a wider margin
+made the repair rebuild the reset tree (runs/tile-route-04, runs/tile-route-05). At the top the incremental route stopped with
 GRT-0228, so the top repairs on placement parasitics and then routes globally once. Fill and decap cells of
 all three threshold flavours go in before the one detailed route of every net, and the stage writes
 ``10_final.odb`` and ``10_final.def`` before the closing extraction.
@@ -115,8 +118,8 @@ top ``flow/eco/reroute.tcl``):
    or the level's SLVT aim is reached; a swap that puts a path under 15 ps of hold slack at FF is taken back.
    Cells on paths under 12 ps of hold go one flavour slower where setup keeps its margin. Flops and clock
    gates keep their flavour. At the tile this is the whole stage.
-2. At the top, when ``route_round`` is set in ``flow/mlse_top/eco.tcl``, one placement-and-route round. It is
-   off until its detailed route has run to the end at the top (runs/top-route-03). The global route's
+2. At the top, when ``route_round`` is set in ``flow/mlse_top/eco.tcl`` (it is), one placement-and-route
+   round. Its first run at the top was killed for memory (runs/top-route-03). The global route's
    guides are loaded for incremental change, and fill stays in place. The port registers' clocks get delay
    stages (below). Each net with a pin over
    its slew limit is split: its loads are halved along their larger spread, and the half farther from the
@@ -130,7 +133,8 @@ top ``flow/eco/reroute.tcl``):
 
 The same round on the tile, to split its two nets over the slew limit, did not converge: the detailed router
 kept 115 markers through 64 iterations, most of them spacing between untouched clock trunks and the rails
-on M1 and M2, and shorts on the split net (runs/tile-eco-01). The tile's stage stays with the swaps.
+on M1 and M2, and shorts on the split net (runs/tile-eco-01). The tile's stage stays with the swaps, and
+its slew is met by the splits ahead of the final stage's route.
 
 The stage writes ``11_eco.odb`` and ``11_eco.def``, which the GDS, the tile's views, sign-off and every
 project check read.
@@ -227,8 +231,12 @@ registers                                           placed
 ``u_reset_control.g_row[r].row_rst_n``              spine, east edge, at the mouth of row r's channel
 ``u_reset_control.strip_rst_n``                     east strip, mid-height
 ``g_tile[k].u_lane_stage.*``                        channel under tile k, below the tile's lane pins
+``u_bank_broadcast.g_row[r].*`` and its registers   channel under row r, half way between the bank pins
+                                                    of the row's first and last tile
 =================================================== =====================================================
 
+A bank row copy is its clock gate (``u_gate.u_icg``), its valid register and every register on the gate's
+output (``row_data``, ``row_index``), 70 cells a row, and the inverters behind their outputs follow them.
 Synthesis names only the stage's flops, so the stage also takes the inverter behind each flop's ``QN`` and
 the reset gates ahead of its ``D``. The stage's cells stay out of the spine's fence, and the placer sets
 them between the fixed flops and the tile pins.
@@ -248,9 +256,11 @@ The top's clock tree is built by ``flow/mlse_top/clock.tcl``:
 
 1. The root gates, the enable registers with their lockup latch, and the lane stages leave the clock nets.
    The port registers (those on paths from the inputs and to the outputs, found as sign-off finds them)
-   move to a buffer of their own at the root, and every register in the east strip to a buffer in the
-   strip. Each of the two buffers carries a stand-in clock while the tree builder builds the spine's tree
-   and both port trees in one run. With the strip's registers on the port registers' buffer, the builder
+   move to a buffer of their own at the root, every register in the east strip to a buffer in the
+   strip, and each bank row copy's gate and valid register to a buffer at the copy's centre. Each of these
+   buffers carries a stand-in clock while the tree builder builds the spine's tree and the other trees in
+   one run. On the spine's tree, the copies in the channels stretched that tree into the three channels,
+   and the spine's registers came 140 ps after the port registers at FF (runs/top-route-03). With the strip's registers on the port registers' buffer, the builder
    took only the 27 port registers in the spine as sinks and left the 60 decision port registers on the
    buffer's net (runs/top-clock-03). Built with the root gates in it, the tree put them at the spine's
    depth, and a second run of the builder in one session stopped with CTS-0065. On every net of the trees
@@ -260,13 +270,15 @@ The top's clock tree is built by ``flow/mlse_top/clock.tcl``:
    repeaters (SLVT) every 80 um along its path, down the spine and east along the channel under the tile's
    row, and the nearer tiles get BUFx4 stages at their gate until every tile pin is within 20 ps of the
    farthest at SS. The strip's buffer is fed the same way along the row channel nearest the root, with
-   LVT repeaters, so that its delay scales between corners as the spine's tree does.
+   LVT repeaters, so that its delay scales between corners as the spine's tree does, and so is each bank
+   copy's buffer, down the spine to its row's channel and east along it.
 3. Each lane stage gets a BUFx8 beside it on the tile's pin net, and BUFx4 stages ahead of that buffer
    until the stage's mean arrival meets the tile's registers (the pin's arrival plus the tile's own
    latency), judged at the worse of SS and FF.
 4. BUFx4 stages go in between the port and the spine's tree until the spine's mean register latency meets
    the tiles' registers, judged at SS and FF together, and between the port and each port tree until that
-   tree's mean meets the spine's.
+   tree's mean meets the spine's, and between the port and each bank copy's feed until the copy's mean leads
+   the spine's by ``bank_row_lead_ps`` (60 ps; a stage moves it by about 30 ps).
 5. The early tap is a chain of BUFx4 stages from the port's net to the enable registers and the latch. It
    is built until the registers see the clock 223 ps before the spine's mean at SS, as 500 ps is before
    723 ps in the specification's enable budget, and it stays out of every balance above.
@@ -288,7 +300,9 @@ SLVT; the round's detailed route did not end in that run, so sign-off has not re
 
 The constraints are then read again against the tree, and setup and hold are repaired as in the tile, with
 a hold uncertainty of 28 ps on the port registers during the repair. The clock wires are estimated on M5 in
-this stage and in the final one. The route stage of the top is a global route only, and the final stage
+this stage and in the final one. The final stage gives the lane stages' clock pins 35 ps more hold
+uncertainty during its hold repair, since their paths from the lookahead registers lost about 31 ps of
+hold from that estimate to sign-off (runs/signoff-04). The route stage of the top is a global route only, and the final stage
 routes on M2 to M7. runs/top-clock-01 gives the trials behind the tile clocks, runs/top-clock-02 the port
 registers' tree, and runs/top-clock-03 the lane stages, the early tap and the region reset registers.
 

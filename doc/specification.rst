@@ -661,6 +661,11 @@ the 1,600 um^2 of channel under a tile, and the lane's wires end there instead o
 channel carries no more wires than before. The flow places the stages by their instance names
 (``g_tile[k].u_lane_stage``), the lookahead registers beside the sample port registers, the enable
 registers beside the root gates, and the region reset registers where the Reset section puts them.
+Each row's copy of the bank bus registers (69 flops and their clock gate, ``u_bank_broadcast.g_row[r]``)
+sits in the row's channel half way between the bank pins of the row's first and last tile, so that no tile's
+bank pins are more than about half a row from their registers; in the spine, the far tile of each row was
+500 um away and its bank pins missed setup (runs/signoff-04). Each copy has a clock branch of its own from
+the root, fed along the spine and the channel and delayed to lead the spine's mean arrival by about 60 ps.
 
 Routing layers are M1 to M6 in the tile and M1 to M7 in the top. M8 and M9 carry power only.
 
@@ -695,8 +700,8 @@ which all come from the stage, an input delay of 200 ps, where they had 500 ps. 
 it unchanged. The minimum stays 0. At FF the stage's data reaches the pins about 25 ps after its clock,
 and the bits whose stage clock comes early by more than that get hold buffers in the top.
 
-The bank bus (``bank_data``, ``bank_valid``, ``bank_index``) and ``rst_n`` still come from row registers in
-the spine and keep their input delay of 500 ps. The decision outputs keep their output delay of 500 ps,
+The bank bus (``bank_data``, ``bank_valid``, ``bank_index``) comes from each row's copy in the row's channel
+and ``rst_n`` from the row's reset register; both keep their input delay of 500 ps. The decision outputs keep their output delay of 500 ps,
 which leaves the top 389 ps from the tile's pins to the decision port registers in the east strip. The
 flat timing of the routed block met that path with 89.8 ps to spare at SS and 27.1 ps of hold at FF
 (runs/checks-01), so the decision lanes have no stage.

@@ -90,8 +90,18 @@ proc eco_split_net {net_name cell name} {
     }
     lassign [placeable_point $x $y] x y
     set pins [lmap iterm $far { timer_pin $iterm }]
-    insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins -location [list $x $y] \
-        -buffer_name $name -net_name ${name}_net
+    # The buffer is placed by odb and legalised by the next detailed placement: insert_buffer's own -location
+    # legalises at once, and that stopped with a floating-point exception in a block without macros
+    # (dpl::Opendp::pointOffMacro, on the tile).
+    insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins -buffer_name $name -net_name ${name}_net
+    set buffer ""
+    foreach iterm [[[lindex $far 0] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    if {$buffer eq ""} { error "eco: no buffer drives the far loads of $net_name after the split" }
+    set units [$block getDbUnitsPerMicron]
+    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $buffer setPlacementStatus PLACED
     puts [format "eco: %s split, %d of %d loads behind %s at (%.1f, %.1f)" $net_name [llength $far] \
         [llength $loads] $name $x $y]
     return 1
@@ -107,6 +117,28 @@ proc eco_slew_splits {cell {prefix eco_slew}} {
     foreach net $nets {
         incr split [eco_split_net $net $cell ${prefix}_$split]
     }
+    return $split
+}
+
+# Ahead of a detailed route: every signal net with a pin over the given slew (ps) on the present parasitics is
+# split once. The kit's limit is 320 ps, and the limit set here for the search is put back to it. On the
+# tile, the nets that broke the limit once routed read 5 to 49% faster on their global route (runs/tile-route-05),
+# so the search limit lies that far below the kit's. Clock nets are the tree's and are left alone.
+set kit_max_transition_ps 320
+proc pre_route_splits {limit cell {prefix pre_split}} {
+    set_max_transition $limit [current_design]
+    set nets {}
+    foreach {pin net} [slew_violations] {
+        if {$net in $nets} continue
+        if {[[sta::sta_to_db_net [get_nets $net]] getSigType] eq "CLOCK"} continue
+        lappend nets $net
+    }
+    set_max_transition $::kit_max_transition_ps [current_design]
+    set split 0
+    foreach net $nets {
+        incr split [eco_split_net $net $cell ${prefix}_$split]
+    }
+    puts "eco: [llength $nets] nets over $limit ps, $split split"
     return $split
 }
 

@@ -2,6 +2,8 @@
 # fill, and the final database with its DEF for the GDS
 source flow/lib/flow.tcl
 source flow/eco/eco.tcl
+source flow/eco/swaps.tcl
+source flow/eco/reroute.tcl
 set ::clock_tree_built 1
 open_stage 9_route
 
@@ -28,6 +30,9 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 15
 repair_timing -setup -setup_margin 5
+# Transition: the repair judges slew on the global route, and the routed wires of a few nets read up to 49%
+# slower (runs/tile-route-05), so nets over 220 ps there are split once more before the detailed route.
+record_figure pre_route_splits [pre_route_splits 220 BUFx4f_ASAP7_75t_L]
 set locked [lock_instances $masters]
 detailed_placement
 unlock_instances $locked

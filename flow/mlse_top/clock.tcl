@@ -113,6 +113,44 @@ foreach gate $root_gates {
     [$gate findITerm CLK] disconnect
 }
 
+# Bank row copies: each row's clock gate and valid register leave the port's net for a root buffer of their
+# own in the row's channel, which stands in for a clock of its own while the trees are built, as the port
+# registers' and the strip's roots do. On the spine's tree, the copies in the channels stretched that tree
+# into the three channels and put the spine's registers 140 ps after the port registers at FF (runs/top-route-03).
+set bank_rows [bank_row_members]
+set bank_registers {}
+set bank_roots {}
+dict for {row members} $bank_rows {
+    set x 0.0
+    set y 0.0
+    foreach inst $members {
+        lassign [$inst getLocation] ix iy
+        set x [expr {$x + double($ix) / $units}]
+        set y [expr {$y + double($iy) / $units}]
+        if {[is_flop [$inst getMaster]]} { dict set bank_registers [plain_name $inst]/CLK $row }
+        if {[dict exists $port_sinks [plain_name $inst]/CLK] || [dict exists $strip_sinks [plain_name $inst]/CLK]} {
+            error "clock: bank register [plain_name $inst] is also a port or strip register"
+        }
+    }
+    set x [expr {$x / [llength $members]}]
+    set y [expr {$y / [llength $members]}]
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clock_bank_root_$row]
+    $root setLocation [expr {round($x * $units)}] [expr {round(($y + 1.08) * $units)}]
+    $root setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_bank_row_$row]
+    $net setSigType CLOCK
+    [$root findITerm Y] connect $net
+    foreach inst [lrange $members 0 1] {
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] ne $clock_net} { error "clock: [plain_name $inst] is not on the port's net" }
+        $iterm disconnect
+        $iterm connect $net
+    }
+    create_clock -name bank_row_$row -period [get_property [get_clocks clk] period] [get_pins clock_bank_root_$row/Y]
+    dict set bank_roots $row [list $root $x $y]
+}
+record_figure bank_tree_registers [dict size $bank_registers]
+
 # The port registers move to a net of their own behind a buffer at the root, which stands in for a second
 # clock while the trees are built, so that one run of the tree builder makes both trees. A second run in the
 # same session stopped in its characterization (CTS-0065), as it had on the tile clocks.
@@ -148,6 +186,7 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 record_figure trunk_sinks_moved [move_trunk_sinks]
 delete_clock [get_clocks port_registers]
 delete_clock [get_clocks strip_registers]
+dict for {row root} $bank_roots { delete_clock [get_clocks bank_row_$row] }
 
 # The port registers' tree reached the sample ports' valid registers of the far rows over leaf wires of up to
 # 200 um, and their clock pins saw 136 ps of slew at TT against 60. On every net of the trees that has a
@@ -308,6 +347,33 @@ for {set k $count} {$k >= 1} {incr k -1} {
 }
 set strip_head [$load_iterm getInst]
 record_figure strip_feed_repeaters $count
+
+# Each bank root is fed along the spine to its row's channel and east along it, with the strip feed's
+# repeaters at the same pitch.
+set bank_heads {}
+set bank_feed_repeaters 0
+dict for {row record} $bank_roots {
+    lassign $record root x y
+    [$root findITerm A] connect $clock_net
+    lappend created_clock_cells $root
+    set path [list [list $root_x $root_y] [list $root_x $y] [list $x $y]]
+    set load [get_pins clock_bank_root_$row/A]
+    set load_iterm [$root findITerm A]
+    set count [expr {int(ceil(([path_length $path] - 5.0) / $repeater_pitch_um))}]
+    for {set k $count} {$k >= 1} {incr k -1} {
+        lassign [point_along $path [expr {5.0 + ($k - 1) * $repeater_pitch_um}]] px py
+        set name clock_bank_feed_${row}_$k
+        insert_buffer -net [[$load_iterm getNet] getName] -load_pins $load -buffer_cell BUFx12f_ASAP7_75t_L \
+            -location [list $px $py] -buffer_name $name -net_name ${name}_net
+        set buffer [driver_of [$load_iterm getNet]]
+        lappend created_clock_cells $buffer
+        set load_iterm [$buffer findITerm A]
+        set load [get_pins [$buffer getName]/A]
+        incr bank_feed_repeaters
+    }
+    dict set bank_heads $row [$load_iterm getInst]
+}
+record_figure bank_feed_repeaters $bank_feed_repeaters
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -495,8 +561,8 @@ dict for {lane head} $stage_heads {
 }
 record_figure lane_stage_offset_worst_ps [format %.1f $worst_stage]
 
-# mean arrival of the spine's registers and of the port registers at one corner, in ps. The lane stages and
-# the early tap's sinks are balanced on their own and count in neither.
+# mean arrival of the spine's registers, the port registers, the strip's and each bank row's (bank_ROW) at one
+# corner, in ps. The lane stages and the early tap's sinks are balanced on their own and count in none.
 proc register_means {corner} {
     set sums {spine 0.0 ports 0.0 strip 0.0}
     set counts {spine 0 ports 0 strip 0}
@@ -505,7 +571,15 @@ proc register_means {corner} {
         if {[string match *.u_lane_stage.* $name]} continue
         set instance [string range $name 0 [expr {[string last / $name] - 1}]]
         if {[matches_name $::enable_register_pattern $instance] || $instance eq $::lockup_latch_name} continue
-        set group [expr {[dict exists $::strip_sinks $name] ? "strip" : ([dict exists $::port_registers $name] ? "ports" : "spine")}]
+        if {[dict exists $::bank_registers $name]} {
+            set group bank_[dict get $::bank_registers $name]
+            if {![dict exists $sums $group]} {
+                dict set sums $group 0.0
+                dict set counts $group 0
+            }
+        } else {
+            set group [expr {[dict exists $::strip_sinks $name] ? "strip" : ([dict exists $::port_registers $name] ? "ports" : "spine")}]
+        }
         dict set sums $group [expr {[dict get $sums $group] + [dict get $corners $corner]}]
         dict incr counts $group
     }
@@ -623,6 +697,28 @@ estimate_parasitics -placement
 record_figure strip_delay_stages $strip_stages
 record_figure strip_offset_after_ps [format %.1f $strip_offset]
 lappend created_clock_cells {*}[stages_above $strip_head $strip_feed]
+
+# Each bank row's tree leads the spine's mean by the lead, by stages ahead of its feed.
+proc bank_offset {row} {
+    set worst 0.0
+    foreach corner {slow fast} {
+        set means [register_means $corner]
+        set offset [expr {[dict get $means bank_$row] - [dict get $means spine] + $::bank_row_lead_ps}]
+        if {abs($offset) > abs($worst)} { set worst $offset }
+    }
+    return $worst
+}
+set bank_stages 0
+dict for {row head} $bank_heads {
+    record_figure bank_${row}_offset_before_ps [format %.1f [bank_offset $row]]
+    lassign [add_head_stages $head [list bank_offset $row] clock_bank_$row [expr {$root_x - 12.0 - 3.0 * $row}] $root_y 0.27] \
+        new_head stages offset
+    estimate_parasitics -placement
+    lappend created_clock_cells {*}[stages_above $new_head $head]
+    incr bank_stages $stages
+    record_figure bank_${row}_offset_after_ps [format %.1f $offset]
+}
+record_figure bank_delay_stages $bank_stages
 lappend created_clock_cells {*}[stages_above $spine_root $spine_tree_root]
 
 # Early tap: a chain of delay stages from the port's net to the enable registers and their lockup latch,

@@ -17,7 +17,19 @@ record_figure renamed_instances [rename_clashing_instances]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_routed_timing placed_
+# The lane stages' paths from the lookahead registers lost about 31 ps of hold from this estimate to sign-off,
+# which read -15.8 ps at FF behind a 15 ps margin (runs/signoff-04), so the lane stages' clock pins take 35 ps
+# more hold uncertainty during the repair, as the port registers did in the clock stage.
+set lane_clock_pins {}
+dict for {lane tile} [tile_instances] {
+    foreach inst [instances_matching [format $lane_stage_pattern $lane]] {
+        if {[is_flop [$inst getMaster]]} { lappend lane_clock_pins [get_pins [$inst getName]/CLK] }
+    }
+}
+record_figure lane_stage_hold_pins [llength $lane_clock_pins]
+set_clock_uncertainty -hold 43 $lane_clock_pins
 repair_timing -hold -hold_margin 15
+unset_clock_uncertainty -hold $lane_clock_pins
 check_register_clocks "hold repair"
 repair_timing -setup -setup_margin 5
 check_register_clocks "setup repair"

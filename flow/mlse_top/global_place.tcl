@@ -93,6 +93,48 @@ foreach flop [dict keys $lane_stage_cells] {
 }
 record_figure lane_stage_cells [dict size $lane_stage_cells]
 
+# Bank bus row copies: each row's gate and registers in the row's channel, half way between the bank pins of
+# its first and last tile, so that no tile's bank pins lie more than about half a row from their registers.
+# The inverters behind the registers' outputs are left to the placer outside the fences, as at the lane
+# stages; the reset gate ahead of the valid registers serves all rows and stays in the spine.
+set bank_cells {}
+set bank_flops 0
+dict for {row members} [bank_row_members] {
+    set xs {}
+    foreach lane [list [expr {$row * $tile_columns}] [expr {($row + 1) * $tile_columns - 1}]] {
+        foreach iterm [[dict get $tiles $lane] getITerms] {
+            if {![regexp {^bank_(data|index|valid)} [[$iterm getMTerm] getName]]} continue
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs [expr {double($x) / $units}]
+        }
+    }
+    if {![llength $xs]} { error "global place: the tiles of row $row have no bank pins" }
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    lassign [tile_box_um [dict get $tiles [expr {$row * $tile_columns}]]] x_low y_low
+    set centre_y [expr {$y_low - $channel_um / 2.0}]
+    foreach inst $members {
+        place_cell_near $inst $centre_x $centre_y
+        dict set bank_cells $inst $row
+        if {[is_flop [$inst getMaster]]} { incr bank_flops }
+    }
+    foreach inst $members {
+        if {![is_flop [$inst getMaster]]} continue
+        foreach pin {QN Q} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set cell [$load getInst]
+                if {[$load isInputSignal] && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+                    dict set bank_cells $cell $row
+                }
+            }
+        }
+    }
+    puts [format "global place: bank row %d, %d cells at (%.1f, %.1f)" $row [llength $members] $centre_x $centre_y]
+}
+record_figure bank_row_flops $bank_flops
+record_figure bank_row_cells [dict size $bank_cells]
+
 # East strip cells: the cells that drive the decision ports, and every cell that feeds only east strip cells,
 # which takes in the decision port registers behind their output inverters.
 set strip_cells {}
@@ -148,7 +190,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![string match CORE* [$master getType]] || [$master getType] eq "CORE_WELLTAP"} continue
     if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
-    if {[dict exists $lane_stage_cells $inst]} continue
+    if {[dict exists $lane_stage_cells $inst] || [dict exists $bank_cells $inst]} continue
     if {[dict exists $strip_cells $inst]} {
         $strip_group addInst $inst
     } else {

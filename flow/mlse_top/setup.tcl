@@ -44,6 +44,12 @@ set enable_register_pattern {u_clock_enable.g_lane[*].enable_reg}
 set lane_stage_pattern {g_tile[%d].u_lane_stage.*}
 set reset_sync_pattern {u_reset_control.u_reset_sync.*_reg}
 set reset_register_prefix u_reset_control
+# Bank bus row copies: each row's clock gate, valid register and the registers behind the gate go into the
+# row's channel, on a clock branch of their own that leads the spine's mean arrival by the lead below, so that
+# the far tile's bank pins see half the 500 um run from the spine and some of the cycle back (runs/top-route-04).
+set bank_row_gate_pattern {u_bank_broadcast.g_row[%d].u_gate.u_icg}
+set bank_row_valid_pattern {u_bank_broadcast.g_row[%d].valid_reg}
+set bank_row_lead_ps 60
 set lockup_latch_name scan_lockup_early_tap
 set lockup_latch_cell DLLx1_ASAP7_75t_L
 

@@ -268,6 +268,29 @@ proc instance_named {name} {
     return [lindex $found 0]
 }
 
+# Each row's bank copy as {row {gate valid_register registers...}}: the row's clock gate, its valid register and
+# every register on the gate's output.
+proc bank_row_members {} {
+    set rows {}
+    for {set row 0} {$row < $::tile_rows} {incr row} {
+        set gate [instance_named [format $::bank_row_gate_pattern $row]]
+        set members [list $gate [instance_named [format $::bank_row_valid_pattern $row]]]
+        set gated [[$gate findITerm GCLK] getNet]
+        if {$gated eq "NULL"} { error "bank rows: the clock gate of row $row drives no net" }
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal]} {
+                if {![is_flop [[$iterm getInst] getMaster]]} {
+                    error "bank rows: the clock gate of row $row drives [plain_name [$iterm getInst]], no register"
+                }
+                lappend members [$iterm getInst]
+            }
+        }
+        if {[llength $members] < 3} { error "bank rows: row $row has no register behind its clock gate" }
+        dict set rows $row $members
+    }
+    return $rows
+}
+
 # Scripted placement of single cells. A cell goes on the free sites nearest (x, y) in um, in one of the rows
 # within five microns of y, and is fixed there, so that neither placer moves it.
 proc placed_spans {} {
