@@ -1,18 +1,18 @@
 name,figure,value
 mlse_tile,bench_latency_cycles,75
 mlse_tile,bench_pairs_per_cycle,9.882
-mlse_tile,cell_area_um2,9004.07
+mlse_tile,cell_area_um2,9010.25
 mlse_tile,core_area_um2,17077.3
 mlse_tile,die_area_um2,17646.5
 mlse_tile,excepted_endpoints,0
 mlse_tile,exceptions,4
-mlse_tile,hold_slack_ns,0.00856
+mlse_tile,hold_slack_ns,0.006332
 mlse_tile,period_ns,0.889
-mlse_tile,power_mw,34.9723
-mlse_tile,setup_slack_ns,0.002331
+mlse_tile,power_mw,34.9682
+mlse_tile,setup_slack_ns,0.003293
 mlse_tile,synth_cells,64000
 mlse_tile,timed_endpoints,21034
-mlse_tile,wire_length_um,375867
+mlse_tile,wire_length_um,377400
 mlse_top,bench_latency_cycles,73
 mlse_top,bench_pairs_per_cycle,9.882
 mlse_top,cell_area_um2,2725.56

@@ -66,3 +66,23 @@ the top.
 
 The views written from this database give a mean insertion of 245.74 ps at SS, 188.00 at TT and 155.11 at
 FF (247.95 and 157.03 in signoff-02).
+
+Sign-off
+--------
+
+``signoff run signoff/mlse_tile.toml -j 4`` on this database (``--out build/signoff/tile-05``), 1,167 s:
+every check passed but electrical, which failed only on its pending row::
+
+    FAIL  electrical   13 of 14 items passed, 384 s
+            fail pending/slew/*: nothing fails under the pending row mlse_tile:electrical:slew/*: remove the row
+
+The row was removed from signoff/pending and the run repeated with ``--record`` (``--out
+build/signoff/tile-06``), which is runs/signoff-05's tile run::
+
+    PASS  electrical   13 of 13 items passed, 420 s
+    PASS  slack        30 of 30 items passed, 420 s
+    figures: ... cell_area_um2=9010.3 wire_length_um=3.774e+05 power_mw=34.968 period_ns=0.889 setup_slack_ns=0.003293 hold_slack_ns=0.006332 ...
+    SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Sign-off reads setup +3.3 ps at SS and hold +6.3 ps at FF (+2.3 and +8.6 in signoff-02), with no pin over
+the slew limit in any mode or corner.
