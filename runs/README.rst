@@ -405,3 +405,69 @@ first column.
      -
      -
      -
+   * - tile-route-05, final
+     - mlse_tile
+     - 42e8c99
+     - final (nets split ahead of the route)
+     - -40.0
+     - -3,165
+     - -1.0
+     - 0
+     - 0
+     - 75,577
+     - 9,074
+   * - tile-route-05, ECO
+     - mlse_tile
+     - 42e8c99
+     - ECO swaps
+     - +6.0
+     - 0
+     - +3.4
+     -
+     -
+     -
+     -
+   * - signoff-05, tile
+     - mlse_tile
+     - 42e8c99
+     - sign-off, PASS (recorded)
+     - +3.3
+     -
+     - +6.3
+     -
+     -
+     -
+     - 9,010
+   * - top-route-04, clock trial
+     - mlse_top
+     - 42e8c99 (before commit)
+     - clock (bank copies in the channels)
+     - +0.3
+     - 0
+     - -42.5
+     -
+     -
+     -
+     -
+   * - top-route-04, final
+     - mlse_top
+     - 42e8c99
+     - final
+     - -136.7
+     - -296.5
+     - +1.4
+     - 0
+     - 0
+     - 25,001
+     - 215,789
+   * - top-route-04, ECO
+     - mlse_top
+     - 42e8c99
+     - ECO swaps and placement-and-route round
+     - +3.1
+     - 0
+     - +9.4
+     -
+     - 0
+     -
+     -

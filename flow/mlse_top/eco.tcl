@@ -148,6 +148,103 @@ proc eco_port_clocks {} {
 }
 set port_leaf_count 0
 
+# Extraction in a session of its own, from a copy of the database. extract_parasitics drops the router's
+# patches from the database it runs on, and this stage saves its database after the round's extraction: the
+# routing check then found 14,256 minimum-area faults on M2 and 1,700 corner-spacing faults (runs/signoff-05).
+proc extract_apart {} {
+    set spef $::report_dir/$::stage.spef
+    set copy $::build_dir/$::stage.extract.odb
+    set script $::build_dir/$::stage.extract.tcl
+    write_db $copy
+    set handle [open $script w]
+    puts $handle "read_db $copy"
+    puts $handle "define_process_corner -ext_model_index 0 X"
+    puts $handle "extract_parasitics -ext_model_file $::kit_dir/rcx_patterns.rules"
+    puts $handle "write_spef $spef"
+    close $handle
+    file delete $spef
+    exec openroad -exit -no_init -threads $::env(THREADS) $script >& $::build_dir/logs/$::stage.extract.log
+    if {![file exists $spef]} { error "eco: the extraction session wrote no $spef" }
+    file delete $copy $script
+    read_spef $spef
+}
+
+# The cells of a register's clock path from its clock pin up to the port, nearest first: buffers and
+# inverters, and clock gates by their CLK pin.
+proc clock_path_cells {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} break
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} break
+        lappend cells $driver
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return $cells
+}
+
+# After the round the port registers still spread up to 47.4 ps from the mean at SS (the spine's, late) and
+# 44.7 ps at FF (the strip's, late), against 44.45 (runs/top-route-04). A threshold swap moves a clock cell
+# with no wire changed: the worst port register's nearest clock cell that can go a flavour faster (when it is
+# late) or slower (when early) does so while that makes the worst offset over both corners smaller; a cell
+# whose swap does not help goes back and is not tried again.
+proc eco_port_flavours {{tries 24}} {
+    set faster {R L L SL}
+    set slower {SL L L R}
+    set tried {}
+    set swapped 0
+    set offsets [port_offsets]
+    set before [worst_offset $offsets]
+    for {set try 0} {$try < $tries} {incr try} {
+        set worst ""
+        set worst_value 0.0
+        dict for {name corners} $offsets {
+            dict for {corner offset} $corners {
+                if {abs($offset) > abs($worst_value)} {
+                    set worst $name
+                    set worst_value $offset
+                }
+            }
+        }
+        set pin [dict get $::port_registers $worst]
+        set change [expr {$worst_value > 0 ? $faster : $slower}]
+        set chosen ""
+        foreach inst [clock_path_cells [sta::sta_to_db_pin $pin]] {
+            if {[dict exists $tried [$inst getName]] || [[$inst getMaster] isBlock]} continue
+            set flavour [kit_flavour_of [[$inst getMaster] getName]]
+            if {![dict exists $change $flavour]} continue
+            set chosen $inst
+            break
+        }
+        if {$chosen eq ""} break
+        dict set tried [$chosen getName] 1
+        set old [[$chosen getMaster] getName]
+        release_touch $chosen
+        if {![swap_flavour [get_cells [$chosen getName]] [dict get $change [kit_flavour_of $old]]]} continue
+        set next [port_offsets]
+        set after [worst_offset $next]
+        if {$after >= $before} {
+            swap_master [get_cells [$chosen getName]] $old
+            continue
+        }
+        puts [format "eco: port clocks, %s %s to %s, worst offset %.1f to %.1f ps" [$chosen getName] $old \
+            [[$chosen getMaster] getName] $before $after]
+        set before $after
+        set offsets $next
+        incr swapped
+    }
+    record_figure port_flavour_swaps $swapped
+    record_figure port_offset_swapped_ps [format %.1f $before]
+    return $swapped
+}
+
 # After the swaps the top kept 6 pins over the slew limit on long wire buffers and 23 hold misses into the
 # lane stages beside the near tiles, which sign-off read 5.5 ps worse than this stage (runs/signoff-03): the
 # nets over the limit are split, each hold miss under the margin gets a buffer, and the round is routed.
@@ -163,9 +260,10 @@ if {$route_round} {
     record_figure slew_splits [eco_slew_splits BUFx12f_ASAP7_75t_L]
     record_figure hold_buffers [eco_hold_buffers 10 20 BUFx2_ASAP7_75t_R]
     record_figure eco_route_markers [eco_route_end [eco_fill_cells] $report_dir/$stage.drc.rpt]
-    extract_routed
+    extract_apart
     report_routed_timing split_
 
+    eco_port_flavours
     record_figure late_setup_swaps [eco_setup_swaps 3 15]
     record_figure late_hold_swaps [eco_hold_swaps 3 12]
 }
