@@ -471,3 +471,36 @@ first column.
      - 0
      -
      -
+   * - top-route-04, ECO again
+     - mlse_top
+     - bffd4ec
+     - ECO with extraction apart and port clock swaps
+     - +3.1
+     - 0
+     - +7.5
+     -
+     - 0
+     -
+     -
+   * - signoff-06, top
+     - mlse_top
+     - bffd4ec
+     - sign-off PASS (recorded)
+     - +3.1
+     -
+     - +5.8
+     -
+     -
+     -
+     -
+   * - signoff-06, flat timing
+     - mlse_top and 12 tiles
+     - bffd4ec
+     - flat sta, FAIL
+     - -1.6
+     - -3.3
+     - -1.5
+     -
+     -
+     -
+     -
