@@ -6,11 +6,13 @@ these blocks, each with the equalizer abutting on the west, the FEC deinterleave
 configuration host on the south. These notes give what the team placing the blocks needs: the outline, the
 pins, the clock and its insertion delay, the port budgets, reset, scan and supplies.
 
-The block is not signed off. ``signoff run`` ended in SIGNOFF FAIL on both levels in run signoff-01, and the
-failures stand in the project's pending list. Every figure below names the run and database it was taken
-from. Positions come from the routed top database of run top-route-01 (stage ``10_final``), read back in an
-OpenROAD session. The flow does not yet write the top's own hand-off views (LEF and Liberty of ``mlse_top``),
-so these notes and the routed database are the only source for them today.
+Both levels pass sign-off: ``signoff run`` ended in SIGNOFF PASS on the tile in run signoff-05 and on the
+top in run signoff-06, each recorded. Three of the project's own checks still fail (flat timing by 1.6 ps,
+the clock report's window on the boundary registers, and the tile's utilization), so the block is not yet
+released; the README lists them. Every figure below names the run and database it was taken from. The
+clock figures come from the final databases of signoff-06 (tile-route-05 and top-route-04); positions, where
+a section says so, from the routed top of top-route-01, whose floorplan the later runs keep. ``make handoff``
+writes the top's own views (LEF, Liberty, netlists, SPEF, SDC).
 
 Outline
 -------
@@ -100,28 +102,27 @@ after it reaches ``clk``.
 corner      top's registers from ``clk``     tile registers at the          tile alone,
             (ps): mean, earliest to latest   boundary, from ``clk`` (ps)    view (ps)
 =========== ================================ ============================== ==============
-SS          723.0, 678.0 to 814.4            732.1, 654.1 to 797.1          259.0
-TT          546.3                            not measured                   196.2
-FF          447.3, 411.2 to 564.6            474.1, 446.5 to 518.6          159.9
+SS          696.8, 493.1 to 756.4            688.3, 616.9 to 748.2          245.74
+TT          not measured                     not measured                   188.00
+FF          419.5, 288.5 to 461.2            451.6, 413.2 to 486.8          155.11
 =========== ================================ ============================== ==============
 
-The SS and FF figures of the top come from ``make clock-report`` in run checks-01 (flat timing of the
-``10_final`` databases of top-route-01 and tile-route-01, mode ``func``), and the TT mean from the sign-off
-run of the top in signoff-01. The tile registers are those at both ends of the boundary paths. The tile
-views' figure is the mean register insertion from the tile's own ``clk`` pin, written with the views from the
-``10_final`` tile database of tile-route-01. The same clock report gives the tile alone 283.7 ps at SS and
-169.2 ps at FF. It reads the tile's constraints with their BUFx4 driver on ``clk``, which the views leave
-out, and we take that driver to be most of the difference, without having measured it apart. At stage
-``8_clock`` of top-route-01 the tiles' ``clk`` pins were reached in 489.0 to 499.0 ps at SS and 307.2 to
-360.3 ps at FF.
+The SS and FF figures of the top come from ``make clock-report`` in run signoff-06 (flat timing of the
+``11_eco`` databases of top-route-04 and tile-route-05, mode ``func``). The top's earliest registers are
+the enable registers on the early tap, about 220 ps before the spine's mean by design. The tile registers
+are those at both ends of the boundary paths. The views' figure is the tile's mean register insertion from
+its own ``clk`` pin, written with the views from the tile's ``11_eco`` database. The same clock report
+gives the tile alone 269.7 ps at SS and 164.4 ps at FF, with its constraints' BUFx4 driver on ``clk``, which
+the views leave out.
 
-Three clock results are open and an integrator will see them in the block's timing:
+Clock results that an integrator will see in the block's timing:
 
-* the spine's 2,012 registers spread over 136.4 ps at SS and 153.3 ps at FF, and the port registers lie
-  up to 91 ps (SS) and 116 ps (FF) from the mean (checks-01, signoff-01),
-* the boundary registers lie from -77.8 to +79.4 ps of their common mean at SS against a window of 44.5 ps
-  (checks-01),
-* every root gate misses its gating setup at SS, by 236.5 to 266.8 ps (checks-01).
+* the port registers lie within the 44.5 ps window of the top's mean at SS and FF (sign-off's clocks
+  check, signoff-06),
+* the boundary registers lie from -70.9 to +60.4 ps of their common mean at SS and from -80.0 to +35.9 ps
+  at FF, against a window of 44.5 ps: the tiles' own boundary registers span 131 ps of their tree's skew,
+  and the bank bus copies lead the spine by about 60 ps by design (signoff-06, open),
+* the root gates meet their gating checks, +218.0 ps of setup at SS at the worst gate (signoff-06).
 
 Port budgets
 ------------
@@ -152,10 +153,9 @@ them there. Their hold is timed. A neighbour therefore launches samples and pack
 arrival (a minimum delay of 0 ps) and no later than the maximum above, and its capture of decisions and
 responses, wire and setup included, may take at most the output delay above.
 
-The block does not meet these budgets yet. In signoff-01 the top has a setup slack of -370.3 ps at SS, from
-the synchronized reset to the decision port registers in the east strip, and a hold slack of -62.1 ps at FF
-from ``config_valid`` into the configuration decoder. Until that hold path is repaired, the south inputs
-need to stay stable about 62 ps longer after the mean arrival at FF than the 0 ps minimum promises.
+The top meets these budgets in sign-off (signoff-06), with setup +3.1 ps at SS and hold +5.8 ps at FF at
+worst. Flat timing of the whole block reads the row reset into the nearest tile 1.5 ps short of hold at
+FF, inside the block; no port path is among its misses.
 
 Reset
 -----
@@ -227,16 +227,14 @@ and those shapes belongs to the DSP's own budget.
 ======= ============ ============ ==================================================
 rail    top (2%)     tile (1%)    run
 ======= ============ ============ ==================================================
-VDD     1.33%        0.37%        signoff-01, ``10_final`` of top-route-01 and
-                                  tile-route-01
-VSS     14.0%        0.31%        signoff-01, as above. The top's VSS drop is at one
-                                  cell in a row channel and is open, its cause not
-                                  traced
+VDD     1.26%        0.39%        signoff-06 (top, at g_tile[9]) and signoff-05
+                                  (tile), on the final databases
+VSS     1.54%        0.40%        as above (top, at g_tile[8])
 ======= ============ ============ ==================================================
 
-On the testbench's workload at TT the block draws 409.9 mW (signoff-01). At idle, with every valid low, the
-configuration quiet and the clock running, it draws 5.210 mW against 446.1 mW on the same netlists at full
-load (checks-01, both at TT).
+On the testbench's workload at TT the block draws 475.1 mW, and at idle, with every valid low, the
+configuration quiet and the clock running, 6.041 mW, 1.27% of full load (``make idle-power``, signoff-06);
+doc/power.rst gives the split. Sign-off's own power figure on the workload is 436.85 mW (signoff-06).
 
 Routing layers and keep-outs
 ----------------------------

@@ -134,48 +134,52 @@ unparsed_line        lines the summary cannot read, appended to tile 2's     bot
 Results
 -------
 
-The tile's final database was not yet routed when these figures were taken, and the top had no routed
-database and the tile no views, so the block is not measured and the check ends in FAIL on both counts.
-The figures below come from the check on the tile after its clock tree (``POWER_TILE_DB`` set to
-``build/mlse_tile/8_clock.odb``, 62,663 cells, database sha256 1124c64cd00b), with the RTL and vectors of
-commit c0e056f. Its parasitics are estimated from placement, so the figures are estimates. All tile
-replays matched the RTL in both runs, and every cell pin of every tile netlist was annotated from the
-simulation.
+``make idle-power`` on the final databases of the signed-off levels (runs/signoff-06): the tile of
+runs/tile-route-05 (75,577 cells, database sha256 bd88c970a1fa) and the top of runs/top-route-04 (25,066
+cells, sha256 f0d3be3932f1), both routed with extracted parasitics, RTL and vectors of commit bffd4ec.
+Every cell pin and port of the block was annotated from the simulation in both runs (2,989,677 of
+2,989,677), and no tile clock rose in the idle window. The check passes::
 
-========================================= ============= ============= ==========
-figure at TT                              idle          full load     ratio
-========================================= ============= ============= ==========
-12 tiles                                  2.470 mW      438.028 mW    0.56%
-one tile (tile 0)                         0.206 mW      36.608 mW     0.56%
-block (tiles and top)                     not measured  not measured  limit 15%
-========================================= ============= ============= ==========
+    idle-power: PASS limit 15% at TT, tiles 3.034 / 457.385 mW = 0.66%, block 6.041 / 475.078 mW = 1.27%
 
 Split by group, in mW (leakage apart from the three dynamic groups):
 
-====== ======== ======== ========== ========== ============= ======= ======= ===========
-corner part     run      clock tree sequential combinational leakage total   idle / full
-====== ======== ======== ========== ========== ============= ======= ======= ===========
-TT     12 tiles idle     0.000      0.000      0.000         2.470   2.470   0.56%
-TT     12 tiles workload 56.155     80.091     300.124       1.658   438.028
-SS     12 tiles idle     0.000      0.000      0.000         19.525  19.525  5.23%
-SS     12 tiles workload 45.366     65.713     248.851       13.231  373.160
-====== ======== ======== ========== ========== ============= ======= ======= ===========
+====== ========== ======== ========== ========== ============= ======= ======= ===========
+corner part       run      clock tree sequential combinational leakage total   idle / full
+====== ========== ======== ========== ========== ============= ======= ======= ===========
+TT     12 tiles   idle     0.000      0.000      0.000         3.034   3.034   0.66%
+TT     12 tiles   workload 55.743     80.309     319.280       2.052   457.385
+TT     top's own  idle     2.260      0.705      0.000         0.041   3.007   17.0%
+TT     top's own  workload 5.580      3.793      8.285         0.035   17.692
+TT     block      idle     2.260      0.705      0.000         3.075   6.041   1.27%
+TT     block      workload 61.323     84.102     327.565       2.087   475.078
+SS     12 tiles   idle     0.000      0.000      0.000         22.852  22.852  5.84%
+SS     12 tiles   workload 45.183     65.874     264.709       15.698  391.464
+SS     block      idle     1.844      0.580      0.000         23.227  25.651  6.32%
+SS     block      workload 49.754     68.984     271.290       16.016  406.044
+====== ========== ======== ========== ========== ============= ======= ======= ===========
 
 By threshold flavour, in mW, each total with its leakage in parentheses:
 
 ====== ======== ======== =============== ============== =============
 corner part     run      LVT (leakage)   SLVT (leakage) RVT (leakage)
 ====== ======== ======== =============== ============== =============
-TT     12 tiles idle     1.248 (1.248)   1.221 (1.221)  0.001 (0.001)
-TT     12 tiles workload 396.692 (0.871) 39.008 (0.786) 2.327 (0.001)
-SS     12 tiles idle     12.135 (12.135) 7.372 (7.372)  0.019 (0.019)
-SS     12 tiles workload 330.611 (8.446) 40.704 (4.771) 1.846 (0.013)
+TT     block    idle     4.002 (1.253)   2.029 (1.815)  0.010 (0.007)
+TT     block    workload 400.336 (0.894) 64.005 (1.188) 10.737 (0.005)
+SS     block    idle     14.431 (12.197) 11.121 (10.934) 0.099 (0.096)
+SS     block    workload 332.865 (8.721) 64.655 (7.221) 8.523 (0.074)
 ====== ======== ======== =============== ============== =============
 
-At idle the tiles cost only leakage, since no tile clock rises in the window and no tile input changes. Idle
-leakage is about half as high again as under the workload, because the kit's leakage depends on the state of
-each cell, and the idle tiles hold one fixed state. At SS and 100 C leakage grows eightfold, and the ratio is
-5.23%, still within the limit, which is judged at TT.
+At idle the tiles cost only leakage, since no tile clock rises in the window and no tile input changes. The
+top's own idle power is 17% of its own full load, since its spine, port registers and lane stages stay
+clocked; it is 0.63% of the block's full load, and the limit is judged on the block. Idle leakage is about
+half as high again as under the workload, because the kit's leakage depends on the state of each cell, and
+the idle tiles hold one fixed state. At SS and 100 C leakage grows about sevenfold, and the block's ratio is
+6.32%, still within the limit, which is judged at TT. Sign-off's power check on the workload (436.85 mW
+at its own corner) passes, 3 of 3 items (runs/signoff-06).
+
+The earlier estimate, on the tile after its clock tree with placement parasitics (commit c0e056f), read
+0.56% for the 12 tiles at TT (2.470 of 438.028 mW).
 
 The bad cases show how much of the margin the leaf gates hold. With ``test_mode`` at 1, which opens every
 gate, the tiles' idle power rose to 203.821 mW, 46.53% of full load. With only the root gate enables
