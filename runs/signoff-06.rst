@@ -123,3 +123,26 @@ CI
 
 ``.ci/run`` in a clean clone of bffd4ec with an empty HOME: 9 steps passed, about 15 minutes
 (tile_flow 865 s, signoff_function 531 s), with the top's sign-off and flat timing running beside it.
+
+Hand-off from the committed tree
+--------------------------------
+
+``make handoff`` again from 5a5fcad (its manifest says the tree was dirty: two documents were being
+edited), then ``make handoff-check``. The manifest, LEF, the top's own flow on the views, GDS, Liberty and
+the tile's timing passed; three items failed::
+
+    FAIL flat SS: build/handoff_work/check/flat/func_SS.result stops before its end
+    FAIL flat FF: build/handoff_work/check/flat/func_FF.result stops before its end
+    FAIL agreement: top_to_tile setup at SS differs from flat timing by +26.3 ps, more than 17.78 ps (2% of 889 ps)
+    handoff-check: FAIL, 3 sessions failed (manifest lef top_flow gds liberty timing agreement)
+
+The agreement lines::
+
+    handoff-check: agreement: top_to_tile setup at SS: flat 12.1 ps, tile Liberty 38.4 ps (flat's path 38.4 ps), difference +26.3 ps
+    handoff-check: agreement: tile_to_top setup at SS: flat 111.3 ps, tile Liberty 125.3 ps (flat's path 125.3 ps), difference +14.0 ps
+    handoff-check: agreement: top_to_tile hold at FF: flat -1.5 ps, tile Liberty 12.8 ps (flat's path 16.7 ps), difference +14.3 ps
+    handoff-check: agreement: tile_to_top hold at FF: flat 8.9 ps, tile Liberty 13.3 ps (flat's path 13.3 ps), difference +4.4 ps
+
+The flat sessions stop because flat timing fails (above). On every boundary class the top timed on the
+tile's Liberty reads better than flat timing, by 4.4 to 26.3 ps, and on the top-to-tile setup at SS by more
+than the 2% that the check allows. The cause was not traced in this session.

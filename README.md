@@ -102,7 +102,12 @@ Open:
 - Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger.
 - One `make signoff` from a clean checkout has not been run end to end: the runs of this release took its
   steps one at a time on one build folder (tile stages 1 to 9 from earlier runs of the same flow).
-- Hand-off: `make handoff` wrote the 23 views of both levels from the final databases (manifest: bffd4ec with the tree not yet committed, run signoff-06). `make handoff-check` read back the LEF, GDS and Liberty of both levels and the tile's timing, and failed on two items: its flat sessions stop with the flat timing misses above, so the agreement of the top's timing from the tile's Liberty with flat timing was not judged, and its manifest named a run whose record was not yet committed. On the views, the row reset into g_tile[0] has 16.7 ps of hold at FF where flat timing reads -1.5 ps. The release (doc/release.rst, `signoff run --release`) has not been made.
+- Hand-off: `make handoff` wrote the 23 views of both levels from the final databases (the last run from
+  5a5fcad, run signoff-06). `make handoff-check` read back the LEF, GDS and Liberty of both levels, the top's
+  own flow on the views and the tile's timing, and failed on three items: its two flat sessions stop on the
+  flat timing misses above, and the top timed on the tile's Liberty differs from flat timing by 26.3 ps on
+  the top-to-tile paths at SS, against 2% of the period (17.8 ps); its cause is not traced. The release
+  (doc/release.rst, `signoff run --release`) has not been made.
 
 ## Building and testing
 
