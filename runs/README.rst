@@ -504,3 +504,47 @@ first column.
      -
      -
      -
+   * - signoff-05, tile, first run
+     - mlse_tile
+     - 42e8c99
+     - sign-off, FAIL (stale pending row only)
+     - +3.3
+     -
+     - +6.3
+     -
+     -
+     -
+     -
+   * - signoff-05, top, stopped
+     - mlse_top
+     - 42e8c99
+     - sign-off, stopped in DRC: routing FAIL (router patches dropped by extraction), port skew 47.4 ps
+     - met
+     -
+     - met
+     -
+     -
+     -
+     -
+   * - signoff-06, top, stopped
+     - mlse_top
+     - bffd4ec
+     - sign-off, stopped after clocks: FAIL on a stale pending row
+     - met
+     -
+     - met
+     -
+     -
+     -
+     -
+   * - signoff-06, hand-off check
+     - mlse_top and mlse_tile
+     - 5a5fcad
+     - make handoff-check, FAIL (flat sessions, Liberty 26.3 ps from flat)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

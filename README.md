@@ -31,8 +31,8 @@ same databases (runs/signoff-06). Both levels pass sign-off (SIGNOFF PASS, each 
 | hold at FF, tile, routed | no negative slack | +6.3 ps | signoff-05 |
 | transition, tile | 320 ps | every pin within the limit (was 19 pins up to 339.5 ps), after 53 nets were split ahead of the final route | signoff-05, tile-route-05 |
 | clock slew at TT, tile | 60 ps | every clock pin within 60 ps | signoff-05 |
-| setup at SS, top, routed | no negative slack | met at every corner and mode (sign-off slack check, 36 of 36); +3.1 ps in the ECO stage's own timing (was -51.5 ps in signoff-04) | signoff-06 |
-| hold at FF, top, routed | no negative slack | met (sign-off slack check); +7.5 ps in the ECO stage's own timing (was -15.8 ps) | signoff-06 |
+| setup at SS, top, routed | no negative slack | +3.1 ps, met at every corner and mode (sign-off slack check, 36 of 36); +3.1 ps in the ECO stage's own timing (was -51.5 ps in signoff-04) | signoff-06 |
+| hold at FF, top, routed | no negative slack | +5.8 ps (sign-off slack check); +7.5 ps in the ECO stage's own timing (was -15.8 ps) | signoff-06 |
 | transition, top | 320 ps | every pin within the limit in every mode (was 6 pins up to 382.9 ps) | signoff-06 |
 | root gates' gating checks at SS | met | +218.0 ps setup, +479.9 ps hold at the worst root gate (flat, clock report) | signoff-06 (make clock-report) |
 | port registers' clock arrival | within 44.5 ps of their mean | within the window at SS and FF (sign-off clocks check, 10 of 10); 36.2 ps in the ECO stage's own timing (was 88.0 ps) | signoff-06 |
@@ -100,6 +100,8 @@ Open:
   the window cannot hold as the check counts it; the bank copies' deliberate 60 ps lead adds to the early
   end. The root gates' gating checks pass (+218.0 ps setup).
 - Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger.
+- Each miss above, and the hand-off check's below, stands in signoff/pending as a project row (`project:`)
+  with its figure; no sign-off row is pending. The recorded sign-off runs read the file while it was empty.
 - One `make signoff` from a clean checkout has not been run end to end: the runs of this release took its
   steps one at a time on one build folder (tile stages 1 to 9 from earlier runs of the same flow).
 - Hand-off: `make handoff` wrote the 23 views of both levels from the final databases (the last run from
