@@ -136,7 +136,8 @@ ci-flow: $(BUILD)/5_global_place.odb
 	CHECK_DB=$< CHECK_SETUP=flow/$(LEVEL)/setup.tcl CHECK_LIMITS=signoff/$(LEVEL).limits.toml $(OPENROAD) -exit -no_init -threads $(THREADS) \
 		scripts/check_floorplan.tcl
 
-# The floorplan_bad case must be rejected by both checks, each for every reason listed here.
+# The floorplan_bad case must be rejected by both checks, each for every reason listed here, and the timing
+# model writer must read its good Liberty case and stop on each bad one.
 CASE := tests/cases/floorplan_bad
 CASE_LOGS := build/$(LEVEL)/cases
 CASE_ENV := CHECK_DB=$(CASE).def CHECK_SETUP=$(CASE).setup.tcl CHECK_LIMITS=signoff/mlse_tile.limits.toml \
@@ -158,6 +159,8 @@ check-cases:
 	$(call expect_rejection,FLOW_STAGE=ci_checks $(OPENROAD) -exit -no_init -threads 1 flow/lib/ci_checks.tcl,ci_checks,$(CI_REASONS))
 	$(call expect_rejection,CHECK_SDC=$(CASE)_open.sdc FLOW_STAGE=ci_checks $(OPENROAD) -exit -no_init -threads 1 \
 		flow/lib/ci_checks.tcl,ci_checks_open,"timing setup:")
+	@tclsh scripts/timing_model_cases.tcl > $(CASE_LOGS)/timing_model.log 2>&1 || { cat $(CASE_LOGS)/timing_model.log; exit 1; }
+	@tail -1 $(CASE_LOGS)/timing_model.log
 	@echo "check-cases: both checks rejected the bad case for every listed reason"
 
 clean-level:

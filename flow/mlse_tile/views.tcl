@@ -51,7 +51,11 @@ if {$clock_tree_built} {
     close $handle
 }
 
-write_timing_model -library_name mlse_tile_$corner $view_dir/mlse_tile_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/mlse_tile.lef
 }
+
+# The model's setup and hold arcs carry the SDC's derates, which write_timing_model alone leaves out
+# (flow/views/timing_model.tcl). It changes the session's constraints, so it comes last.
+source flow/views/timing_model.tcl
+write_derated_timing_model mlse_tile_$corner $view_dir/mlse_tile_$corner.lib clk

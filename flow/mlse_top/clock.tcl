@@ -308,9 +308,15 @@ dict for {lane tile} [tile_instances] {
     set length [path_length $path]
     set load_iterm [$tile findITerm $tile_clock_pin]
     set load [get_pins [$tile getName]/$tile_clock_pin]
-    set count [expr {int(ceil(($length - 5.0) / $repeater_pitch_um))}]
+    # The last repeater stands in the channel under the tile's pin, and the others at the pitch back towards
+    # the gate. Counted from the gate instead, the last one stood up to 80 um from the pin, and the tile's
+    # first two buffers, 24 and 81 um inside it, saw 128 and 138 ps slews in flat timing at SS: their
+    # delays and derates grew on the two branches apart, and a path inside g_tile[8] read 7.6 ps worse
+    # there than in the tile alone (runs/top-route-05).
+    set last [expr {$length - $channel_um / 2.0}]
+    set count [expr {int(floor(($last - 5.0) / $repeater_pitch_um)) + 1}]
     for {set k $count} {$k >= 1} {incr k -1} {
-        lassign [point_along $path [expr {5.0 + ($k - 1) * $repeater_pitch_um}]] x y
+        lassign [point_along $path [expr {$last - ($count - $k) * $repeater_pitch_um}]] x y
         set name tile_clock_${lane}_$k
         insert_buffer -net [[$load_iterm getNet] getName] -load_pins $load -buffer_cell $repeater \
             -location [list $x $y] -buffer_name $name -net_name ${name}_net

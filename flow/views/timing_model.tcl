@@ -1,0 +1,165 @@
+# Timing model of a block with the constraints' on-chip variation in its setup and hold arcs
+#
+# write_timing_model moves the SDC's timing derates aside while it measures, so the setup and hold arcs it
+# writes hold no variation on the block's own clock and data paths. The user's timer derates its own cells and
+# the block's delay arcs, but not a check arc, so a top read its boundary paths through the tile's model 4 to
+# 26 ps better than flat timing did (runs/signoff-06, the hand-off agreement). This proc writes the model,
+# then measures each input's setup and hold margin again as write_timing_model does (input delay zero, no
+# driving cell), twice: without derates, where it must give the model's own value to 0.05 ps, and with the
+# session's derates, whose margins go into the file. Inputs that reach no register keep no check arc.
+#
+# It changes the session's input delays and derates, so it comes last. clock_port names the clock and its port;
+# check_stride > 1 compares the underated margins on every n-th input only, to save time on a large level.
+
+proc timing_model_fail {message} {
+    error "timing model: $message"
+}
+
+# {pin {setup|hold {rise|fall line-index}}} of the scalar check arcs in the written Liberty, with its lines
+proc timing_model_checks {lines clock_port} {
+    set checks {}
+    set pin ""
+    set role ""
+    set related ""
+    set edge ""
+    set index 0
+    foreach line $lines {
+        set text [string trim $line]
+        if {[regexp {^pin\("([^"]+)"\)} $text -> name]} {
+            set pin $name
+            set role ""
+        } elseif {[regexp {^timing\(\)} $text]} {
+            set role ""
+            set related ""
+        } elseif {[regexp {^related_pin : "([^"]+)";} $text -> name]} {
+            set related $name
+        } elseif {[regexp {^timing_type : (setup|hold)_(rising|falling);} $text -> kind clock_edge]} {
+            if {$clock_edge ne "rising"} { timing_model_fail "pin $pin has a $kind check on the falling edge" }
+            if {$related ne $clock_port} { timing_model_fail "pin $pin has a check against $related" }
+            set role $kind
+        } elseif {[regexp {^timing_type :} $text]} {
+            set role ""
+        } elseif {$role ne "" && [regexp {^(rise|fall)_constraint\(scalar\)} $text -> edge]} {
+        } elseif {$role ne "" && $edge ne "" && [regexp {^values\("([^"]+)"\);} $text -> value]} {
+            if {[dict exists $checks $pin $role $edge]} { timing_model_fail "pin $pin has two $role $edge arcs" }
+            dict set checks $pin $role $edge [list $index $value]
+            set edge ""
+        } elseif {$role ne "" && [regexp {_constraint\(} $text]} {
+            timing_model_fail "pin $pin has a $role arc that is not scalar: $text"
+        }
+        incr index
+    }
+    if {![dict size $checks]} { timing_model_fail "no setup or hold arc in the model" }
+    return $checks
+}
+
+# worst slack of the paths from a port's rise or fall, or "" where none is timed
+proc timing_model_slack {port edge side} {
+    set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} { return "" }
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# {pin {setup|hold {rise|fall slack}}} of every input but the clock
+proc timing_model_slacks {inputs {stride 1}} {
+    set slacks {}
+    set n 0
+    foreach port $inputs {
+        if {$n % $stride == 0} {
+            set name [get_full_name $port]
+            foreach edge {rise fall} {
+                foreach role {setup hold} side {max min} {
+                    dict set slacks $name $role $edge [timing_model_slack $port $edge $side]
+                }
+            }
+        }
+        incr n
+    }
+    return $slacks
+}
+
+proc write_derated_timing_model {library_name file clock_port {check_stride 1}} {
+    write_timing_model -library_name $library_name $file
+    set handle [open $file]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set checks [timing_model_checks $lines $clock_port]
+
+    # The margins follow from the slacks: setup margin = period - setup uncertainty - slack and hold
+    # margin = -hold uncertainty - slack, for a path from an input at zero; the uncertainties come out of the
+    # underated comparison below.
+    set clock [sta::find_clock $clock_port]
+    if {$clock eq "NULL" || $clock eq ""} { timing_model_fail "no clock on port $clock_port" }
+    set period [sta::time_sta_ui [$clock period]]
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ne $clock_port} { lappend inputs $port }
+    }
+    unset_input_delay $inputs
+    set_input_delay 0 -clock [get_clocks $clock_port] $inputs
+    set derated [timing_model_slacks $inputs]
+    unset_timing_derate
+    set plain [timing_model_slacks $inputs $check_stride]
+
+    # The underated margins give the uncertainties; each compared arc must then give the model's value.
+    set offsets {}
+    set compared 0
+    dict for {pin roles} $plain {
+        dict for {role edges} $roles {
+            dict for {edge slack} $edges {
+                set arc [expr {[dict exists $checks $pin $role $edge] ? [lindex [dict get $checks $pin $role $edge] 1] : ""}]
+                if {($slack eq "") != ($arc eq "")} {
+                    timing_model_fail "pin $pin $role $edge: model arc '$arc', timed path slack '$slack'"
+                }
+                if {$slack eq ""} continue
+                # setup: arc = period - u - slack; hold: arc = -u - slack
+                set offset [expr {$role eq "setup" ? $period - $slack - $arc : -$slack - $arc}]
+                dict lappend offsets $role $offset
+                incr compared
+            }
+        }
+    }
+    set uncertainty {}
+    foreach role {setup hold} {
+        if {![dict exists $offsets $role]} { timing_model_fail "no $role arc to compare" }
+        set values [dict get $offsets $role]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        if {$high - $low > 0.05} {
+            timing_model_fail [format "underated %s margins differ from the model by %.2f to %.2f ps" $role $low $high]
+        }
+        dict set uncertainty $role [expr {($low + $high) / 2.0}]
+    }
+
+    # derated margins into the file
+    set changed 0
+    set largest 0.0
+    dict for {pin roles} $checks {
+        dict for {role edges} $roles {
+            dict for {edge record} $edges {
+                lassign $record index arc
+                if {![dict exists $derated $pin $role $edge] || [dict get $derated $pin $role $edge] eq ""} {
+                    timing_model_fail "pin $pin $role $edge: no timed path with derates"
+                }
+                set slack [dict get $derated $pin $role $edge]
+                set u [dict get $uncertainty $role]
+                set margin [expr {$role eq "setup" ? $period - $u - $slack : -$u - $slack}]
+                # Derates only lengthen late and shorten early paths, so no margin may shrink.
+                if {$margin < $arc - 0.05} {
+                    timing_model_fail [format "pin %s %s %s: derated margin %.2f below the model's %.2f" $pin $role $edge $margin $arc]
+                }
+                set largest [expr {max($largest, $margin - $arc)}]
+                set line [lindex $lines $index]
+                regsub {values\("[^"]+"\)} $line [format {values("%.5f")} $margin] line
+                lset lines $index $line
+                incr changed
+            }
+        }
+    }
+    set handle [open $file w]
+    puts -nonewline $handle [join $lines "\n"]
+    close $handle
+    puts [format "timing model: %s, %d check arcs derated (largest change %+.1f ps), %d compared underated, uncertainty setup %.1f hold %.1f ps" \
+        $file $changed $largest $compared [dict get $uncertainty setup] [dict get $uncertainty hold]]
+    return $changed
+}

@@ -1,0 +1,5 @@
+/* Written here for the timing model test: a cell without check arcs. */
+library (case) {
+  cell ("case") {
+  }
+}
