@@ -216,6 +216,19 @@ corners loaded, every view would take the slow clock-to-output, and the driving 
 every arc. Each Liberty file carries the tile's clock-tree path, and the session also writes the tile's
 mean register latency (``mlse_tile_CORNER.insertion``, in ps), which the top's clock stage reads.
 
+OpenSTA's ``write_timing_model`` moves the constraints' timing derates aside while it measures, so its setup
+and hold arcs hold no on-chip variation on the tile's own clock and data paths. The top's timer derates the
+tile's delay arcs as it does its own cells, but not a check arc, and so read the boundary paths 4 to 26 ps
+better than flat timing (runs/signoff-06, hand-off agreement). ``flow/views/timing_model.tcl`` therefore
+writes the model and then measures each input's setup and hold margin again, as the model does (input delay
+zero on the clock, no driving cell): first without derates, where every arc must equal the model's own value
+within 0.05 ps, which also gives the setup and hold uncertainty that the margins are taken from, and then
+with the constraints' derates, whose margins replace the model's values in the file. At SS the tile's 424
+check arcs grew by up to 25.1 ps (``rst_n`` setup, falling, from 65.4 to 85.4 ps). The check arcs stay
+scalar: they hold for the input slews of the model (none at the pins), and the top's clock stage ends each
+tile's clock path with a repeater under the tile's pin, which keeps the pin's slew near that. The hand-off's
+Liberty of both levels is written the same way (``scripts/handoff/liberty.tcl``).
+
 A few registers of the top are placed by script before global placement, by their instance names, and fixed
 there. The floorplan stage puts the 12 root gates at mid-height in the spine and each gate's enable register
 (``u_clock_enable.g_lane[k].enable_reg``) in the free sites next to it, with the enable reset register among
@@ -268,7 +281,7 @@ The top's clock tree is built by ``flow/mlse_top/clock.tcl``:
    the group's centre, since the port registers' tree reached the far rows over leaf wires of 200 um.
 2. The root gates join the port's net again beside the tree's root buffer. Each tile clock gets BUFx12f
    repeaters (SLVT) every 80 um along its path, down the spine and east along the channel under the tile's
-   row, and the nearer tiles get BUFx4 stages at their gate until every tile pin is within 20 ps of the
+   row, counted back from the last one, which stands in the channel under the tile's pin, and the nearer tiles get BUFx4 stages at their gate until every tile pin is within 20 ps of the
    farthest at SS. The strip's buffer is fed the same way along the row channel nearest the root, with
    LVT repeaters, so that its delay scales between corners as the spine's tree does, and so is each bank
    copy's buffer, down the spine to its row's channel and east along it.

@@ -9,7 +9,8 @@
 # session's derates, whose margins go into the file. Inputs that reach no register keep no check arc.
 #
 # It changes the session's input delays and derates, so it comes last. clock_port names the clock and its port;
-# check_stride > 1 compares the underated margins on every n-th input only, to save time on a large level.
+# check_stride > 1 compares the underated margins on every n-th input only (each input took 0.2 s at the top
+# and 0.5 s in the tile, so both levels compare every one).
 
 proc timing_model_fail {message} {
     error "timing model: $message"

@@ -54,10 +54,9 @@ if {!$dropped} {
 # read again.
 read_spef $out/$level.spef
 
-# The setup and hold arcs carry the SDC's derates, which write_timing_model alone leaves out; at the top the
-# underated comparison takes every eighth input, to keep the session short.
+# The setup and hold arcs carry the SDC's derates, which write_timing_model alone leaves out.
 source flow/views/timing_model.tcl
 set model_slacks [list [sta::worst_slack -max] [sta::worst_slack -min]]
-write_derated_timing_model $name $out/$name.lib clk [expr {$level eq "mlse_top" ? 8 : 1}]
+write_derated_timing_model $name $out/$name.lib clk
 puts [format "handoff: %s at %s, driving cells left out on %d ports, setup %.1f ps, hold %.1f ps inside the level" \
     $level $corner $dropped {*}$model_slacks]
