@@ -1,6 +1,6 @@
 # mlse_top ECO stage on the routed database: threshold swaps, and (when route_round is set) a
-# placement-and-route round of port clock stages, slew splits and hold buffers, with a second pass of swaps on
-# the round's own extraction
+# placement-and-route round of port clock stages, slew and setup splits and hold buffers, with a second pass
+# of swaps on the round's own extraction
 source flow/lib/flow.tcl
 source flow/eco/eco.tcl
 source flow/eco/swaps.tcl
@@ -252,12 +252,65 @@ proc eco_port_flavours {{tries 24}} {
 # beside it (runs/top-route-03); on the tile the same round kept 115 markers once every net of the cell lost
 # its wires (runs/tile-eco-01), which the retry no longer does. Off (0), the stage is the swaps alone, as
 # sign-off read it in runs/signoff-04.
+# Setup: on each path under the margin at SS, every wire from a driver to the path's next pin that runs more
+# than split_um and takes more than wire_ps gets a buffer half way, which drives that pin alone. On the tile
+# views that carry their derates, the row reset of row 0 missed by 10.0 ps into g_tile[3] (runs/top-route-05):
+# its repeaters stood 145 um apart along the channel, where one wire took 132 ps with its repeater and the
+# next, as long, 69 ps. Split by length alone, both were split, and the second split cost what the first
+# gained (-10.5 ps after the round), so only a slow wire is split.
+proc eco_setup_splits {setup_margin split_um wire_ps cell {prefix eco_setup}} {
+    set pairs {}
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 \
+            -slack_max $setup_margin -sort_by_slack] {
+        # from the endpoint back: a load pin, then the driver on its net
+        set load ""
+        foreach pin [[$end path] pins] {
+            if {[$pin is_top_level_port]} { set load ""; continue }
+            if {![$pin is_driver]} { set load $pin; continue }
+            if {$load ne ""} {
+                set key "[get_full_name $pin] [get_full_name $load]"
+                if {![dict exists $pairs $key]} { dict set pairs $key [list $pin $load] }
+            }
+            set load ""
+        }
+    }
+    set added 0
+    dict for {key record} $pairs {
+        lassign $record driver load
+        lassign [pin_location_um [sta::sta_to_db_pin $driver]] dx dy
+        lassign [pin_location_um [sta::sta_to_db_pin $load]] lx ly
+        set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
+        if {$length <= $split_um} continue
+        # the wire's delay, the later of the rise and the fall
+        set wire 0.0
+        foreach edge {rise fall} {
+            set at_load [get_property $load arrival_max_$edge]
+            set at_driver [get_property $driver arrival_max_$edge]
+            if {[string is double -strict $at_load] && [string is double -strict $at_driver]} {
+                set wire [expr {max($wire, $at_load - $at_driver)}]
+            }
+        }
+        if {$wire <= $wire_ps} {
+            puts [format "eco: %.0f um to %s takes %.1f ps, not split" $length [get_full_name $load] $wire]
+            continue
+        }
+        lassign [placeable_point [expr {($dx + $lx) / 2.0}] [expr {($dy + $ly) / 2.0}]] x y
+        set name ${prefix}_$added
+        insert_buffer -buffer_cell $cell -net [get_full_name [get_nets -of_objects $load]] -load_pins $load \
+            -location [list $x $y] -buffer_name $name -net_name ${name}_net
+        puts [format "eco: setup split of %.0f um (%.1f ps) to %s at (%.1f, %.1f)" $length $wire [get_full_name $load] $x $y]
+        incr added
+    }
+    return $added
+}
+
 set route_round 1
 record_figure eco_route_round $route_round
 if {$route_round} {
     eco_route_begin
     eco_port_clocks
     record_figure slew_splits [eco_slew_splits BUFx12f_ASAP7_75t_L]
+    record_figure setup_splits [eco_setup_splits 5 100 60 BUFx12f_ASAP7_75t_SL]
     record_figure hold_buffers [eco_hold_buffers 10 20 BUFx2_ASAP7_75t_R]
     record_figure eco_route_markers [eco_route_end [eco_fill_cells] $report_dir/$stage.drc.rpt]
     extract_apart
