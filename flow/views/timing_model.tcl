@@ -54,29 +54,41 @@ proc timing_model_checks {lines clock_port} {
     return $checks
 }
 
-# worst slack of the paths from a port's rise or fall, or "" where none is timed
-proc timing_model_slack {port edge side} {
-    set ends [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 -sort_by_slack]
-    if {![llength $ends]} { return "" }
-    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+# The model's margin of a port's rise or fall, as write_timing_model takes it from each path end (setup: data
+# arrival less the capture clock's delay plus the check's margin; hold: the clock's delay less the arrival
+# plus the margin), the largest over the ends, or "" where no check inside the level is timed. Taken from
+# the slack, the margins came out 27 ps off at the top's rst_n, whose recovery check has a max_delay of
+# 862 ps in place of the period. Paths to an output port are the model's input-to-output arcs, not checks.
+proc timing_model_margin {port edge side} {
+    set worst ""
+    foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 200 \
+            -endpoint_path_count 1 -sort_by_slack] {
+        if {[[$end pin] is_top_level_port]} continue
+        set arrival [sta::time_sta_ui [$end data_arrival_time]]
+        set clock [sta::time_sta_ui [$end target_clk_delay]]
+        set check [sta::time_sta_ui [$end margin]]
+        set margin [expr {$side eq "max" ? $arrival - $clock + $check : $clock - $arrival + $check}]
+        if {$worst eq "" || $margin > $worst} { set worst $margin }
+    }
+    return $worst
 }
 
-# {pin {setup|hold {rise|fall slack}}} of every input but the clock
-proc timing_model_slacks {inputs {stride 1}} {
-    set slacks {}
+# {pin {setup|hold {rise|fall margin}}} of every input but the clock
+proc timing_model_margins {inputs {stride 1}} {
+    set margins {}
     set n 0
     foreach port $inputs {
         if {$n % $stride == 0} {
             set name [get_full_name $port]
             foreach edge {rise fall} {
                 foreach role {setup hold} side {max min} {
-                    dict set slacks $name $role $edge [timing_model_slack $port $edge $side]
+                    dict set margins $name $role $edge [timing_model_margin $port $edge $side]
                 }
             }
         }
         incr n
     }
-    return $slacks
+    return $margins
 }
 
 proc write_derated_timing_model {library_name file clock_port {check_stride 1}} {
@@ -86,50 +98,34 @@ proc write_derated_timing_model {library_name file clock_port {check_stride 1}} 
     close $handle
     set checks [timing_model_checks $lines $clock_port]
 
-    # The margins follow from the slacks: setup margin = period - setup uncertainty - slack and hold
-    # margin = -hold uncertainty - slack, for a path from an input at zero; the uncertainties come out of the
-    # underated comparison below.
-    set clock [sta::find_clock $clock_port]
-    if {$clock eq "NULL" || $clock eq ""} { timing_model_fail "no clock on port $clock_port" }
-    set period [sta::time_sta_ui [$clock period]]
     set inputs {}
     foreach port [all_inputs] {
         if {[get_full_name $port] ne $clock_port} { lappend inputs $port }
     }
     unset_input_delay $inputs
     set_input_delay 0 -clock [get_clocks $clock_port] $inputs
-    set derated [timing_model_slacks $inputs]
+    set derated [timing_model_margins $inputs]
     unset_timing_derate
-    set plain [timing_model_slacks $inputs $check_stride]
+    set plain [timing_model_margins $inputs $check_stride]
 
-    # The underated margins give the uncertainties; each compared arc must then give the model's value.
-    set offsets {}
+    # Each compared arc must give the model's own value underated.
     set compared 0
+    set worst 0.0
     dict for {pin roles} $plain {
         dict for {role edges} $roles {
-            dict for {edge slack} $edges {
+            dict for {edge margin} $edges {
                 set arc [expr {[dict exists $checks $pin $role $edge] ? [lindex [dict get $checks $pin $role $edge] 1] : ""}]
-                if {($slack eq "") != ($arc eq "")} {
-                    timing_model_fail "pin $pin $role $edge: model arc '$arc', timed path slack '$slack'"
+                if {($margin eq "") != ($arc eq "")} {
+                    timing_model_fail "pin $pin $role $edge: model arc '$arc', timed margin '$margin'"
                 }
-                if {$slack eq ""} continue
-                # setup: arc = period - u - slack; hold: arc = -u - slack
-                set offset [expr {$role eq "setup" ? $period - $slack - $arc : -$slack - $arc}]
-                dict lappend offsets $role $offset
+                if {$margin eq ""} continue
+                set worst [expr {max($worst, abs($margin - $arc))}]
+                if {abs($margin - $arc) > 0.05} {
+                    timing_model_fail [format "pin %s %s %s: underated margin %.2f, the model's %.2f" $pin $role $edge $margin $arc]
+                }
                 incr compared
             }
         }
-    }
-    set uncertainty {}
-    foreach role {setup hold} {
-        if {![dict exists $offsets $role]} { timing_model_fail "no $role arc to compare" }
-        set values [dict get $offsets $role]
-        set low [tcl::mathfunc::min {*}$values]
-        set high [tcl::mathfunc::max {*}$values]
-        if {$high - $low > 0.05} {
-            timing_model_fail [format "underated %s margins differ from the model by %.2f to %.2f ps" $role $low $high]
-        }
-        dict set uncertainty $role [expr {($low + $high) / 2.0}]
     }
 
     # derated margins into the file
@@ -142,9 +138,7 @@ proc write_derated_timing_model {library_name file clock_port {check_stride 1}} 
                 if {![dict exists $derated $pin $role $edge] || [dict get $derated $pin $role $edge] eq ""} {
                     timing_model_fail "pin $pin $role $edge: no timed path with derates"
                 }
-                set slack [dict get $derated $pin $role $edge]
-                set u [dict get $uncertainty $role]
-                set margin [expr {$role eq "setup" ? $period - $u - $slack : -$u - $slack}]
+                set margin [dict get $derated $pin $role $edge]
                 # Derates only lengthen late and shorten early paths, so no margin may shrink.
                 if {$margin < $arc - 0.05} {
                     timing_model_fail [format "pin %s %s %s: derated margin %.2f below the model's %.2f" $pin $role $edge $margin $arc]
@@ -160,7 +154,7 @@ proc write_derated_timing_model {library_name file clock_port {check_stride 1}} 
     set handle [open $file w]
     puts -nonewline $handle [join $lines "\n"]
     close $handle
-    puts [format "timing model: %s, %d check arcs derated (largest change %+.1f ps), %d compared underated, uncertainty setup %.1f hold %.1f ps" \
-        $file $changed $largest $compared [dict get $uncertainty setup] [dict get $uncertainty hold]]
+    puts [format "timing model: %s, %d check arcs derated (largest change %+.1f ps), %d compared underated (largest difference %.3f ps)" \
+        $file $changed $largest $compared $worst]
     return $changed
 }
