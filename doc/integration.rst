@@ -6,13 +6,14 @@ these blocks, each with the equalizer abutting on the west, the FEC deinterleave
 configuration host on the south. These notes give what the team placing the blocks needs: the outline, the
 pins, the clock and its insertion delay, the port budgets, reset, scan and supplies.
 
-Both levels pass sign-off: ``signoff run`` ended in SIGNOFF PASS on the tile in run signoff-05 and on the
-top in run signoff-06, each recorded. Three of the project's own checks still fail (flat timing by 1.6 ps,
-the clock report's window on the boundary registers, and the tile's utilization), so the block is not yet
-released; the README lists them. Every figure below names the run and database it was taken from. The
-clock figures come from the final databases of signoff-06 (tile-route-05 and top-route-04); positions, where
-a section says so, from the routed top of top-route-01, whose floorplan the later runs keep. ``make handoff``
-writes the top's own views (LEF, Liberty, netlists, SPEF, SDC).
+Both levels pass sign-off with the release bars: ``signoff run --release`` ended in SIGNOFF PASS on the
+tile (run tile-rel-01) and on the top (run top-rel-01), both recorded in runs/signoff-07, on the databases
+of tile-route-05 and top-route-05; doc/release.rst gives release 1.0 and its open items. The clock figures
+below come from the clock report of signoff-06, whose top was that of top-route-04: top-route-05 rebuilt
+the top on the tile's views with derated check arcs and moved each tile clock's last repeater under the
+tile's pin, and its clock report was not run in this session. The positions come from the routed top of
+top-route-01 and were compared with the pins stage of top-route-05, which gives the same spans on every
+edge. ``make handoff`` writes the top's own views (LEF, Liberty, netlists, SPEF, SDC).
 
 Outline
 -------
@@ -153,9 +154,9 @@ them there. Their hold is timed. A neighbour therefore launches samples and pack
 arrival (a minimum delay of 0 ps) and no later than the maximum above, and its capture of decisions and
 responses, wire and setup included, may take at most the output delay above.
 
-The top meets these budgets in sign-off (signoff-06), with setup +3.1 ps at SS and hold +5.8 ps at FF at
-worst. Flat timing of the whole block reads the row reset into the nearest tile 1.5 ps short of hold at
-FF, inside the block; no port path is among its misses.
+The top meets these budgets in sign-off (top-rel-01, signoff-07), with setup +3.9 ps at SS and hold +7.7 ps
+at FF at worst over the whole top. Flat timing of the earlier top (signoff-06) read the row reset into the
+nearest tile 1.5 ps short of hold at FF, inside the block; no port path was among its misses.
 
 Reset
 -----

@@ -548,3 +548,102 @@ first column.
      -
      -
      -
+   * - top-route-05, final
+     - mlse_top
+     - f2b01be
+     - final stage (derated tile views)
+     - -121.7
+     - -303.4
+     - +1.3
+     - 0
+     - 0
+     - 25,153
+     - 215,800
+   * - top-route-05, first ECO
+     - mlse_top
+     - f2b01be
+     - ECO stage, FAIL (row reset into g_tile[3])
+     - -10.0
+     - -10.0
+     - +9.6
+     - 0
+     - 0
+     -
+     -
+   * - top-route-05, ECO with length splits
+     - mlse_top
+     - f2b01be, eco.tcl with splits by length
+     - ECO stage, FAIL (row reset into g_tile[3])
+     - -10.5
+     - -10.5
+     - +9.6
+     - 0
+     - 0
+     -
+     -
+   * - top-route-05
+     - mlse_top
+     - 54f45ea
+     - ECO stage and GDS
+     - +3.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 25,196
+     -
+   * - signoff-07, tile release
+     - mlse_tile
+     - f2b01be
+     - signoff run --release, SIGNOFF PASS (28 checks)
+     - +3.3
+     -
+     - +6.3
+     -
+     -
+     -
+     -
+   * - signoff-07, tile release with --record
+     - mlse_tile
+     - f2b01be
+     - SIGNOFF ERROR (--release refuses --record)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-07, top record (two starts killed for memory)
+     - mlse_top
+     - 4201fcc
+     - signoff run --record without DRC, SIGNOFF PARTIAL
+     - +3.9
+     -
+     - +7.7
+     -
+     -
+     -
+     -
+   * - signoff-07, top release
+     - mlse_top
+     - 4201fcc
+     - signoff run --release, SIGNOFF PASS (30 checks)
+     - +3.9
+     -
+     - +7.7
+     -
+     -
+     -
+     -
+   * - signoff-07, hand-off
+     - mlse_top and mlse_tile
+     - 4201fcc
+     - make handoff, derated Liberty of both levels; first start FAIL (top margins 27 ps off)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

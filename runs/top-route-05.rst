@@ -128,3 +128,36 @@ The first split took the slow wire from 132.3 ps (with its repeater) to 51.9 + 4
 other 145 um wire, 69.0 ps, into 47.2 + 55.3. Only the slow wire is split now: the wire's own delay (the
 later of the rise and fall arrival at the load less that at the driver) must exceed 60 ps as well. On the
 final stage's database the two wires take 77.8 and 33.8 ps, and only the first is split.
+
+Third ECO stage (eco.tcl of 54f45ea), 2,898 s, then ``make gds LEVEL=mlse_top`` (21 s)::
+
+    figure swapped_setup_slack_slow_ps -78.5
+    figure slew_splits 6
+    figure setup_splits 1
+    figure hold_buffers 34
+    figure eco_new_cells 52
+    figure eco_route_markers 0
+    figure port_offset_swapped_ps 37.2
+    figure setup_slack_slow_ps 3.9
+    figure hold_slack_fast_ps 9.6
+    figure slew_pins 0
+    figure slvt_share_pct 1.06
+
+The row reset into ``g_tile[3]`` now has +23.4 ps; the worst setup path is the configuration decoder's
+``write_data[60]`` into the energy unit's pipeline gate (+3.9 ps), and the worst hold path the swap
+tracker of lane 7 into ``g_tile[6]``'s lookahead registers (+9.6 ps).
+
+=============================== ============= =============== =============== ===============
+figure                          top-route-04  top-route-05    top-route-05    top-route-05
+                                ECO           ECO, first      ECO, second     ECO, third
+=============================== ============= =============== =============== ===============
+setup WNS at SS (ps)            +3.1          -10.0           -10.5           +3.9
+setup endpoints failing         0             1               1               0
+hold at FF (ps)                 +9.4          +9.6            +9.6            +9.6
+setup splits                    n/a           n/a             2               1
+router markers after the round  0             0               0               0
+port registers' worst offset    36.2          37.2            37.2            37.2
+=============================== ============= =============== =============== ===============
+
+The top-route-04 figures were timed on the views without derates in their check arcs, those of top-route-05
+on the derated ones.

@@ -1,0 +1,96 @@
+Release 1.0
+===========
+
+Release 1.0 of Huntly-MLSE is the block ``mlse_top`` with its 12 ``mlse_tile`` instances, as built by this
+repository's flow from the commit named below, with the hand-off views that ``make handoff`` writes from
+its final databases. This document gives the commit, the sign-off verdict of each level, the views and how
+to rebuild them, and the items that are still open.
+
+Commit and runs
+---------------
+
+The release's figures come from the databases of runs tile-route-05 (the tile, flow of 42e8c99) and
+top-route-05 (the top, flow of 54f45ea, on the tile's views with derated check arcs), and from the sign-off
+and hand-off runs recorded in runs/signoff-07. The release commit is the one that carries this document and
+runs/signoff-07; the flow files it builds with are those of 4201fcc, the last commit that changed them.
+``make signoff`` has not been run once from a clean checkout of it: the runs took its steps one at a time on
+one build folder.
+
+Sign-off verdict
+----------------
+
+``signoff`` is the project's sign-off; only its SIGNOFF PASS counts as signed off. ``signoff run --release``
+applies the release bars and compares its figures with the record in runs/signoff.csv, which a run with
+``--record`` writes; the two cannot be one run, so each level has a recorded run and a release run.
+
+* ``mlse_tile``: ``signoff run signoff/mlse_tile.toml --release`` (tile-rel-01), against the record of
+  signoff-05: SIGNOFF PASS, 28 checks; setup +3.3 ps, hold +6.3 ps; 16 recorded figures matched.
+* ``mlse_top``: ``signoff run signoff/mlse_top.toml --release`` (top-rel-01), against the record of top-08,
+  a run of every check but DRC: SIGNOFF PASS, 30 checks; setup +3.9 ps, hold +7.7 ps, DRC in 4,390 s;
+  17 recorded figures matched.
+
+Both levels are signed off.
+
+The project's own checks
+------------------------
+
+The project's own checks (doc/checks.rst) were run on the release databases only in part: the hand-off check
+below. Flat timing, the clock report, scan flush, the four-state reset run, the workload figures, loop slack,
+cell mix and idle power were last run on the databases of signoff-06, whose tile is the release's and whose
+top is that of top-route-04 (runs/signoff-06): there flat timing missed by 1.6 ps of setup and 1.5 ps of
+hold, the clock report's window was missed, the tile's utilization was 53.13% against 52%, and the rest
+passed. Each miss stands in signoff/pending as a project row.
+
+Hand-off views
+--------------
+
+``make handoff HANDOFF_RUN=RUN`` writes, for each level, from ``build/mlse_tile/11_eco.odb`` and
+``build/mlse_top/11_eco.odb`` and their GDS, into ``build/handoff/``:
+
+=============================== =====================================================================
+file                            what
+=============================== =====================================================================
+``LEVEL.gds``                   the layout, streamed by the flow (the top's holds the tile's)
+``LEVEL.lef``                   abstract: outline, pins with their layers, obstructions
+``LEVEL_slow.lib``,             timing model at SS, TT and FF, one OpenROAD session a corner, written
+``LEVEL_typical.lib``,          from the ``func`` constraints without their driving cells; its setup and
+``LEVEL_fast.lib``              hold arcs carry the constraints' 5% derates (doc/flow.rst, The top)
+``LEVEL.v``                     netlist without physical cells
+``LEVEL_physical.v``            netlist with fill, taps and decaps
+``LEVEL.spef``                  extracted parasitics of the routed level
+``LEVEL_func.sdc``,             constraints of each mode, as the timer read them
+``LEVEL_shift.sdc``
+``mlse_tile_CORNER.insertion``  the tile's mean register insertion at each corner, in ps
+``manifest.txt``                commit, tree state, run, source databases with their checksums, the
+                                timing of each level and mode, and the sha256 of every file
+=============================== =====================================================================
+
+``make handoff-check`` reads each view back once with the tool that consumes it: the manifest's checksums;
+OpenROAD reads each LEF, and the top's own flow runs synthesis and its floorplan stage on the hand-off tile
+in place of its views and streams that floorplan with the tile's LEF and GDS; KLayout reads the GDS against
+the LEF outlines and that copy of the tile; OpenSTA reads each Liberty, and each level's netlist, SPEF and
+SDC, and times each level and mode at SS and FF, which must give the database's slack within 1 ps; flat
+timing of the whole block on the hand-off's netlists and SPEF is compared with the top timed on the tile's
+Liberty, which must agree within 2% of the period on setup at SS and hold at FF. None of these files is
+committed. To rebuild them, build both levels (``make signoff`` or the stage targets in the README) and run
+the two targets.
+
+The release's views were written by ``make handoff HANDOFF_RUN=signoff-07`` from the release databases
+(manifest: commit 4201fcc, with one run record being edited). Every Liberty's check arcs were derated, and
+each arc compared equal to the model's own value underated (424 a corner for the tile, 1,925 for the top;
+runs/signoff-07). The hand-off check on these views had not ended when this document was committed; on the
+views of signoff-06 it failed on their agreement with flat timing (+26.3 ps), whose cause, the derates that
+``write_timing_model`` leaves out, the release's views no longer have.
+
+Open items
+----------
+
+The rows of signoff/pending, each with its figure and what limits it:
+
+- flat timing of the whole block, not run on the release databases (its last run missed by 1.6 and 1.5 ps);
+- the clock report's window on the boundary registers (-70.9 to +60.4 ps against 44.5 ps at SS), which the
+  tiles' own boundary registers, 131 ps apart in their tree, cannot meet as the check counts it;
+- the tile's utilization, 53.13% against 52%;
+- the hand-off check, not yet judged on the release's views (on signoff-06's it failed by +26.3 ps against 17.8 ps).
+
+Besides these: one ``make signoff`` from a clean checkout has not been run; CI last passed at bffd4ec.
