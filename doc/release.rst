@@ -35,7 +35,8 @@ The project's own checks
 ------------------------
 
 The project's own checks (doc/checks.rst) were run on the release databases only in part: the hand-off check
-below. Flat timing, the clock report, scan flush, the four-state reset run, the workload figures, loop slack,
+below, whose flat sessions (the project's flat timing script in mode func) read setup +3.9 ps at SS and
+hold +7.7 ps at FF with no failing endpoint. Flat timing, the clock report, scan flush, the four-state reset run, the workload figures, loop slack,
 cell mix and idle power were last run on the databases of signoff-06, whose tile is the release's and whose
 top is that of top-route-04 (runs/signoff-06): there flat timing missed by 1.6 ps of setup and 1.5 ps of
 hold, the clock report's window was missed, the tile's utilization was 53.13% against 52%, and the rest
@@ -87,10 +88,12 @@ Open items
 
 The rows of signoff/pending, each with its figure and what limits it:
 
-- flat timing of the whole block, not run on the release databases (its last run missed by 1.6 and 1.5 ps);
+- flat timing of the whole block: ``make flat-timing`` not run on the release databases; the hand-off
+  check's flat sessions on them read +3.9 ps setup at SS and +7.7 ps hold at FF in mode func, and mode
+  shift was not read;
 - the clock report's window on the boundary registers (-70.9 to +60.4 ps against 44.5 ps at SS), which the
   tiles' own boundary registers, 131 ps apart in their tree, cannot meet as the check counts it;
 - the tile's utilization, 53.13% against 52%;
 - the hand-off check, not yet judged on the release's views (on signoff-06's it failed by +26.3 ps against 17.8 ps).
 
-Besides these: one ``make signoff`` from a clean checkout has not been run; CI last passed at bffd4ec.
+Besides these: one ``make signoff`` from a clean checkout has not been run. CI passed at 4201fcc.

@@ -125,3 +125,34 @@ file, a run record being written). Every Liberty's check arcs were derated and c
 
 The tile's three Liberty files equal those of ``make tile-views`` (written with the margins taken from the
 slacks, before 4201fcc) within 0.00015 ps in every value.
+
+Hand-off check
+--------------
+
+``make handoff-check THREADS=8`` on those views. Its flat sessions (``scripts/flat_timing.tcl`` on the
+hand-off's netlists and SPEF, mode func) read, from their result files::
+
+    SS: setup_wns_ps 3.9, setup_failing_endpoints 0
+        top_to_tile 17.4 from u_reset_control.g_row[0].row_rst_n_reg/QN to g_tile[3].u_tile/u_bank_copy.cross_terms[10]_reg/D
+        tile_to_top 113.8 from g_tile[0].u_tile/u_output.decision_data[3]_reg/QN to g_tile[0].u_decision_port.pin_data[3]_reg/D
+        worst_path 3.9 from top u_config_decoder.write_data[60]_reg/QN to top u_energy_unit.u_pipeline_gate.u_icg/ENA
+    FF: hold_wns_ps 7.7, hold_failing_endpoints 0
+        top_to_tile 18.4 from u_bank_broadcast.row_data[135]_reg/QN to g_tile[9].u_tile/u_bank_copy.g_beat[5].beat_data[7]_reg/D
+
+Both misses of signoff-06's flat timing are gone: the path inside ``g_tile[8]`` no longer leads, and the
+row reset into ``g_tile[0]`` is not among the worst hold paths. The check itself printed, for a session
+that had ended::
+
+    handoff-check: flat SS: exit code 0
+    FAIL flat SS: build/handoff_work/check/flat/func_SS.result stops before its end
+
+The result file's last line is ``end`` with a trailing space, which ``check.sh`` compares exactly. The same
+line failed both flat sessions of signoff-06's hand-off check, where they had been put down to the flat
+timing misses; the agreement step, which trims the line, read them.
+
+CI
+--
+
+``.ci/run`` in a clean clone of 4201fcc with an empty HOME and ``THREADS=4``, beside the hand-off check::
+
+    ci: 9 passed, 0 failed

@@ -38,7 +38,7 @@ databases. Both levels pass sign-off with the release bars (SIGNOFF PASS from `s
 | root gates' gating checks at SS | met | +218.0 ps setup, +479.9 ps hold at the worst root gate on the top of top-route-04; not run on top-route-05 | signoff-06 (make clock-report) |
 | port registers' clock arrival | within 44.5 ps of their mean | within the window at SS and FF (sign-off clocks check, 10 of 10); 37.2 ps in the ECO stage's own timing | signoff-07 |
 | scan flush | every chain shifts known, right bits | every chain of the top and the tile on the databases of signoff-06; not run on top-route-05 | signoff-06 (make scan-flush) |
-| flat timing of the whole block | no negative slack | not run on top-route-05; on the top of top-route-04, func setup -1.6 ps at SS (inside g_tile[8]) and hold -1.5 ps at FF (row reset into g_tile[0]): **open** | signoff-06 (make flat-timing) |
+| flat timing of the whole block | no negative slack | func, on the hand-off's netlists and SPEF of the release databases: setup +3.9 ps at SS (top-to-tile +17.4, tile-to-top +113.8), hold +7.7 ps at FF (top-to-tile +18.4), 0 failing (was -1.6 and -1.5 ps on top-route-04); mode shift not run on them: **open until `make flat-timing` runs** | signoff-07 (make handoff-check, flat sessions) |
 | tile's views against flat timing | within 2% of the period (17.8 ps) | on signoff-06's views, whose check arcs had no derates, +26.3 ps on top-to-tile setup at SS; on the release views the check had not ended when this was committed: **open** | signoff-06, signoff-07 (make handoff-check) |
 | DRC, top | sign-off's deck passes | passes, 4,390 s | signoff-07 |
 | static IR drop | tile 1.0%, top 2.0% | tile and top pass (sign-off ir check) | signoff-05, signoff-07 |
@@ -96,10 +96,11 @@ Closed:
   signoff-01.
 
 Open:
-- Flat timing (`make flat-timing`) and the clock report (`make clock-report`) were not run again on the
-  top of top-route-05 in this session; on the top of top-route-04 (runs/signoff-06) flat timing missed
-  by 1.6 ps of setup inside g_tile[8] and 1.5 ps of hold on the row reset into g_tile[0], the two causes
-  that top-route-05 addresses (the tile clock's slew at the tile's pin, the views' missing derates).
+- Flat timing in mode func passes on the release databases: the hand-off check's flat sessions (the
+  project's flat timing script on the hand-off's netlists and SPEF) read setup +3.9 ps at SS and hold
+  +7.7 ps at FF, 0 failing endpoints, where the top of top-route-04 missed by 1.6 and 1.5 ps
+  (runs/signoff-07). `make flat-timing`, which adds mode shift, and the clock report
+  (`make clock-report`) were not run on these databases in this session.
 - The clock report's window on the boundary registers: from -70.9 to +60.4 ps of their mean at SS against
   44.5 ps on the databases of signoff-06. The tiles' own boundary registers span 131 ps of their tree's
   skew, so the window cannot hold as the check counts it; the bank copies' deliberate 60 ps lead adds to
@@ -116,8 +117,8 @@ Open:
   row is pending.
 - One `make signoff` from a clean checkout has not been run end to end: the runs of this release took its
   steps one at a time on one build folder (tile stages 1 to 9 from earlier runs of the same flow).
-- CI (`.ci/run`) last passed in a clean clone of bffd4ec (runs/signoff-06); it was not run on the commits of
-  this release, which add the timing model's Liberty cases to `make check-cases`.
+- CI (`.ci/run`) passed in a clean clone of 4201fcc with an empty HOME, 9 steps, with the timing model's
+  Liberty cases in `make check-cases` (runs/signoff-07); the later commits change records and documents.
 
 ## Building and testing
 
