@@ -79,9 +79,11 @@ the two targets.
 The release's views were written by ``make handoff HANDOFF_RUN=signoff-07`` from the release databases
 (manifest: commit 4201fcc, with one run record being edited). Every Liberty's check arcs were derated, and
 each arc compared equal to the model's own value underated (424 a corner for the tile, 1,925 for the top;
-runs/signoff-07). The hand-off check on these views had not ended when this document was committed; on the
-views of signoff-06 it failed on their agreement with flat timing (+26.3 ps), whose cause, the derates that
-``write_timing_model`` leaves out, the release's views no longer have.
+runs/signoff-07). ``make handoff-check`` read every view back; the top timed on the tile's Liberty agrees with flat timing
+within 6.6 ps on every boundary class (top-to-tile setup +6.0 ps at SS, tile-to-top -0.5, hold -2.3 and
++6.6 at FF), against 17.8 ps allowed, where signoff-06's views, without derates in their check arcs, read
++26.3 ps. The check failed only on its own exact compare of each flat session's last line, mended since;
+its rerun had not ended when this document was committed.
 
 Open items
 ----------
@@ -94,6 +96,6 @@ The rows of signoff/pending, each with its figure and what limits it:
 - the clock report's window on the boundary registers (-70.9 to +60.4 ps against 44.5 ps at SS), which the
   tiles' own boundary registers, 131 ps apart in their tree, cannot meet as the check counts it;
 - the tile's utilization, 53.13% against 52%;
-- the hand-off check, not yet judged on the release's views (on signoff-06's it failed by +26.3 ps against 17.8 ps).
+- the hand-off check, its agreement met on the release's views (6.6 ps at worst), its run failed on its own compare, mended, not rerun to its end.
 
 Besides these: one ``make signoff`` from a clean checkout has not been run. CI passed at 4201fcc.

@@ -156,3 +156,16 @@ CI
 ``.ci/run`` in a clean clone of 4201fcc with an empty HOME and ``THREADS=4``, beside the hand-off check::
 
     ci: 9 passed, 0 failed
+
+The hand-off check's agreement step, on the same views::
+
+    handoff-check: agreement: top_to_tile setup at SS: flat 17.4 ps, tile Liberty 23.4 ps (flat's path 23.4 ps), difference +6.0 ps
+    handoff-check: agreement: tile_to_top setup at SS: flat 113.8 ps, tile Liberty 113.3 ps (flat's path 113.3 ps), difference -0.5 ps
+    handoff-check: agreement: top_to_tile hold at FF: flat 18.4 ps, tile Liberty 16.1 ps (flat's path 16.6 ps), difference -2.3 ps
+    handoff-check: agreement: tile_to_top hold at FF: flat 19.4 ps, tile Liberty 26.0 ps (flat's path 26.0 ps), difference +6.6 ps
+    handoff-check: FAIL, 2 sessions failed (manifest lef top_flow gds liberty timing agreement)
+
+The two failed sessions are the flat ones above, failed by the compare of their last line. It now strips
+white space before it compares (``scripts/handoff/check.sh``); a file whose last line is ``setup 1`` still
+fails it and one ending ``end `` passes, as tried by hand. The rerun of the timing and agreement steps
+(``HANDOFF_STEPS="timing agreement"``) had not ended when this record was committed.

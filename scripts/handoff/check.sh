@@ -170,7 +170,7 @@ flat_timing_check() {
         FLAT_SCOPE=flat FLAT_MODE=func FLAT_CORNER=$corner FLAT_RESULT=$result \
         timeout "$limit" sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl
     echo "handoff-check: flat $corner: exit code $?"
-    if [ "$(tail -n 1 "$result" 2>/dev/null)" != end ]; then
+    if [ "$(tail -n 1 "$result" 2>/dev/null | tr -d "[:space:]")" != end ]; then
         echo "FAIL flat $corner: $result stops before its end"
     fi
     grep '^FAIL' "$result" 2>/dev/null | grep -v '^FAIL timing: ' | sed "s/^FAIL /FAIL flat $corner: /"
