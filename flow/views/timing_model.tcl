@@ -8,9 +8,7 @@
 # driving cell), twice: without derates, where it must give the model's own value to 0.05 ps, and with the
 # session's derates, whose margins go into the file. Inputs that reach no register keep no check arc.
 #
-# It changes the session's input delays and derates, so it comes last. clock_port names the clock and its port;
-# check_stride > 1 compares the underated margins on every n-th input only (each input took 0.2 s at the top
-# and 0.5 s in the tile, so both levels compare every one).
+# It changes the session's input delays and derates, so it comes last. clock_port names the clock and its port.
 
 proc timing_model_fail {message} {
     error "timing model: $message"
@@ -56,7 +54,8 @@ proc timing_model_checks {lines clock_port} {
 
 # The model's margin of a port's rise or fall, as write_timing_model takes it from each path end (setup: data
 # arrival less the capture clock's delay plus the check's margin; hold: the clock's delay less the arrival
-# plus the margin), the largest over the ends, or "" where no check inside the level is timed. Taken from
+# plus the margin), the largest over the 200 ends of least slack, or "" where no check inside the level is
+# timed; the underated comparison below shows where that misses the model's own value. Taken from
 # the slack, the margins came out 27 ps off at the top's rst_n, whose recovery check has a max_delay of
 # 862 ps in place of the period. Paths to an output port are the model's input-to-output arcs, not checks.
 proc timing_model_margin {port edge side} {
@@ -74,24 +73,20 @@ proc timing_model_margin {port edge side} {
 }
 
 # {pin {setup|hold {rise|fall margin}}} of every input but the clock
-proc timing_model_margins {inputs {stride 1}} {
+proc timing_model_margins {inputs} {
     set margins {}
-    set n 0
     foreach port $inputs {
-        if {$n % $stride == 0} {
-            set name [get_full_name $port]
-            foreach edge {rise fall} {
-                foreach role {setup hold} side {max min} {
-                    dict set margins $name $role $edge [timing_model_margin $port $edge $side]
-                }
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            foreach role {setup hold} side {max min} {
+                dict set margins $name $role $edge [timing_model_margin $port $edge $side]
             }
         }
-        incr n
     }
     return $margins
 }
 
-proc write_derated_timing_model {library_name file clock_port {check_stride 1}} {
+proc write_derated_timing_model {library_name file clock_port} {
     write_timing_model -library_name $library_name $file
     set handle [open $file]
     set lines [split [read $handle] "\n"]
@@ -106,9 +101,9 @@ proc write_derated_timing_model {library_name file clock_port {check_stride 1}} 
     set_input_delay 0 -clock [get_clocks $clock_port] $inputs
     set derated [timing_model_margins $inputs]
     unset_timing_derate
-    set plain [timing_model_margins $inputs $check_stride]
+    set plain [timing_model_margins $inputs]
 
-    # Each compared arc must give the model's own value underated.
+    # Every arc must give the model's own value underated.
     set compared 0
     set worst 0.0
     dict for {pin roles} $plain {
