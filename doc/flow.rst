@@ -26,7 +26,10 @@ target                          result
                                 stage's DEF
 ``make tile-views``             the tile's LEF and its Liberty at SS, TT and FF, from ``11_eco.odb``
 ``make signoff``                both levels to GDS, a whole sign-off run of each, and the project's
-                                own checks (``scripts/signoff_all.sh``)
+                                own checks (``scripts/signoff_all.sh``), side by side where their
+                                inputs allow: the checks that read no database beside the tile's
+                                layout, the tile's sign-off run and loop slack beside the top's
+                                layout, the top's run beside the checks that read both levels
 ``make ci-flow``                the flow through global placement, then the CI checks and the
                                 floorplan check on ``5_global_place.odb``
 ``make check-floorplan``        the floorplan check on ``7_detail_place.odb``

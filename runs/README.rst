@@ -647,3 +647,36 @@ first column.
      -
      -
      -
+   * - tile-util-01, 1 (placement's buffers virtual)
+     - mlse_tile
+     - 1f82489, trial
+     - clock; utilization 48.93%, failed on timing
+     - -76.6
+     - -54,036
+     - +9.3
+     -
+     -
+     - 67,077
+     - 8,356
+   * - tile-util-01, 2 (power recovery)
+     - mlse_tile
+     - 1f82489, trial
+     - clock, recovered; utilization 52.22%, failed on timing and area
+     - -24.5
+     - -21,880
+     - +8.2
+     -
+     -
+     - 74,211
+     - 8,917
+   * - tile-util-01, 3 (second iteration's buffers kept)
+     - mlse_tile
+     - 1f82489, trial
+     - clock; utilization 52.81%, failed on area
+     - -19.3
+     - -1,253
+     - +9.1
+     -
+     -
+     - 75,668
+     - 9,019

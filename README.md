@@ -144,8 +144,10 @@ The whole sign-off, from a clean checkout (several hours on 8 threads):
     make signoff THREADS=8
 
 It builds both levels to GDS, writes the tile's views, runs `signoff run` on `mlse_tile` and then
-`mlse_top` in every mode and corner, and then the project's own checks, and lists every result in
-`build/signoff_all/summary.txt` (`SIGNOFF_RECORD=1` records the sign-off figures in runs/signoff.csv).
+`mlse_top` in every mode and corner, and the project's own checks, each as soon as its inputs exist
+(the tile's run beside the top's layout, the checks beside the top's run, at most about 30 GB together),
+and lists every result in `build/signoff_all/summary.txt` (`SIGNOFF_RECORD=1` records the sign-off
+figures in runs/signoff.csv).
 It has not yet run end to end in one go: the runs in runs/ took its steps one at a time. The flow, stage
 by stage (see [doc/flow.rst](doc/flow.rst)):
 
