@@ -680,3 +680,25 @@ first column.
      -
      - 75,668
      - 9,019
+   * - signoff-08, tile
+     - mlse_tile
+     - 1f82489
+     - make signoff from a clean checkout: GDS, views, signoff run --record, SIGNOFF PASS (26 checks; lock N/A outside the project's place)
+     - +3.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 75,577
+     - 9,010
+   * - signoff-08, top layout
+     - mlse_top
+     - 1f82489
+     - make signoff from a clean checkout: GDS (ECO stage's own timing)
+     - +3.9
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 25,197
+     -

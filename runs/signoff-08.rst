@@ -1,0 +1,88 @@
+Sign-off 08: one make signoff from a clean checkout
+===================================================
+
+``make signoff THREADS=8 SIGNOFF_RECORD=1`` in a fresh clone of 1f82489 with its ``build/`` linked to an
+empty folder under /var/cache, started at 02:20 UTC. The machine had been replaced since signoff-07, so
+nothing of the earlier build was left: every stage of both levels ran from the committed files. 1f82489 is
+the release's flow (that of signoff-07) with ``scripts/signoff_all.sh`` running its steps side by side where
+their inputs allow.
+
+The clone stood outside the project's usual place, so sign-off's lock check found no lock to compare with
+(``N/A lock: there is no ../shared/lock``) in both runs. ``signoff lock`` in the working tree, whose
+``signoff/*.limits.toml`` are the same files, passed (``LOCK PASS``, 0 of 2 locked files missing or
+changed).
+
+Tile
+----
+
+Every stage came out as in runs/tile-route-03 (stages 1 to 9) and runs/tile-route-05 (final and ECO), to the
+last digit of each figure in the stages' reports::
+
+    stage            seconds   cells    utilization   setup at SS (ps)   hold at FF (ps)
+    synthesis             65   64,000         -              -                 -
+    global place         461   71,728      50.01%         -145.7             -2.1
+    resize               435   72,064      50.48%            0.0            +11.7
+    detail place         106   72,064      50.48%           -4.7            +11.5
+    clock                978   74,211      52.36%          -24.5             +8.4
+    route              2,803        -         -              -                 -
+    final, routed          -   75,577      53.13%          -40.0 (220)       -1.0 (1)
+    ECO                    -   75,577      53.13%           +6.0             +3.4
+
+The tile's GDS step took 9,531 s in all. ``make tile-views`` (303 s) wrote the three views with the same
+derated check arcs as signoff-07's hand-off::
+
+    timing model: build/mlse_tile/views/mlse_tile_fast.lib, 424 check arcs derated (largest change +16.6 ps), 424 compared underated (largest difference 0.000 ps)
+    timing model: build/mlse_tile/views/mlse_tile_slow.lib, 424 check arcs derated (largest change +25.1 ps), 424 compared underated (largest difference 0.000 ps)
+    timing model: build/mlse_tile/views/mlse_tile_typical.lib, 424 check arcs derated (largest change +18.9 ps), 424 compared underated (largest difference 0.000 ps)
+
+``signoff run signoff/mlse_tile.toml -j 3 --record``, 2,006 s, beside the top's layout::
+
+    PASS  electrical   13 of 13 items passed, 1148 s
+    PASS  slack        30 of 30 items passed, 1150 s
+    PASS  clocks       10 of 10 items passed, 1644 s
+    PASS  gatesim      24 of 24 items passed, 1932 s
+    PASS  drc          3 of 3 items passed, 1958 s
+    PASS  mutants      2 of 2 items passed, 1998 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_latency_cycles=75 bench_pairs_per_cycle=9.882 synth_cells=64000 die_area_um2=17646 core_area_um2=17077 cell_area_um2=9010.3 wire_length_um=3.774e+05 power_mw=34.968 period_ns=0.889 setup_slack_ns=0.003293 hold_slack_ns=0.006332 timed_endpoints=21034 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS mlse_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+
+The figures it wrote into runs/signoff.csv are those already there from signoff-05, so the file did not
+change.
+
+Own checks that read no database or only the tile's, beside the layouts::
+
+    PASS reset-x (58 s)            mlse_top 398 cycles, mlse_tile 277 cycles, 0 unknown control outputs
+    PASS workload-figures (46 s)   latency 75 cycles (at most 80)
+    PASS loop-slack (67 s)         loop 1 +6.0 ps (824 registers), loop 2 +10.5 ps (160 registers)
+
+Top
+---
+
+Built on those views, every stage again from synthesis; its figures are those of runs/top-route-05 wherever
+that record gives them (final stage: setup -121.7 ps in 12 endpoints, hold +1.3 ps, 0 router markers; ECO
+stage's own timing: setup +3.9 ps, hold +9.6 ps, one route round on 96 nets, 0 markers, port offset 37.2 ps
+after its flavour swaps)::
+
+    stage            seconds   core cells   setup at SS (ps)   hold at FF (ps)
+    synthesis             10         -             -                 -
+    floorplan, pins       38         -             -                 -
+    power grid           266         -             -                 -
+    global place          81     10,614        -1,331.5             -9.7
+    resize                54     14,923            +4.1             +4.0
+    detail place         375     14,922            +1.1             +4.0
+    clock                466     22,372             0.0            -42.5
+    route                 76         -             -                 -
+    final              2,595     25,147          -121.7 (12)        +1.3 (1)
+    ECO                2,415         -              +3.9             +9.6
+    GDS                   18
+
+The top's GDS step took 6,394 s in all, beside the tile's sign-off run.
+
+CI
+--
+
+``.ci/run`` in another clean clone of 1f82489 with an empty HOME and ``THREADS=4``, beside the tile's
+layout::
+
+    ci: 9 passed, 0 failed

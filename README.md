@@ -105,7 +105,10 @@ Open:
   44.5 ps on the databases of signoff-06. The tiles' own boundary registers span 131 ps of their tree's
   skew, so the window cannot hold as the check counts it; the bank copies' deliberate 60 ps lead adds to
   the early end.
-- Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger.
+- Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger and
+  timing-driven placement's buffering adds 8.7% of area that the timing needs. Three attempts at placement
+  and the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power
+  recovery, 0.14 points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%.
 - Scan flush, the four-state reset run, idle power and the workload figures passed on the databases of
   signoff-06 and were not run again on top-route-05, whose top differs in its clock stage's last tile
   repeaters, its hold buffers and its ECO round.
@@ -118,10 +121,14 @@ Open:
   steps had not ended when this was committed.
 - Each miss above stands in signoff/pending as a project row (`project:`) with its figure; no sign-off
   row is pending.
-- One `make signoff` from a clean checkout has not been run end to end: the runs of this release took its
-  steps one at a time on one build folder (tile stages 1 to 9 from earlier runs of the same flow).
-- CI (`.ci/run`) passed in a clean clone of 4201fcc with an empty HOME, 9 steps, with the timing model's
-  Liberty cases in `make check-cases` (runs/signoff-07); the later commits change records and documents.
+- One `make signoff` from a clean checkout (runs/signoff-08): `make signoff THREADS=8 SIGNOFF_RECORD=1`
+  in a fresh clone of 1f82489 with an empty build folder. Both levels came out of every stage with the
+  figures of runs tile-route-05 and top-route-05 to the last digit (tile ECO +6.0 / +3.4 ps, top ECO
+  +3.9 / +9.6 ps), and the tile's recorded sign-off run gave SIGNOFF PASS with the figures already in
+  runs/signoff.csv. When this was committed the top's sign-off run and the checks that read both levels
+  were still running; runs/signoff-08 gives what had ended. In that clone sign-off found no lock to compare
+  (`N/A lock`); `signoff lock` in the working tree passed on the same limits files.
+- CI (`.ci/run`) passed in a clean clone of 1f82489 with an empty HOME, 9 steps (runs/signoff-08).
 
 ## Building and testing
 
