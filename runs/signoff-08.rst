@@ -79,6 +79,66 @@ after its flavour swaps)::
 
 The top's GDS step took 6,394 s in all, beside the tile's sign-off run.
 
+Own checks on both levels
+-------------------------
+
+Beside the top's sign-off run, one at a time, on the rebuilt databases::
+
+    PASS scan-flush (59 s)        mlse_tile 1 chain of 5236, mlse_top 14 chains of 1219/1231/5271
+    PASS flat-timing (2,038 s)    func SS setup +3.9 ps, func FF hold +7.7 ps, shift SS setup +4,564.4 ps,
+                                  shift FF hold +4.1 ps, 0 failing endpoints in each session
+    FAIL clock-report (874 s)     window: boundary registers from -61.7 to +58.3 ps of their mean 705.1 ps
+                                  at SS, -66.6 to +26.3 ps of 454.3 ps at FF, limit 44.5 ps; root gates'
+                                  enable setup +195.2 ps, hold +502.3 ps at SS and +282.3 ps at FF
+    FAIL cell-mix (6 s)           tile utilization 53.13% of the core, above 52%; SLVT tile 11.29%,
+                                  top 1.06% (limit 28%)
+
+Flat timing's worst paths::
+
+    flat-timing: func_SS: top_to_tile 17.4 failing 0 from u_reset_control.g_row[0].row_rst_n_reg/QN to g_tile[3].u_tile/u_bank_copy.cross_terms[10]_reg/D
+    flat-timing: func_SS: tile_to_top 113.8 failing 0 from g_tile[0].u_tile/u_output.decision_data[3]_reg/QN to g_tile[0].u_decision_port.pin_data[3]_reg/D
+    flat-timing: shift_FF: worst_path 4.1 from top test_mode to top u_coefficient_bank.g_word[0].u_gate.u_icg/SE
+
+The clock report's figures (SS, then FF)::
+
+    top_SS: spine_registers registers 2872 min 515.9 mean 718.1 max 779.6 skew 263.7
+    top_SS: boundary_spine_registers registers 282 min 643.5 mean 667.6 max 763.5 skew 120.0
+    top_SS: boundary_tile_registers registers 24060 min 652.4 mean 705.6 max 747.7 skew 95.3
+    top_SS: boundary_window_ps 44.5 mean 705.1 earliest -61.7 latest 58.3
+    top_FF: boundary_spine_registers registers 282 min 387.7 mean 414.7 max 470.3 skew 82.7
+    top_FF: boundary_tile_registers registers 24060 min 429.5 mean 454.7 max 480.5 skew 51.1
+    top_FF: boundary_window_ps 44.5 mean 454.3 earliest -66.6 latest 26.3
+    tile_SS: tile_registers registers 5236 min 241.1 mean 269.7 max 288.4 skew 47.3
+
+At SS both ends of the window are on the top's side (643.5 and 763.5 ps); the tiles' boundary set lies
+within 652.4 to 747.7 ps. On signoff-06's databases the window was -70.9 to +60.4 ps at SS.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=signoff-08 HANDOFF_THREADS=2`` in the clone (manifest: commit 1f82489, tree
+clean, 23 files), beside the top's sign-off run; then ``make handoff-check`` in the working tree::
+
+    handoff-check: agreement: top_to_tile setup at SS: flat 17.4 ps, tile Liberty 23.4 ps (flat's path 23.4 ps), difference +6.0 ps
+    handoff-check: agreement: tile_to_top setup at SS: flat 113.8 ps, tile Liberty 113.3 ps (flat's path 113.3 ps), difference -0.5 ps
+    handoff-check: agreement: top_to_tile hold at FF: flat 18.4 ps, tile Liberty 16.1 ps (flat's path 16.6 ps), difference -2.3 ps
+    handoff-check: agreement: tile_to_top hold at FF: flat 19.4 ps, tile Liberty 26.0 ps (flat's path 26.0 ps), difference +6.6 ps
+    handoff-check: PASS (manifest lef top_flow gds liberty timing agreement)
+
+The mended compare of the flat sessions' last line passed both sessions; every step passed, and the
+views' timing of each level equals the databases' (tile setup +3.4 ps, hold +6.4 ps; top setup +3.9 ps,
+hold +7.7 ps).
+
+Layouts
+-------
+
+Checksums of the layouts this run built, for comparing a later rebuild::
+
+    9e6e917dab9ffa390543cba59fdded54e487b0db8bbffbb93c2065410db0288e  mlse_tile/11_eco.def
+    da3b4e4c15617228c883cf80ddde1ae954cbdd19c8028570a785225cc0619dd4  mlse_tile/11_eco.gds
+    23db2e07e95c1ee0665c95fb71c7d211483f56a1c11bd6fca510693c4f01a8b1  mlse_top/11_eco.def
+    27694ff1faaf0acf300ed2401a8db7cbde86879f11932bbe4ab3d7f4ae2f8562  mlse_top/11_eco.gds
+
 CI
 --
 

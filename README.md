@@ -17,12 +17,14 @@ bank bus copies in the row channels below them, and the decision port registers 
 
 ## Targets and results
 
-Each figure names the run that made it; [runs/](runs/README.rst) has the records. The tile's figures come
-from run tile-route-05, its recorded sign-off run in runs/signoff-05 and its release run in
-runs/signoff-07, on the flow of 42e8c99 (RTL of 3b6cdce with the assertion change of 3f08e10). The top's
-figures come from run top-route-05 (the flow of 54f45ea, every stage on the tile's views with derated check
-arcs), its recorded sign-off run and its release run in runs/signoff-07, and from flat timing on the same
-databases. Both levels pass sign-off with the release bars (SIGNOFF PASS from `signoff run --release`, runs/signoff-07). The block is not accepted as closed: the tile's utilization and the clock report's window stay open, and several of the project's own checks were not run again on the top's release databases in this session (Status gives each).
+Each figure names the run that made it; [runs/](runs/README.rst) has the records. Both levels were built
+once more from an empty build folder by one `make signoff` in a clean clone of 1f82489 (runs/signoff-08),
+and every stage gave the figures of runs tile-route-05 (the tile, flow of 42e8c99, RTL of 3b6cdce with the
+assertion change of 3f08e10) and top-route-05 (the top, flow of 54f45ea, on the tile's views with derated
+check arcs) to the last digit; the project's own checks in the table come from that run. Both levels pass
+sign-off with the release bars (SIGNOFF PASS from `signoff run --release`, runs/signoff-07, on databases
+with the same figures). The block is not accepted as closed: the tile's utilization and the clock report's
+window on the boundary registers stay open (Status gives each).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -35,11 +37,12 @@ databases. Both levels pass sign-off with the release bars (SIGNOFF PASS from `s
 | setup at SS, top, routed | no negative slack | +3.9 ps, met at every corner and mode (sign-off slack check, 36 of 36), on the tile's derated views; +3.9 ps in the ECO stage's own timing | signoff-07 |
 | hold at FF, top, routed | no negative slack | +7.7 ps (sign-off slack check); +9.6 ps in the ECO stage's own timing | signoff-07 |
 | transition, top | 320 ps | every pin within the limit in every mode (sign-off electrical check, 13 of 13) | signoff-07 |
-| root gates' gating checks at SS | met | +218.0 ps setup, +479.9 ps hold at the worst root gate on the top of top-route-04; not run on top-route-05 | signoff-06 (make clock-report) |
+| root gates' gating checks | met | +195.2 ps setup and +502.3 ps hold at SS, +282.3 ps hold at FF, at the worst root gate | signoff-08 (make clock-report) |
+| boundary registers' clock arrival | within 44.5 ps of their mean | -61.7 to +58.3 ps at SS, -66.6 to +26.3 ps at FF: **open** | signoff-08 (make clock-report) |
 | port registers' clock arrival | within 44.5 ps of their mean | within the window at SS and FF (sign-off clocks check, 10 of 10); 37.2 ps in the ECO stage's own timing | signoff-07 |
-| scan flush | every chain shifts known, right bits | every chain of the top and the tile on the databases of signoff-06; not run on top-route-05 | signoff-06 (make scan-flush) |
-| flat timing of the whole block | no negative slack | func, on the hand-off's netlists and SPEF of the release databases: setup +3.9 ps at SS (top-to-tile +17.4, tile-to-top +113.8), hold +7.7 ps at FF (top-to-tile +18.4), 0 failing (was -1.6 and -1.5 ps on top-route-04); mode shift not run on them: **open until `make flat-timing` runs** | signoff-07 (make handoff-check, flat sessions) |
-| tile's views against flat timing | within 2% of the period (17.8 ps) | top-to-tile setup +6.0 ps, tile-to-top setup -0.5, top-to-tile hold -2.3, tile-to-top hold +6.6 (was +26.3 on signoff-06's views, without derates in their check arcs) | signoff-07 (make handoff-check) |
+| scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14 | signoff-08 (make scan-flush) |
+| flat timing of the whole block | no negative slack | func: setup +3.9 ps at SS (top-to-tile +17.4, tile-to-top +113.8), hold +7.7 ps at FF; shift: setup +4,564.4 ps at SS, hold +4.1 ps at FF; 0 failing endpoints (was -1.6 and -1.5 ps on top-route-04) | signoff-08 (make flat-timing) |
+| tile's views against flat timing | within 2% of the period (17.8 ps) | top-to-tile setup +6.0 ps, tile-to-top setup -0.5, top-to-tile hold -2.3, tile-to-top hold +6.6 (was +26.3 on signoff-06's views, without derates in their check arcs); the hand-off check passes | signoff-08 (make handoff-check) |
 | DRC, top | sign-off's deck passes | passes, 4,390 s | signoff-07 |
 | static IR drop | tile 1.0%, top 2.0% | tile and top pass (sign-off ir check) | signoff-05, signoff-07 |
 | throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-05 (bench workload) |
@@ -96,29 +99,19 @@ Closed:
   signoff-01.
 
 Open:
-- Flat timing in mode func passes on the release databases: the hand-off check's flat sessions (the
-  project's flat timing script on the hand-off's netlists and SPEF) read setup +3.9 ps at SS and hold
-  +7.7 ps at FF, 0 failing endpoints, where the top of top-route-04 missed by 1.6 and 1.5 ps
-  (runs/signoff-07). `make flat-timing`, which adds mode shift, and the clock report
-  (`make clock-report`) were not run on these databases in this session.
-- The clock report's window on the boundary registers: from -70.9 to +60.4 ps of their mean at SS against
-  44.5 ps on the databases of signoff-06. The tiles' own boundary registers span 131 ps of their tree's
-  skew, so the window cannot hold as the check counts it; the bank copies' deliberate 60 ps lead adds to
-  the early end.
+- The clock report's window on the boundary registers (`make clock-report`): from -61.7 to +58.3 ps of
+  their mean at SS and -66.6 to +26.3 ps at FF, against 44.5 ps (runs/signoff-08; -70.9 to +60.4 ps at
+  SS on signoff-06's databases). At SS both ends lie on the top's side, whose boundary registers span
+  643.5 to 763.5 ps, with the bank copies' deliberate lead at the early end; the tiles' boundary
+  registers lie within 652.4 to 747.7 ps.
 - Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger and
   timing-driven placement's buffering adds 8.7% of area that the timing needs. Three attempts at placement
   and the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power
   recovery, 0.14 points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%.
-- Scan flush, the four-state reset run, idle power and the workload figures passed on the databases of
-  signoff-06 and were not run again on top-route-05, whose top differs in its clock stage's last tile
-  repeaters, its hold buffers and its ECO round.
-- The hand-off: `make handoff` wrote the 23 views of both levels from the release databases, the Liberty
-  with derated check arcs (runs/signoff-07).
-  `make handoff-check` read every view back and the views now agree with flat timing within 6.6 ps on every
-  boundary class (17.8 allowed). It failed only on its own fault: it compared each flat session's last
-  line to `end` exactly, and the line is `end ` with a trailing space, so it failed sessions that had
-  ended (here and in signoff-06). Mended in scripts/handoff/check.sh; the rerun of its timing and agreement
-  steps had not ended when this was committed.
+- Flat timing in both modes, scan flush, the four-state reset run, the workload figures, loop slack and the
+  hand-off check pass on the rebuilt databases (runs/signoff-08). The hand-off check's earlier failure was
+  its own exact compare of each flat session's last line (`end ` has a trailing space), mended in
+  scripts/handoff/check.sh; it now passes every step, and the views agree with flat timing within 6.6 ps.
 - Each miss above stands in signoff/pending as a project row (`project:`) with its figure; no sign-off
   row is pending.
 - One `make signoff` from a clean checkout (runs/signoff-08): `make signoff THREADS=8 SIGNOFF_RECORD=1`
