@@ -134,13 +134,15 @@ unparsed_line        lines the summary cannot read, appended to tile 2's     bot
 Results
 -------
 
-``make idle-power`` on the final databases of the signed-off levels (runs/signoff-06): the tile of
-runs/tile-route-05 (75,577 cells, database sha256 bd88c970a1fa) and the top of runs/top-route-04 (25,066
-cells, sha256 f0d3be3932f1), both routed with extracted parasitics, RTL and vectors of commit bffd4ec.
-Every cell pin and port of the block was annotated from the simulation in both runs (2,989,677 of
-2,989,677), and no tile clock rose in the idle window. The check passes::
+``make idle-power`` on the databases of the clean ``make signoff`` run (runs/signoff-08): the tile of
+runs/tile-route-05 rebuilt (75,577 cells, database sha256 bd88c970a1fa, the same bytes as the database that
+signoff-06 read) and the top of runs/top-route-05 rebuilt (25,209 cells, sha256 a097ec024b26), both routed
+with extracted parasitics, RTL and vectors of commit 1f82489. Every cell pin and port of the block was
+annotated from the simulation in both runs (2,989,963 of 2,989,963), and no tile clock rose in the idle
+window (0 of 13,056 tile clock edges; the last one in cycle 8, 392 cycles before the window opens). The
+check passes::
 
-    idle-power: PASS limit 15% at TT, tiles 3.034 / 457.385 mW = 0.66%, block 6.041 / 475.078 mW = 1.27%
+    idle-power: PASS limit 15% at TT, tiles 3.034 / 457.385 mW = 0.66%, block 6.069 / 475.145 mW = 1.28%
 
 Split by group, in mW (leakage apart from the three dynamic groups):
 
@@ -149,14 +151,14 @@ corner part       run      clock tree sequential combinational leakage total   i
 ====== ========== ======== ========== ========== ============= ======= ======= ===========
 TT     12 tiles   idle     0.000      0.000      0.000         3.034   3.034   0.66%
 TT     12 tiles   workload 55.743     80.309     319.280       2.052   457.385
-TT     top's own  idle     2.260      0.705      0.000         0.041   3.007   17.0%
-TT     top's own  workload 5.580      3.793      8.285         0.035   17.692
-TT     block      idle     2.260      0.705      0.000         3.075   6.041   1.27%
-TT     block      workload 61.323     84.102     327.565       2.087   475.078
+TT     top's own  idle     2.289      0.705      0.000         0.042   3.036   17.1%
+TT     top's own  workload 5.654      3.790      8.280         0.035   17.760
+TT     block      idle     2.289      0.705      0.000         3.075   6.069   1.28%
+TT     block      workload 61.397     84.100     327.560       2.088   475.145
 SS     12 tiles   idle     0.000      0.000      0.000         22.852  22.852  5.84%
 SS     12 tiles   workload 45.183     65.874     264.709       15.698  391.464
-SS     block      idle     1.844      0.580      0.000         23.227  25.651  6.32%
-SS     block      workload 49.754     68.984     271.290       16.016  406.044
+SS     block      idle     1.869      0.580      0.000         23.231  25.680  6.32%
+SS     block      workload 49.818     68.982     271.287       16.018  406.105
 ====== ========== ======== ========== ========== ============= ======= ======= ===========
 
 By threshold flavour, in mW, each total with its leakage in parentheses:
@@ -164,19 +166,19 @@ By threshold flavour, in mW, each total with its leakage in parentheses:
 ====== ======== ======== =============== ============== =============
 corner part     run      LVT (leakage)   SLVT (leakage) RVT (leakage)
 ====== ======== ======== =============== ============== =============
-TT     block    idle     4.002 (1.253)   2.029 (1.815)  0.010 (0.007)
-TT     block    workload 400.336 (0.894) 64.005 (1.188) 10.737 (0.005)
-SS     block    idle     14.431 (12.197) 11.121 (10.934) 0.099 (0.096)
-SS     block    workload 332.865 (8.721) 64.655 (7.221) 8.523 (0.074)
+TT     block    idle     3.999 (1.252)   2.060 (1.816)  0.010 (0.007)
+TT     block    workload 400.351 (0.894) 64.062 (1.188) 10.731 (0.005)
+SS     block    idle     14.429 (12.197) 11.152 (10.938) 0.099 (0.096)
+SS     block    workload 332.877 (8.720) 64.709 (7.224) 8.520 (0.074)
 ====== ======== ======== =============== ============== =============
 
 At idle the tiles cost only leakage, since no tile clock rises in the window and no tile input changes. The
 top's own idle power is 17% of its own full load, since its spine, port registers and lane stages stay
-clocked; it is 0.63% of the block's full load, and the limit is judged on the block. Idle leakage is about
+clocked; it is 0.64% of the block's full load, and the limit is judged on the block. Idle leakage is about
 half as high again as under the workload, because the kit's leakage depends on the state of each cell, and
 the idle tiles hold one fixed state. At SS and 100 C leakage grows about sevenfold, and the block's ratio is
-6.32%, still within the limit, which is judged at TT. Sign-off's power check on the workload (436.85 mW
-at its own corner) passes, 3 of 3 items (runs/signoff-06).
+6.32%, still within the limit, which is judged at TT. Sign-off's power check on the workload passes, 3 of 3
+items (runs/signoff-07; the top's recorded figure is 436.92 mW at its own corner).
 
 The earlier estimate, on the tile after its clock tree with placement parasitics (commit c0e056f), read
 0.56% for the 12 tiles at TT (2.470 of 438.028 mW).

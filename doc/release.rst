@@ -11,10 +11,11 @@ Commit and runs
 
 The release's figures come from the databases of runs tile-route-05 (the tile, flow of 42e8c99) and
 top-route-05 (the top, flow of 54f45ea, on the tile's views with derated check arcs), and from the sign-off
-and hand-off runs recorded in runs/signoff-07. The release commit is the one that carries this document and
-runs/signoff-07; the flow files it builds with are those of 4201fcc, the last commit that changed them.
-``make signoff`` has not been run once from a clean checkout of it: the runs took its steps one at a time on
-one build folder.
+and hand-off runs recorded in runs/signoff-07 and runs/signoff-08. The flow files it builds with are those
+of 1f82489. One ``make signoff THREADS=8 SIGNOFF_RECORD=1`` in a clean clone of 1f82489, from an empty
+build folder (runs/signoff-08), built both levels again with every stage's figures equal to those runs',
+wrote the hand-off from them, and ran the project's own checks; runs/signoff-08 gives the checksums of the
+layouts it built.
 
 Sign-off verdict
 ----------------
@@ -34,13 +35,11 @@ Both levels are signed off.
 The project's own checks
 ------------------------
 
-The project's own checks (doc/checks.rst) were run on the release databases only in part: the hand-off check
-below, whose flat sessions (the project's flat timing script in mode func) read setup +3.9 ps at SS and
-hold +7.7 ps at FF with no failing endpoint. Flat timing, the clock report, scan flush, the four-state reset run, the workload figures, loop slack,
-cell mix and idle power were last run on the databases of signoff-06, whose tile is the release's and whose
-top is that of top-route-04 (runs/signoff-06): there flat timing missed by 1.6 ps of setup and 1.5 ps of
-hold, the clock report's window was missed, the tile's utilization was 53.13% against 52%, and the rest
-passed. Each miss stands in signoff/pending as a project row.
+On the databases of signoff-08 (doc/checks.rst): flat timing passes in both modes (setup +3.9 ps at SS and
+hold +7.7 ps at FF in mode func, +4,564.4 and +4.1 ps in mode shift), and scan flush, the four-state reset
+run, the workload figures, loop slack and the hand-off check pass. The clock report's window on the
+boundary registers (-61.7 to +58.3 ps at SS against 44.5 ps) and the tile's utilization (53.13% against
+52%) are missed; each stands in signoff/pending as a project row.
 
 Hand-off views
 --------------
@@ -76,26 +75,23 @@ Liberty, which must agree within 2% of the period on setup at SS and hold at FF.
 committed. To rebuild them, build both levels (``make signoff`` or the stage targets in the README) and run
 the two targets.
 
-The release's views were written by ``make handoff HANDOFF_RUN=signoff-07`` from the release databases
-(manifest: commit 4201fcc, with one run record being edited). Every Liberty's check arcs were derated, and
-each arc compared equal to the model's own value underated (424 a corner for the tile, 1,925 for the top;
-runs/signoff-07). ``make handoff-check`` read every view back; the top timed on the tile's Liberty agrees with flat timing
-within 6.6 ps on every boundary class (top-to-tile setup +6.0 ps at SS, tile-to-top -0.5, hold -2.3 and
-+6.6 at FF), against 17.8 ps allowed, where signoff-06's views, without derates in their check arcs, read
-+26.3 ps. The check failed only on its own exact compare of each flat session's last line, mended since;
-its rerun had not ended when this document was committed.
+The release's views were written by ``make handoff HANDOFF_RUN=signoff-08`` from the databases of the clean
+run (manifest: commit 1f82489, tree clean, 23 files). Every Liberty's check arcs were derated, and each arc
+compared equal to the model's own value underated (424 a corner for the tile, 1,925 for the top).
+``make handoff-check`` passed every step on them: each view read back, and the top timed on the tile's
+Liberty agrees with flat timing within 6.6 ps on every boundary class (top-to-tile setup +6.0 ps at SS,
+tile-to-top -0.5, hold -2.3 and +6.6 at FF), against 17.8 ps allowed, where signoff-06's views, without
+derates in their check arcs, read +26.3 ps (runs/signoff-08).
 
 Open items
 ----------
 
 The rows of signoff/pending, each with its figure and what limits it:
 
-- flat timing of the whole block: ``make flat-timing`` not run on the release databases; the hand-off
-  check's flat sessions on them read +3.9 ps setup at SS and +7.7 ps hold at FF in mode func, and mode
-  shift was not read;
-- the clock report's window on the boundary registers (-70.9 to +60.4 ps against 44.5 ps at SS), which the
-  tiles' own boundary registers, 131 ps apart in their tree, cannot meet as the check counts it;
-- the tile's utilization, 53.13% against 52%;
-- the hand-off check, its agreement met on the release's views (6.6 ps at worst), its run failed on its own compare, mended, not rerun to its end.
+- the clock report's window on the boundary registers: -61.7 to +58.3 ps of their mean at SS and -66.6 to
+  +26.3 ps at FF, against 44.5 ps. At SS both ends lie on the top's side, whose boundary registers span
+  120 ps, with the bank copies' deliberate lead at the early end;
+- the tile's utilization, 53.13% against 52%: the delay-mapped netlist and the placement's timing buffers,
+  which three attempts could not remove without losing timing (runs/tile-util-01).
 
-Besides these: one ``make signoff`` from a clean checkout has not been run. CI passed at 4201fcc.
+CI passed in a clean clone of 1f82489 (runs/signoff-08).

@@ -92,6 +92,8 @@ Beside the top's sign-off run, one at a time, on the rebuilt databases::
                                   enable setup +195.2 ps, hold +502.3 ps at SS and +282.3 ps at FF
     FAIL cell-mix (6 s)           tile utilization 53.13% of the core, above 52%; SLVT tile 11.29%,
                                   top 1.06% (limit 28%)
+    PASS idle-power (888 s)       block 6.069 of 475.145 mW at TT (1.28%), 12 tiles 0.66%; SS 6.32%;
+                                  every pin annotated (2,989,963), no tile clock edge in the idle window
 
 Flat timing's worst paths::
 
@@ -112,6 +114,22 @@ The clock report's figures (SS, then FF)::
 
 At SS both ends of the window are on the top's side (643.5 and 763.5 ps); the tiles' boundary set lies
 within 652.4 to 747.7 ps. On signoff-06's databases the window was -70.9 to +60.4 ps at SS.
+
+A probe (the clock report's own session at SS, on the same views, writing each boundary clock pin with its
+cell and arrival) sorted the set by what clocks it; every pin in it is a scan flop's::
+
+    set                                        registers   earliest (ps)   latest (ps)
+    u_bank_broadcast (row copies)                    192        643.5          663.5
+    g_tile[].u_lane_stage                             27        668.4          727.1
+    g_tile[].u_decision_port                          60        684.6          714.9
+    u_reset_control.g_row[] (row resets)               3        725.4          763.5
+    tile registers (12 tiles)                     24,060        652.4          747.7
+
+The early end is the bank copies in the row channels, which the clock stage leads by design; the late end
+is one register, the row reset of row 2 (``u_reset_control.g_row[2].row_rst_n_reg``, 763.5 ps). Without
+those two sets the window would still be missed: the tiles' boundary registers alone span 95.3 ps (their
+tree's own skew is 47.3 ps at SS, and the rest is the spread of the 12 tile clocks), against the 89 ps
+that the window allows from end to end.
 
 Hand-off
 --------

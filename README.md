@@ -52,7 +52,7 @@ window on the boundary registers stay open (Status gives each).
 | tile utilization | 52% at the frozen outline | 53.1% (130.68 um core): **open** | tile-route-05 |
 | SLVT share | at most 28% of cells at each level | tile 11.3%, top 1.1% | tile-route-05, top-route-05 |
 | router markers after detailed route | none | tile 0, top 0 (final and ECO round) | tile-route-05, top-route-05 |
-| idle power | at most 15% of full load | block 1.27% at TT (6.041 against 475.078 mW) on the databases of signoff-06 (top-route-04); not measured on top-route-05 | signoff-06 (make idle-power) |
+| idle power | at most 15% of full load | block 1.28% at TT (6.069 against 475.145 mW), 12 tiles 0.66%; 6.32% at SS | signoff-08 (make idle-power) |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 (survivors 11, 14, 90, 91, 99, 100, 103, doc/verification.rst); the check passes at both levels | signoff-05, signoff-07 |
 | coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-05, signoff-07 |
 
@@ -108,8 +108,8 @@ Open:
   timing-driven placement's buffering adds 8.7% of area that the timing needs. Three attempts at placement
   and the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power
   recovery, 0.14 points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%.
-- Flat timing in both modes, scan flush, the four-state reset run, the workload figures, loop slack and the
-  hand-off check pass on the rebuilt databases (runs/signoff-08). The hand-off check's earlier failure was
+- Flat timing in both modes, scan flush, the four-state reset run, the workload figures, loop slack, idle
+  power and the hand-off check pass on the rebuilt databases (runs/signoff-08). The hand-off check's earlier failure was
   its own exact compare of each flat session's last line (`end ` has a trailing space), mended in
   scripts/handoff/check.sh; it now passes every step, and the views agree with flat timing within 6.6 ps.
 - Each miss above stands in signoff/pending as a project row (`project:`) with its figure; no sign-off
