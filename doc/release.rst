@@ -89,8 +89,9 @@ Open items
 The rows of signoff/pending, each with its figure and what limits it:
 
 - the clock report's window on the boundary registers: -61.7 to +58.3 ps of their mean at SS and -66.6 to
-  +26.3 ps at FF, against 44.5 ps. At SS both ends lie on the top's side, whose boundary registers span
-  120 ps, with the bank copies' deliberate lead at the early end;
+  +26.3 ps at FF, against 44.5 ps. At SS the early end is the bank copies, which the clock stage leads by
+  60 ps by design, the late end the row reset register of row 2, and the tiles' boundary registers alone
+  span 95.3 ps against the 89 ps that the window allows;
 - the tile's utilization, 53.13% against 52%: the delay-mapped netlist and the placement's timing buffers,
   which three attempts could not remove without losing timing (runs/tile-util-01).
 

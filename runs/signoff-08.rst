@@ -127,9 +127,10 @@ cell and arrival) sorted the set by what clocks it; every pin in it is a scan fl
 
 The early end is the bank copies in the row channels, which the clock stage leads by design; the late end
 is one register, the row reset of row 2 (``u_reset_control.g_row[2].row_rst_n_reg``, 763.5 ps). Without
-those two sets the window would still be missed: the tiles' boundary registers alone span 95.3 ps (their
-tree's own skew is 47.3 ps at SS, and the rest is the spread of the 12 tile clocks), against the 89 ps
-that the window allows from end to end.
+those two sets the window would still be missed: the tiles' boundary registers alone span 95.3 ps, against
+the 89 ps that the window allows from end to end. The tile alone has 47.3 ps of skew over all its
+registers at SS; how the rest divides between the 12 tile clocks and the flat session's derates was not
+measured.
 
 Hand-off
 --------

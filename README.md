@@ -97,21 +97,23 @@ Closed:
 - The tiles' scan inputs as synthesized, the top's gate-level runs with the tile RTL's transition-metric
   assertion held off until the first window start, the top grid's VSS drop, and the mutants that survived
   signoff-01.
-
-Open:
-- The clock report's window on the boundary registers (`make clock-report`): from -61.7 to +58.3 ps of
-  their mean at SS and -66.6 to +26.3 ps at FF, against 44.5 ps (runs/signoff-08; -70.9 to +60.4 ps at
-  SS on signoff-06's databases). At SS both ends lie on the top's side, whose boundary registers span
-  643.5 to 763.5 ps, with the bank copies' deliberate lead at the early end; the tiles' boundary
-  registers lie within 652.4 to 747.7 ps.
-- Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger and
-  timing-driven placement's buffering adds 8.7% of area that the timing needs. Three attempts at placement
-  and the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power
-  recovery, 0.14 points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%.
 - Flat timing in both modes, scan flush, the four-state reset run, the workload figures, loop slack, idle
   power and the hand-off check pass on the rebuilt databases (runs/signoff-08). The hand-off check's earlier failure was
   its own exact compare of each flat session's last line (`end ` has a trailing space), mended in
   scripts/handoff/check.sh; it now passes every step, and the views agree with flat timing within 6.6 ps.
+
+Open:
+- The clock report's window on the boundary registers (`make clock-report`): from -61.7 to +58.3 ps of
+  their mean at SS and -66.6 to +26.3 ps at FF, against 44.5 ps (runs/signoff-08; -70.9 to +60.4 ps at
+  SS on signoff-06's databases). At SS the early end is the bank copies in the row channels (643.5 ps,
+  led by the clock stage's `bank_row_lead_ps` of 60 ps) and the late end one register, the row reset of
+  row 2 (763.5 ps). The tiles' boundary registers alone span 95.3 ps (652.4 to 747.7 ps), against the
+  89 ps that the window allows from end to end; the tile alone has 47.3 ps of skew over all its
+  registers at SS, and the rest was not split further.
+- Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger and
+  timing-driven placement's buffering adds 8.7% of area that the timing needs. Three attempts at placement
+  and the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power
+  recovery, 0.14 points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%.
 - Each miss above stands in signoff/pending as a project row (`project:`) with its figure; no sign-off
   row is pending.
 - One `make signoff` from a clean checkout (runs/signoff-08): `make signoff THREADS=8 SIGNOFF_RECORD=1`
