@@ -8,10 +8,9 @@ pins, the clock and its insertion delay, the port budgets, reset, scan and suppl
 
 Both levels pass sign-off with the release bars: ``signoff run --release`` ended in SIGNOFF PASS on the
 tile (run tile-rel-01) and on the top (run top-rel-01), both recorded in runs/signoff-07, on the databases
-of tile-route-05 and top-route-05; doc/release.rst gives release 1.0 and its open items. The clock figures
-below come from the clock report of signoff-06, whose top was that of top-route-04: top-route-05 rebuilt
-the top on the tile's views with derated check arcs and moved each tile clock's last repeater under the
-tile's pin, and its clock report was not run in this session. The positions come from the routed top of
+of tile-route-05 and top-route-05; doc/release.rst gives release 1.0 and its open items. One
+``make signoff`` from a clean checkout rebuilt both databases with the same figures (runs/signoff-08), and
+the clock figures below come from its clock report. The positions come from the routed top of
 top-route-01 and were compared with the pins stage of top-route-05, which gives the same spans on every
 edge. ``make handoff`` writes the top's own views (LEF, Liberty, netlists, SPEF, SDC).
 
@@ -96,20 +95,20 @@ lane has been idle for 16 cycles and no commit is in progress, which changes no 
 
 The DSP should treat the block as one clock sink whose insertion delay is the mean arrival at the top's own
 registers, since every port budget below counts from that mean. At SS, for example, the equalizer's sample
-registers must see their clock edge when it reaches the block's registers on average, that is 723.0 ps
-after it reaches ``clk``.
+registers must see their clock edge when it reaches the block's registers on average, that is 718.1 ps
+after it reaches ``clk`` (signoff-08).
 
 =========== ================================ ============================== ==============
 corner      top's registers from ``clk``     tile registers at the          tile alone,
             (ps): mean, earliest to latest   boundary, from ``clk`` (ps)    view (ps)
 =========== ================================ ============================== ==============
-SS          696.8, 493.1 to 756.4            688.3, 616.9 to 748.2          245.74
+SS          718.1, 515.9 to 779.6            705.6, 652.4 to 747.7          245.74
 TT          not measured                     not measured                   188.00
-FF          419.5, 288.5 to 461.2            451.6, 413.2 to 486.8          155.11
+FF          431.5, 301.1 to 470.3            454.7, 429.5 to 480.5          155.11
 =========== ================================ ============================== ==============
 
-The SS and FF figures of the top come from ``make clock-report`` in run signoff-06 (flat timing of the
-``11_eco`` databases of top-route-04 and tile-route-05, mode ``func``). The top's earliest registers are
+The SS and FF figures of the top come from ``make clock-report`` in run signoff-08 (flat timing of the
+``11_eco`` databases of top-route-05 and tile-route-05 as rebuilt there, mode ``func``). The top's earliest registers are
 the enable registers on the early tap, about 220 ps before the spine's mean by design. The tile registers
 are those at both ends of the boundary paths. The views' figure is the tile's mean register insertion from
 its own ``clk`` pin, written with the views from the tile's ``11_eco`` database. The same clock report
@@ -119,11 +118,12 @@ the views leave out.
 Clock results that an integrator will see in the block's timing:
 
 * the port registers lie within the 44.5 ps window of the top's mean at SS and FF (sign-off's clocks
-  check, signoff-06),
-* the boundary registers lie from -70.9 to +60.4 ps of their common mean at SS and from -80.0 to +35.9 ps
-  at FF, against a window of 44.5 ps: the tiles' own boundary registers span 131 ps of their tree's skew,
-  and the bank bus copies lead the spine by about 60 ps by design (signoff-06, open),
-* the root gates meet their gating checks, +218.0 ps of setup at SS at the worst gate (signoff-06).
+  check, signoff-07),
+* the boundary registers lie from -61.7 to +58.3 ps of their common mean at SS and from -66.6 to +26.3 ps
+  at FF, against a window of 44.5 ps: the bank bus copies lead the spine by about 60 ps by design, the row
+  reset register of row 2 is the latest, and the tiles' boundary registers alone span 95.3 ps at SS
+  (signoff-08, open),
+* the root gates meet their gating checks, +195.2 ps of setup at SS at the worst gate (signoff-08).
 
 Port budgets
 ------------
@@ -155,8 +155,8 @@ arrival (a minimum delay of 0 ps) and no later than the maximum above, and its c
 responses, wire and setup included, may take at most the output delay above.
 
 The top meets these budgets in sign-off (top-rel-01, signoff-07), with setup +3.9 ps at SS and hold +7.7 ps
-at FF at worst over the whole top. Flat timing of the earlier top (signoff-06) read the row reset into the
-nearest tile 1.5 ps short of hold at FF, inside the block; no port path was among its misses.
+at FF at worst over the whole top. Flat timing of the whole block passes in both modes (signoff-08); that
+of the earlier top (signoff-06) read the row reset into the nearest tile 1.5 ps short of hold at FF.
 
 Reset
 -----
@@ -234,8 +234,8 @@ VSS     1.54%        0.40%        as above (top, at g_tile[8])
 ======= ============ ============ ==================================================
 
 On the testbench's workload at TT the block draws 475.1 mW, and at idle, with every valid low, the
-configuration quiet and the clock running, 6.041 mW, 1.27% of full load (``make idle-power``, signoff-06);
-doc/power.rst gives the split. Sign-off's own power figure on the workload is 436.85 mW (signoff-06).
+configuration quiet and the clock running, 6.069 mW, 1.28% of full load (``make idle-power``, signoff-08);
+doc/power.rst gives the split. Sign-off's own power figure on the workload is 436.92 mW (signoff-07).
 
 Routing layers and keep-outs
 ----------------------------
@@ -295,14 +295,14 @@ boundary paths through the tile's Liberty against flat timing of the same netlis
 (17.8 ps), setup at SS and hold at FF. ``make handoff-check-bad`` puts a truncated Liberty file in a copy of
 the hand-off, and the check must fail it.
 
-So far the hand-off has been written and checked for the tile alone, from the route stage of run
-tile-route-02 rebuilt from its DEF. Every step passed except the agreement, which needs the top.
+The release's hand-off was written from the databases of signoff-08, and ``make handoff-check`` passed
+every step on it, the agreement within 6.6 ps on every boundary class (runs/signoff-08).
 
 What was not checked
 --------------------
 
-The top's LEF and Liberty views are not written, so no pin, blockage or timing arc here has been compared with
-a view of the block. The top's insertion delay at TT is a mean only. The mirrored orientations, the block in
+The hand-off check reads the top's LEF and Liberty back (outline, pins, arcs), but no table here was
+compared with those views by a script. The top's insertion delay at TT is a mean only. The mirrored orientations, the block in
 a DSP floorplan beside another block, and the drop from the package to the bumps were not studied. Sign-off
 DRC sampled windows of the GDS, and LVS traced the layout without device extraction, since the kit has no LVS
 deck.
