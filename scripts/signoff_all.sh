@@ -36,6 +36,18 @@ step() {
     return 1
 }
 
+# A sign-off run passes only on SIGNOFF PASS, since OPEN and PARTIAL also exit 0: its step line says the
+# command ended with 0, and a FAIL line under it says the verdict was another.
+signoff_step() {
+    local name=$1
+    shift
+    step "$name" "$@" || return 1
+    if ! tail -n 1 "$out/$name.log" | grep -q '^SIGNOFF PASS'; then
+        echo "FAIL $name: its verdict is not SIGNOFF PASS: $(tail -n 1 "$out/$name.log")" | tee -a "$summary"
+        return 1
+    fi
+}
+
 skip() {
     echo "SKIP $1: $2" | tee -a "$summary"
 }
@@ -84,7 +96,7 @@ top_built=0
 tile_pid=
 step tile_gds make gds LEVEL=mlse_tile THREADS="$threads" && tile_built=1
 if [ $tile_built -eq 1 ]; then
-    { step signoff_mlse_tile signoff run signoff/mlse_tile.toml -j "$jobs" "${record[@]}"; run_checks "${tile_checks[@]}"; } &
+    { signoff_step signoff_mlse_tile signoff run signoff/mlse_tile.toml -j "$jobs" "${record[@]}"; run_checks "${tile_checks[@]}"; } &
     tile_pid=$!
     step tile_views make tile-views THREADS="$threads" && step top_gds make gds LEVEL=mlse_top THREADS="$threads" && top_built=1
 else
@@ -96,7 +108,7 @@ fi
 # the top's sign-off run after the tile's, beside the checks that read both levels
 [ -n "$tile_pid" ] && wait "$tile_pid"
 if [ $top_built -eq 1 ]; then
-    step signoff_mlse_top signoff run signoff/mlse_top.toml -j "$jobs" "${record[@]}" &
+    signoff_step signoff_mlse_top signoff run signoff/mlse_top.toml -j "$jobs" "${record[@]}" &
     top_pid=$!
     run_checks "${both_checks[@]}"
     wait "$top_pid"
