@@ -23,8 +23,9 @@ and every stage gave the figures of runs tile-route-05 (the tile, flow of 42e8c9
 assertion change of 3f08e10) and top-route-05 (the top, flow of 54f45ea, on the tile's views with derated
 check arcs) to the last digit; the project's own checks in the table come from that run. Both levels pass
 sign-off with the release bars (SIGNOFF PASS from `signoff run --release`, runs/signoff-07, on databases
-with the same figures). The block is not accepted as closed: the tile's utilization and the clock report's
-window on the boundary registers stay open (Status gives each).
+with the same figures). The block is not signed off as a whole: two of the project's own targets, the
+tile's utilization and the clock report's window on the boundary registers, stay open (Status gives each
+with its best figure and what limits it).
 
 | target | limit | measured | run |
 |---|---|---|---|
