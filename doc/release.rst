@@ -30,6 +30,10 @@ applies the release bars and compares its figures with the record in runs/signof
   a run of every check but DRC: SIGNOFF PASS, 30 checks; setup +3.9 ps, hold +7.7 ps, DRC in 4,390 s;
   17 recorded figures matched.
 
+* Both levels again in one ``make signoff`` from a clean checkout of 1f82489 with ``--record``
+  (runs/signoff-08): SIGNOFF PASS on the tile (26 checks) and the top (28 checks, DRC in 9,393 s), with
+  the recorded figures unchanged. The release runs were not repeated on these databases.
+
 Both levels are signed off.
 
 The project's own checks

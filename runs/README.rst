@@ -702,3 +702,14 @@ first column.
      - 0
      - 25,197
      -
+   * - signoff-08, top
+     - mlse_top
+     - 1f82489
+     - make signoff from a clean checkout: signoff run --record, SIGNOFF PASS (28 checks; lock N/A outside the project's place); make signoff 2 failed (clock-report, cell-mix)
+     - +3.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 25,209
+     - 3,523

@@ -79,6 +79,30 @@ after its flavour swaps)::
 
 The top's GDS step took 6,394 s in all, beside the tile's sign-off run.
 
+Top sign-off
+------------
+
+``signoff run signoff/mlse_top.toml -j 3 --record``, 9,399 s (DRC most of it, beside the checks below)::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  slack        36 of 36 items passed, 316 s
+    PASS  clocks       10 of 10 items passed, 514 s
+    PASS  ir           2 of 2 items passed, 1025 s
+    PASS  drc          3 of 3 items passed, 9393 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_latency_cycles=75 bench_pairs_per_cycle=9.882 synth_cells=10615 die_area_um2=2.8102e+05 core_area_um2=2.7855e+05 cell_area_um2=3523.3 wire_length_um=4.4813e+05 power_mw=436.92 period_ns=0.889 setup_slack_ns=0.003861 hold_slack_ns=0.007683 timed_endpoints=14370 exceptions=10 excepted_endpoints=32 max_delays_ns=10.835
+    SIGNOFF PASS mlse_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Its figures equal those of signoff-07's release run, and runs/signoff.csv did not change. The run's
+summary::
+
+    signoff_all: 2 failed        (clock-report and cell-mix; every other step passed)
+
+So both levels passed sign-off in one ``make signoff`` from a clean checkout, with --record, and the
+project's own checks passed but for the clock report's window and the tile's utilization.
+``signoff run --release`` was not run again on these databases.
+
 Own checks on both levels
 -------------------------
 

@@ -119,11 +119,11 @@ Open:
   row is pending.
 - One `make signoff` from a clean checkout (runs/signoff-08): `make signoff THREADS=8 SIGNOFF_RECORD=1`
   in a fresh clone of 1f82489 with an empty build folder. Both levels came out of every stage with the
-  figures of runs tile-route-05 and top-route-05 to the last digit (tile ECO +6.0 / +3.4 ps, top ECO
-  +3.9 / +9.6 ps), and the tile's recorded sign-off run gave SIGNOFF PASS with the figures already in
-  runs/signoff.csv. When this was committed the top's sign-off run and the checks that read both levels
-  were still running; runs/signoff-08 gives what had ended. In that clone sign-off found no lock to compare
-  (`N/A lock`); `signoff lock` in the working tree passed on the same limits files.
+  figures of runs tile-route-05 and top-route-05 to the last digit, and both recorded sign-off runs gave
+  SIGNOFF PASS (tile 26 checks, top 28, DRC in 9,393 s) with the figures already in runs/signoff.csv; the
+  run ended with 2 failed steps, the clock report and cell mix above. `signoff run --release` was not run
+  again on these databases. In that clone sign-off found no lock to compare (`N/A lock`); `signoff lock`
+  in the working tree passed on the same limits files.
 - CI (`.ci/run`) passed in a clean clone of 1f82489 with an empty HOME, 9 steps (runs/signoff-08).
 
 ## Building and testing
