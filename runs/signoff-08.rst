@@ -8,7 +8,7 @@ the release's flow (that of signoff-07) with ``scripts/signoff_all.sh`` running 
 their inputs allow.
 
 The clone stood outside the project's usual place, so sign-off's lock check found no lock to compare with
-(``N/A lock: there is no ../shared/lock``) in both runs. ``signoff lock`` in the working tree, whose
+(``N/A lock``, the lock folder beside the project's root missing) in both runs. ``signoff lock`` in the working tree, whose
 ``signoff/*.limits.toml`` are the same files, passed (``LOCK PASS``, 0 of 2 locked files missing or
 changed).
 
@@ -84,7 +84,7 @@ Top sign-off
 
 ``signoff run signoff/mlse_top.toml -j 3 --record``, 9,399 s (DRC most of it, beside the checks below)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no lock folder beside the clone, so nothing was compared)
     PASS  slack        36 of 36 items passed, 316 s
     PASS  clocks       10 of 10 items passed, 514 s
     PASS  ir           2 of 2 items passed, 1025 s
