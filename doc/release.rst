@@ -32,7 +32,8 @@ applies the release bars and compares its figures with the record in runs/signof
 
 * Both levels again in one ``make signoff`` from a clean checkout of 1f82489 with ``--record``
   (runs/signoff-08): SIGNOFF PASS on the tile (26 checks) and the top (28 checks, DRC in 9,393 s), with
-  the recorded figures unchanged. The release runs were not repeated on these databases.
+  the recorded figures unchanged. On these databases the tile's release run passed again (tile-rel-02,
+  SIGNOFF PASS, 28 checks, runs/top-clock-04); the top's was not repeated.
 
 Both levels are signed off.
 

@@ -713,3 +713,36 @@ first column.
      - 0
      - 25,209
      - 3,523
+   * - top-clock-04, first trial
+     - mlse_top
+     - 8140871 (branch top-clock-04, without the head trunks)
+     - global route: tile clocks of one length, row resets on the port registers' tree, bank lead 35 ps; tiles' registers 676.0 to 723.5 ps at SS, the spine 113.5 ps after their mean (failed)
+     - -171.2
+     -
+     - -123.8
+     - 0
+     -
+     - 22,761
+     -
+   * - top-clock-04, second trial
+     - mlse_top
+     - 8140871 (branch top-clock-04)
+     - global route: as the first, with repeater trunks ahead of the trees' heads; tiles' registers 699.3 to 741.7 ps at SS, the spine 129.7 ps after their mean (failed)
+     - -314.9
+     -
+     - -275.4
+     - 0
+     -
+     - 22,857
+     -
+   * - top-clock-04, tile release
+     - mlse_tile
+     - 9cb5af7
+     - signoff run --release on the database of signoff-08: SIGNOFF PASS, 28 checks
+     - +3.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 75,577
+     - 9,010

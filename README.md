@@ -23,13 +23,13 @@ and every stage gave the figures of runs tile-route-05 (the tile, flow of 42e8c9
 assertion change of 3f08e10) and top-route-05 (the top, flow of 54f45ea, on the tile's views with derated
 check arcs) to the last digit; the project's own checks in the table come from that run. Both levels pass
 sign-off with the release bars (SIGNOFF PASS from `signoff run --release`, runs/signoff-07, on databases
-with the same figures). The block is not signed off as a whole: two of the project's own targets, the
+with the same figures); the tile's release run passed again on the rebuilt database (runs/top-clock-04). The block is not signed off as a whole: two of the project's own targets, the
 tile's utilization and the clock report's window on the boundary registers, stay open (Status gives each
 with its best figure and what limits it).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`); 27 in the recorded run | signoff-07, signoff-05 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`), on the database of signoff-07 and again on that of signoff-08; 27 in the recorded run | signoff-07, top-clock-04, signoff-05 |
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks with the release bars; the recorded run before it left out DRC (SIGNOFF PARTIAL by design, runs/signoff-07) | signoff-07 |
 | setup at SS, tile, routed | no negative slack | +3.3 ps (was -165.8 in signoff-01) | signoff-05, signoff-07 |
 | hold at FF, tile, routed | no negative slack | +6.3 ps | signoff-05, signoff-07 |
@@ -109,8 +109,15 @@ Open:
   SS on signoff-06's databases). At SS the early end is the bank copies in the row channels (643.5 ps,
   led by the clock stage's `bank_row_lead_ps` of 60 ps) and the late end one register, the row reset of
   row 2 (763.5 ps). The tiles' boundary registers alone span 95.3 ps (652.4 to 747.7 ps), against the
-  89 ps that the window allows from end to end; the tile alone has 47.3 ps of skew over all its
-  registers at SS, and the rest was not split further.
+  89 ps that the window allows from end to end. Those 95.3 ps are each tile's own 42 ps and 53 ps
+  between the tiles' clock pins: the clock stage balances the 12 tile clocks on placement parasitics,
+  which read a long repeated clock path 60 to 90 ps slower than the global route and the extracted wires
+  do, so the farthest tiles were clocked first once routed (runs/top-clock-04). One attempt at the clock
+  stage (every tile clock path as long as the longest, repeater trunks ahead of the trees, the row resets
+  on the port registers' tree, a bank lead of 35 ps) failed at global route: the tiles' registers came
+  within 42 ps of each other at SS, but the spine 130 ps after them, for the same cause. The next attempt
+  has to balance on global-route or extracted parasitics, and needs a new layout and sign-off run of the
+  top.
 - Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger and
   timing-driven placement's buffering adds 8.7% of area that the timing needs. Three attempts at placement
   and the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power
@@ -121,8 +128,9 @@ Open:
   in a fresh clone of 1f82489 with an empty build folder. Both levels came out of every stage with the
   figures of runs tile-route-05 and top-route-05 to the last digit, and both recorded sign-off runs gave
   SIGNOFF PASS (tile 26 checks, top 28, DRC in 9,393 s) with the figures already in runs/signoff.csv; the
-  run ended with 2 failed steps, the clock report and cell mix above. `signoff run --release` was not run
-  again on these databases. In that clone sign-off found no lock to compare (`N/A lock`); `signoff lock`
+  run ended with 2 failed steps, the clock report and cell mix above. On these databases the tile's
+  `signoff run --release` passed again (SIGNOFF PASS, 28 checks, runs/top-clock-04); the top's was not
+  run again. In that clone sign-off found no lock to compare (`N/A lock`); `signoff lock`
   in the working tree passed on the same limits files.
 - CI (`.ci/run`) passed in a clean clone of 1f82489 with an empty HOME, 9 steps (runs/signoff-08).
 
