@@ -97,10 +97,14 @@ The global route also differs between lanes of the same geometry (lanes 7 and 11
 and 430.3 ps), which points at the router's choice of layers, and the tiles with the longest detour read
 about 35 ps later than the farthest tile there.
 
+Tying the clock nets to M6 and M7 does not cure the spread. A probe on the second trial's clock database,
+routed globally with ``set_routing_layers -clock M6-M7`` (18 of the clock nets lost their non-default rule
+to congestion), put the tile pins at 457 to 553 ps at SS, the four tiles of the row farthest from the root
+at 536 to 553 ps, against 453.6 to 496.0 ps with M4 to M7.
+
 Not tried, and what the next attempt needs: balancing the tile clocks, the spine's head and the bank lead on
 global-route parasitics (the stage would have to route globally after the tree and again after each round
-of stages), or on the extracted routed database in the ECO stage; and tying the tile clock paths to M6
-and M7, so that equal paths get equal layers. Either means a new layout of the top (about 2 hours from the
+of stages), or on the extracted routed database in the ECO stage. Either means a new layout of the top (about 2 hours from the
 clock stage on 8 threads) and a new top sign-off run (about 2.6 hours), which did not fit this session.
 
 Also run
