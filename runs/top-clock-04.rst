@@ -40,12 +40,12 @@ The clock stage balances the 12 tile clocks at SS by delay stages at the gates o
 routed, every tile clock came earlier than its estimate, and the long ones by more (77 ps on the 741 um
 path, 26 ps on the 163 um one), so the farthest tiles ended first. At FF the stages of the nearer tiles
 shrink more than the far tiles' wires do, and the clock stage's own figures already spread the pins over
-64 ps (306.0 to 370.1 ps).
+64 ps (305.9 to 370.1 ps).
 
-The other ends of the window: the bank row copies came 55 to 75 ps before the spine's mean (the clock stage
-leads them by 60 ps, in stages of about 30 ps), and the row reset register of row 2, on a leaf
-buffer that the clock stage added, came 45 ps after the spine's mean. In the top alone at SS, the paths out of the bank copies had 43.5 ps
-to spare and those into them 7.7 ps, so a smaller lead costs little.
+The other ends of the window: the bank row copies came 55 to 75 ps before the spine's mean (the clock
+stage leads them by 60 ps, in stages of about 30 ps), and the row reset register of row 2, on a leaf
+buffer that the clock stage added, came 45 ps after the spine's mean. In the top alone at SS, the paths
+out of the bank copies had 43.5 ps to spare and those into them 7.7 ps, so a smaller lead costs little.
 
 The attempt
 -----------
@@ -89,9 +89,10 @@ Result
 
 Failed. The tiles' registers came closer together (42 ps at SS on the global route, against 67 ps on the
 same estimate of signoff-08), but the spine's tree came 130 ps after them at SS. The cause is the one that
-spread the tiles in signoff-08: the clock stage balances on placement parasitics, which read a long
-repeated clock path 60 to 90 ps slower than the global route and the extracted wires do, while a chain of
-stages with short wires reads about the same on both. With every tile clock now as long as the longest,
+spread the tiles in signoff-08: the clock stage balances on placement parasitics, which read a 741 um
+repeated clock path 36 to 78 ps slower than the global route does (the first trial's 12 tile clocks) and
+77 ps slower than the extracted wires (lane 3 of signoff-08), while the 163 um path of lanes 4 and 8,
+mostly delay stages, read 26 ps slower. With every tile clock now as long as the longest,
 the whole error falls between the tiles and the rest of the tree instead of between near and far tiles.
 The global route also differs between lanes of the same geometry (lanes 7 and 11 of the first trial, 469.0
 and 430.3 ps), which points at the router's choice of layers, and the tiles with the longest detour read
@@ -120,6 +121,8 @@ in the working tree at 9cb5af7)::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The top's release run was not repeated. The top's stages 2 to 7 ran again in build/ with the trial's
+The top's release run was not repeated.
+
+CI (``.ci/run``) passed in a clean clone of 45b9ebb with an empty HOME, 9 steps, in about 16 minutes. The top's stages 2 to 7 ran again in build/ with the trial's
 setup file and once more after it was restored; the detailed placement came out the same bytes both
 times (sha256 22d1a9bc7380), so the top's routed databases of signoff-08 stand.

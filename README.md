@@ -23,9 +23,10 @@ and every stage gave the figures of runs tile-route-05 (the tile, flow of 42e8c9
 assertion change of 3f08e10) and top-route-05 (the top, flow of 54f45ea, on the tile's views with derated
 check arcs) to the last digit; the project's own checks in the table come from that run. Both levels pass
 sign-off with the release bars (SIGNOFF PASS from `signoff run --release`, runs/signoff-07, on databases
-with the same figures); the tile's release run passed again on the rebuilt database (runs/top-clock-04). The block is not signed off as a whole: two of the project's own targets, the
-tile's utilization and the clock report's window on the boundary registers, stay open (Status gives each
-with its best figure and what limits it).
+with the same figures); the tile's release run passed again on the rebuilt database (runs/top-clock-04).
+The block is not signed off as a whole: two of the project's own targets, the tile's utilization and the
+clock report's window on the boundary registers, stay open (Status gives each with its best figure and
+what limits it).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -111,7 +112,7 @@ Open:
   row 2 (763.5 ps). The tiles' boundary registers alone span 95.3 ps (652.4 to 747.7 ps), against the
   89 ps that the window allows from end to end. Those 95.3 ps are each tile's own 42 ps and 53 ps
   between the tiles' clock pins: the clock stage balances the 12 tile clocks on placement parasitics,
-  which read a long repeated clock path 60 to 90 ps slower than the global route and the extracted wires
+  which read a long repeated clock path up to 78 ps slower than the global route and the extracted wires
   do, so the farthest tiles were clocked first once routed (runs/top-clock-04). One attempt at the clock
   stage (every tile clock path as long as the longest, repeater trunks ahead of the trees, the row resets
   on the port registers' tree, a bank lead of 35 ps) failed at global route: the tiles' registers came
@@ -132,7 +133,8 @@ Open:
   `signoff run --release` passed again (SIGNOFF PASS, 28 checks, runs/top-clock-04); the top's was not
   run again. In that clone sign-off found no lock to compare (`N/A lock`); `signoff lock`
   in the working tree passed on the same limits files.
-- CI (`.ci/run`) passed in a clean clone of 1f82489 with an empty HOME, 9 steps (runs/signoff-08).
+- CI (`.ci/run`) passed in a clean clone of 45b9ebb with an empty HOME, 9 steps (runs/top-clock-04);
+  the commits after it change records only.
 
 ## Building and testing
 
