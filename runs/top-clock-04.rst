@@ -5,7 +5,7 @@ The clock report's window on the boundary registers was -61.7 to +58.3 ps of the
 to +26.3 ps at FF, against 44.5 ps (runs/signoff-08). This run splits the miss by clock branch on the
 routed databases of signoff-08, and tries one change to the top's clock stage, judged at global route.
 The change was not laid out, and it is not in the flow; the scripts stand on branch ``top-clock-04``
-(8140871).
+(the trials ran 8140871; later commits there change only a comment).
 
 Where the window goes
 ---------------------
