@@ -124,6 +124,18 @@ tile-views: $(TILE_VIEW_STAGE)
 		VIEW_STAGE=$< VIEW_CORNER=$$corner VIEW_DIR=build/mlse_tile/views VIEW_PROPAGATED=1 VIEW_EXTRACTED=1 THREADS=$(THREADS) \
 			$(OPENROAD) -exit -no_init flow/mlse_tile/views.tcl > build/mlse_tile/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
+	$(MAKE) tile-boundary
+
+# the clock insertion of the tile's boundary registers at SS and FF, for the top's clock window, on the views'
+# parasitics
+.PHONY: tile-boundary
+tile-boundary: $(TILE_VIEW_STAGE)
+	@mkdir -p build/mlse_tile/logs
+	for corner in slow fast; do \
+		VIEW_STAGE=$< VIEW_CORNER=$$corner VIEW_DIR=build/mlse_tile/views VIEW_PROPAGATED=1 THREADS=$(THREADS) \
+			$(OPENROAD) -exit -no_init flow/mlse_tile/boundary.tcl > build/mlse_tile/logs/boundary_$$corner.log 2>&1 || exit 1; \
+		grep '^boundary: ' build/mlse_tile/logs/boundary_$$corner.log; \
+	done
 
 # floorplan and scan check on the placed database
 check-floorplan: $(BUILD)/7_detail_place.odb

@@ -121,7 +121,20 @@ top ``flow/eco/reroute.tcl``):
    or the level's SLVT aim is reached; a swap that puts a path under 15 ps of hold slack at FF is taken back.
    Cells on paths under 12 ps of hold go one flavour slower where setup keeps its margin. Flops and clock
    gates keep their flavour. At the tile this is the whole stage.
-2. At the top, when ``route_round`` is set in ``flow/mlse_top/eco.tcl`` (it is), one placement-and-route
+2. At the top, first the clock report's window on the boundary registers (``flow/mlse_top/clock_window.tcl``,
+   runs/top-clock-05). The clock stage balances on placement parasitics, which read the long tile clock
+   paths up to 78 ps slower than routed, so the routed window missed (runs/top-clock-04). The ECO stage reads
+   the same window on the routed parasitics, with the tiles as macros: each tile's boundary registers are its
+   clock pin's arrival plus the tile's boundary insertion at that corner (earliest, mean and latest, written
+   beside the tile's views by ``make tile-boundary``), and the top's are the registers at the far end of
+   every path into and out of the tiles. BUFx4 stages go in ahead of each bank row's root buffer while they
+   bring the row's boundary registers nearer the mean; then clock cells swap threshold flavour while the
+   worse of this window and the port registers' window gets smaller: the item that sets it (a tile or a
+   register) has the nearest cell of its clock path that can go a flavour slower (early) or faster (late)
+   swapped, and a swap that does not help goes back. The aim is 30 ps, 14.5 ps inside the window. The swaps
+   run again on the round's extraction.
+3. At the top, the swaps of item 1 then run against the clocks that item 2 leaves.
+4. At the top, when ``route_round`` is set in ``flow/mlse_top/eco.tcl`` (it is), one placement-and-route
    round. Its first run at the top was killed for memory (runs/top-route-03). The global route's
    guides are loaded for incremental change, and fill stays in place. The port registers' clocks get delay
    stages (below). Each net with a pin over
@@ -132,7 +145,9 @@ top ``flow/eco/reroute.tcl``):
    locked, the gaps get fill without decaps, the wires of every net whose pins changed or moved are removed,
    and the global and detailed routers route those nets. Where the detailed router stops on a pin with no
    access point (DRT-1231), that pin's net loses its wires and it runs again, up to four times. The round
-   ends with a new extraction and a second pass of swaps on it.
+   ends with a new extraction and a second pass of swaps on it, the clock cells' first. The SPEF goes into
+   both corners: read without ``-corner``, it annotated the slow corner only, and until runs/top-clock-05
+   the top's ECO stage repaired hold at FF without the routed wires (the tile's still does; see the README).
 
 The same round on the tile, to split its two nets over the slew limit, did not converge: the detailed router
 kept 115 markers through 64 iterations, most of them spacing between untouched clock trunks and the rails

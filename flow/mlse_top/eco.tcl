@@ -1,6 +1,7 @@
-# mlse_top ECO stage on the routed database: threshold swaps, and (when route_round is set) a
-# placement-and-route round of port clock stages, slew and setup splits and hold buffers, with a second pass
-# of swaps on the round's own extraction
+# mlse_top ECO stage on the routed database: the boundary registers' clock window (bank row stages and clock
+# cell swaps), threshold swaps of the data paths, and (when route_round is set) a placement-and-route round of
+# the bank stages, port clock stages, slew and setup splits and hold buffers, with a second pass of swaps on
+# the round's own extraction
 source flow/lib/flow.tcl
 source flow/eco/eco.tcl
 source flow/eco/swaps.tcl
@@ -9,15 +10,18 @@ source flow/mlse_top/top.tcl
 set ::clock_tree_built 1
 open_top_stage 10_final
 
+# The parasitics go into each corner. Read without -corner, they annotated the slow corner only, and this
+# stage repaired hold at FF without the routed wires (+9.6 ps, which the same database reads +7.7 ps with
+# them; runs/top-clock-05).
+proc read_routed_parasitics {spef} {
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
 set spef $report_dir/10_final.spef
 if {![file exists $spef]} { error "eco: no parasitics at $spef" }
-read_spef $spef
+read_routed_parasitics $spef
 report_routed_timing before_
 record_figure before_slvt_share_pct [slvt_percent]
-
-record_figure setup_swaps [eco_setup_swaps 3 15]
-record_figure hold_swaps [eco_hold_swaps 3 12]
-report_routed_timing swapped_
 
 # Port registers' clocks. Routed, the strip's decision port registers came 48 to 86 ps before the top's mean
 # arrival at SS, and within 18 ps of it at FF, since the strip's feed is mostly wire, which scales less between
@@ -166,7 +170,7 @@ proc extract_apart {} {
     exec openroad -exit -no_init -threads $::env(THREADS) $script >& $::build_dir/logs/$::stage.extract.log
     if {![file exists $spef]} { error "eco: the extraction session wrote no $spef" }
     file delete $copy $script
-    read_spef $spef
+    read_routed_parasitics $spef
 }
 
 # The cells of a register's clock path from its clock pin up to the port, nearest first: buffers and
@@ -188,61 +192,6 @@ proc clock_path_cells {iterm} {
         set net [$input getNet]
     }
     return $cells
-}
-
-# After the round the port registers still spread up to 47.4 ps from the mean at SS (the spine's, late) and
-# 44.7 ps at FF (the strip's, late), against 44.45 (runs/top-route-04). A threshold swap moves a clock cell
-# with no wire changed: the worst port register's nearest clock cell that can go a flavour faster (when it is
-# late) or slower (when early) does so while that makes the worst offset over both corners smaller; a cell
-# whose swap does not help goes back and is not tried again.
-proc eco_port_flavours {{tries 24}} {
-    set faster {R L L SL}
-    set slower {SL L L R}
-    set tried {}
-    set swapped 0
-    set offsets [port_offsets]
-    set before [worst_offset $offsets]
-    for {set try 0} {$try < $tries} {incr try} {
-        set worst ""
-        set worst_value 0.0
-        dict for {name corners} $offsets {
-            dict for {corner offset} $corners {
-                if {abs($offset) > abs($worst_value)} {
-                    set worst $name
-                    set worst_value $offset
-                }
-            }
-        }
-        set pin [dict get $::port_registers $worst]
-        set change [expr {$worst_value > 0 ? $faster : $slower}]
-        set chosen ""
-        foreach inst [clock_path_cells [sta::sta_to_db_pin $pin]] {
-            if {[dict exists $tried [$inst getName]] || [[$inst getMaster] isBlock]} continue
-            set flavour [kit_flavour_of [[$inst getMaster] getName]]
-            if {![dict exists $change $flavour]} continue
-            set chosen $inst
-            break
-        }
-        if {$chosen eq ""} break
-        dict set tried [$chosen getName] 1
-        set old [[$chosen getMaster] getName]
-        release_touch $chosen
-        if {![swap_flavour [get_cells [$chosen getName]] [dict get $change [kit_flavour_of $old]]]} continue
-        set next [port_offsets]
-        set after [worst_offset $next]
-        if {$after >= $before} {
-            swap_master [get_cells [$chosen getName]] $old
-            continue
-        }
-        puts [format "eco: port clocks, %s %s to %s, worst offset %.1f to %.1f ps" [$chosen getName] $old \
-            [[$chosen getMaster] getName] $before $after]
-        set before $after
-        set offsets $next
-        incr swapped
-    }
-    record_figure port_flavour_swaps $swapped
-    record_figure port_offset_swapped_ps [format %.1f $before]
-    return $swapped
 }
 
 # After the swaps the top kept 6 pins over the slew limit on long wire buffers and 23 hold misses into the
@@ -306,8 +255,31 @@ proc eco_setup_splits {setup_margin split_um wire_ps cell {prefix eco_setup}} {
 
 set route_round 1
 record_figure eco_route_round $route_round
+
+# The clock report's window on the boundary registers, and the port registers' window with it
+# (flow/mlse_top/clock_window.tcl): delay stages ahead of the bank rows' roots, which the round then places and
+# routes, and threshold swaps of clock cells, ahead of the data paths' repair against the clocks they leave.
+# The aim keeps 14 ps of the 44.5 ps window for what the round and the flat session read differently.
+source flow/mlse_top/clock_window.tcl
+set window_aim_ps 30.0
+set port_registers [port_register_pins]
+set window_registers [window_top_registers]
+record_figure window_top_registers [dict size $window_registers]
+report_clock_window before_
+if {$route_round} {
+    record_figure window_bank_stages [window_bank_stages BUFx4_ASAP7_75t_L]
+    report_clock_window staged_
+}
+record_figure window_swaps [clock_window_swaps]
+report_clock_window window_
+
+record_figure setup_swaps [eco_setup_swaps 3 15]
+record_figure hold_swaps [eco_hold_swaps 3 12]
+report_routed_timing swapped_
+
 if {$route_round} {
     eco_route_begin
+    record_figure window_cells_routed [window_cells_to_round]
     eco_port_clocks
     record_figure slew_splits [eco_slew_splits BUFx12f_ASAP7_75t_L]
     record_figure setup_splits [eco_setup_splits 5 100 60 BUFx12f_ASAP7_75t_SL]
@@ -316,7 +288,11 @@ if {$route_round} {
     extract_apart
     report_routed_timing split_
 
-    eco_port_flavours
+    # The round's stages and splits moved some clocks, so the clock cells' swaps run again on its extraction.
+    # They take the place of the port registers' own swaps, which took that window alone to 37.2 ps here
+    # (runs/signoff-08) and could undo the boundary window.
+    record_figure late_window_swaps [clock_window_swaps]
+    report_clock_window late_
     record_figure late_setup_swaps [eco_setup_swaps 3 15]
     record_figure late_hold_swaps [eco_hold_swaps 3 12]
 }

@@ -8,7 +8,9 @@ SETTINGS += $(TILE_VIEWS)/mlse_tile.lef $(TILE_VIEWS)/mlse_tile_slow.lib $(TILE_
 	$(TILE_VIEWS)/mlse_tile_slow.insertion $(TILE_VIEWS)/mlse_tile_fast.insertion
 
 # files that the stage scripts source, which the stamps would otherwise miss
-ECO_INPUTS += flow/eco/reroute.tcl
+ECO_INPUTS += flow/eco/reroute.tcl flow/mlse_top/clock_window.tcl
+# The ECO stage reads the window on the tiles' boundary registers from the tile's figures.
+ECO_INPUTS += $(TILE_VIEWS)/mlse_tile_slow.boundary $(TILE_VIEWS)/mlse_tile_fast.boundary
 SETTINGS += $(addprefix flow/mlse_top/,top.tcl tiles.tcl clock_root.tcl bumps.tcl scan_chains.tcl)
 
 # CI: the top's netlist with the tiles as black boxes, for the early sign-off run, in a folder of its own
