@@ -746,3 +746,25 @@ first column.
      - 0
      - 75,577
      - 9,010
+   * - top-clock-05, first ECO run
+     - mlse_top
+     - 9063801 (two comments earlier)
+     - ECO stage with the boundary window; stopped before saving (its script edited while it ran); window 31.1 ps at SS, 31.2 at FF in its own timing (failed)
+     - +7.8
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     -
+   * - top-clock-05
+     - mlse_top
+     - 9063801
+     - ECO stage with the boundary window, GDS, recorded sign-off (SIGNOFF PASS, 29 checks); clock report passes (-31.0 to +31.7 ps); flat timing -9.6 ps at SS on 5 endpoints
+     - +7.8
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     - 3,524

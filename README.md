@@ -24,26 +24,28 @@ assertion change of 3f08e10) and top-route-05 (the top, flow of 54f45ea, on the 
 check arcs) to the last digit; the project's own checks in the table come from that run. Both levels pass
 sign-off with the release bars (SIGNOFF PASS from `signoff run --release`, runs/signoff-07, on databases
 with the same figures); the tile's release run passed again on the rebuilt database (runs/top-clock-04).
-The block is not signed off as a whole: two of the project's own targets, the tile's utilization and the
-clock report's window on the boundary registers, stay open (Status gives each with its best figure and
-what limits it).
+The top's ECO stage then balanced the clock window on the boundary registers on the routed parasitics
+(runs/top-clock-05, flow of 9063801): its recorded sign-off run gave SIGNOFF PASS and the clock report
+passes, but flat timing now misses by 9.6 ps. The block is not signed off as a whole: two of the project's
+own targets, the tile's utilization and flat timing in mode func, stay open (Status gives each with its
+best figure and what limits it).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`), on the database of signoff-07 and again on that of signoff-08; 27 in the recorded run | signoff-07, top-clock-04, signoff-05 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks with the release bars; the recorded run before it left out DRC (SIGNOFF PARTIAL by design, runs/signoff-07) | signoff-07 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the database of top-clock-05 (DRC in 6,380 s); 30 checks with the release bars on that of signoff-07, not yet repeated on top-clock-05's | top-clock-05, signoff-07 |
 | setup at SS, tile, routed | no negative slack | +3.3 ps (was -165.8 in signoff-01) | signoff-05, signoff-07 |
 | hold at FF, tile, routed | no negative slack | +6.3 ps | signoff-05, signoff-07 |
 | transition, tile | 320 ps | every pin within the limit (was 19 pins up to 339.5 ps), after 53 nets were split ahead of the final route | signoff-05, tile-route-05 |
 | clock slew at TT, tile | 60 ps | every clock pin within 60 ps | signoff-05 |
-| setup at SS, top, routed | no negative slack | +3.9 ps, met at every corner and mode (sign-off slack check, 36 of 36), on the tile's derated views; +3.9 ps in the ECO stage's own timing | signoff-07 |
-| hold at FF, top, routed | no negative slack | +7.7 ps (sign-off slack check); +9.6 ps in the ECO stage's own timing | signoff-07 |
+| setup at SS, top, routed | no negative slack | +7.8 ps, met at every corner and mode (sign-off slack check, 36 of 36), on the tile's derated views; the same in the ECO stage's own timing | top-clock-05 |
+| hold at FF, top, routed | no negative slack | +10.1 ps (sign-off slack check), the same in the ECO stage's own timing, which now reads its parasitics into both corners | top-clock-05 |
 | transition, top | 320 ps | every pin within the limit in every mode (sign-off electrical check, 13 of 13) | signoff-07 |
 | root gates' gating checks | met | +195.2 ps setup and +502.3 ps hold at SS, +282.3 ps hold at FF, at the worst root gate | signoff-08 (make clock-report) |
-| boundary registers' clock arrival | within 44.5 ps of their mean | -61.7 to +58.3 ps at SS, -66.6 to +26.3 ps at FF: **open** | signoff-08 (make clock-report) |
-| port registers' clock arrival | within 44.5 ps of their mean | within the window at SS and FF (sign-off clocks check, 10 of 10); 37.2 ps in the ECO stage's own timing | signoff-07 |
+| boundary registers' clock arrival | within 44.5 ps of their mean | -31.0 to +30.3 ps at SS, -31.0 to +31.7 ps at FF (was -61.7 to +58.3 and -66.6 to +26.3 in signoff-08) | top-clock-05 (make clock-report) |
+| port registers' clock arrival | within 44.5 ps of their mean | within the window at SS and FF (sign-off clocks check, 10 of 10); 30.2 ps in the ECO stage's own timing | top-clock-05 |
 | scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14 | signoff-08 (make scan-flush) |
-| flat timing of the whole block | no negative slack | func: setup +3.9 ps at SS (top-to-tile +17.4, tile-to-top +113.8), hold +7.7 ps at FF; shift: setup +4,564.4 ps at SS, hold +4.1 ps at FF; 0 failing endpoints (was -1.6 and -1.5 ps on top-route-04) | signoff-08 (make flat-timing) |
+| flat timing of the whole block | no negative slack | func: setup -9.6 ps at SS on 5 endpoints (top-to-tile, the bank copies into g_tile[0]; tile-to-top +146.9), hold +8.5 ps at FF; shift: setup +4,592.8 ps at SS, hold +2.9 ps at FF: **open** (signoff-08: +3.9 ps setup, 0 failing) | top-clock-05 (make flat-timing) |
 | tile's views against flat timing | within 2% of the period (17.8 ps) | top-to-tile setup +6.0 ps, tile-to-top setup -0.5, top-to-tile hold -2.3, tile-to-top hold +6.6 (was +26.3 on signoff-06's views, without derates in their check arcs); the hand-off check passes | signoff-08 (make handoff-check) |
 | DRC, top | sign-off's deck passes | passes, 4,390 s | signoff-07 |
 | static IR drop | tile 1.0%, top 2.0% | tile and top pass (sign-off ir check) | signoff-05, signoff-07 |
@@ -54,7 +56,7 @@ what limits it).
 | tile utilization | 52% at the frozen outline | 53.1% (130.68 um core): **open** | tile-route-05 |
 | SLVT share | at most 28% of cells at each level | tile 11.3%, top 1.1% | tile-route-05, top-route-05 |
 | router markers after detailed route | none | tile 0, top 0 (final and ECO round) | tile-route-05, top-route-05 |
-| idle power | at most 15% of full load | block 1.28% at TT (6.069 against 475.145 mW), 12 tiles 0.66%; 6.32% at SS | signoff-08 (make idle-power) |
+| idle power | at most 15% of full load | block 1.28% at TT (6.060 against 475.115 mW), 12 tiles 0.66% (signoff-08: 6.069 against 475.145 mW; 6.32% at SS) | top-clock-05 (make idle-power) |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 (survivors 11, 14, 90, 91, 99, 100, 103, doc/verification.rst); the check passes at both levels | signoff-05, signoff-07 |
 | coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-05, signoff-07 |
 
@@ -100,31 +102,39 @@ Closed:
   assertion held off until the first window start, the top grid's VSS drop, and the mutants that survived
   signoff-01.
 - Flat timing in both modes, scan flush, the four-state reset run, the workload figures, loop slack, idle
-  power and the hand-off check pass on the rebuilt databases (runs/signoff-08). The hand-off check's earlier failure was
+  power and the hand-off check pass on signoff-08's rebuilt databases (runs/signoff-08). The hand-off check's earlier failure was
   its own exact compare of each flat session's last line (`end ` has a trailing space), mended in
-  scripts/handoff/check.sh; it now passes every step, and the views agree with flat timing within 6.6 ps.
+  scripts/handoff/check.sh; it now passes every step, and the views agree with flat timing within 6.6 ps. On the database of top-clock-05 all but flat timing
+  pass again (below).
+- The clock report's window on the boundary registers (`make clock-report`) passes on the routed top of
+  runs/top-clock-05: -31.0 to +30.3 ps of the mean at SS and -31.0 to +31.7 ps at FF, against 44.5 ps
+  (signoff-08: -61.7 to +58.3 and -66.6 to +26.3). The clock stage balances on placement parasitics, which
+  read the long tile clock paths up to 78 ps slower than routed (runs/top-clock-04); the ECO stage now
+  reads the same window on the routed parasitics (`flow/mlse_top/clock_window.tcl`), with each tile's
+  boundary registers as its pin's arrival plus the tile's boundary insertion (`make tile-boundary`), puts
+  8 BUFx4 stages ahead of the bank rows' roots, and swaps clock cells' threshold flavour (56 swaps) while
+  the worse of this window and the port registers' gets smaller. The top's recorded sign-off run on that
+  database gave SIGNOFF PASS (29 checks, setup +7.8 ps, hold +10.1 ps, DRC in 6,380 s).
 
 Open:
-- The clock report's window on the boundary registers (`make clock-report`): from -61.7 to +58.3 ps of
-  their mean at SS and -66.6 to +26.3 ps at FF, against 44.5 ps (runs/signoff-08; -70.9 to +60.4 ps at
-  SS on signoff-06's databases). At SS the early end is the bank copies in the row channels (643.5 ps,
-  led by the clock stage's `bank_row_lead_ps` of 60 ps) and the late end one register, the row reset of
-  row 2 (763.5 ps). The tiles' boundary registers alone span 95.3 ps (652.4 to 747.7 ps), against the
-  89 ps that the window allows from end to end. Those 95.3 ps are each tile's own 42 ps and 53 ps
-  between the tiles' clock pins: the clock stage balances the 12 tile clocks on placement parasitics,
-  which read a long repeated clock path up to 78 ps slower than the global route and the extracted wires
-  do, so the farthest tiles were clocked first once routed (runs/top-clock-04). One attempt at the clock
-  stage (every tile clock path as long as the longest, repeater trunks ahead of the trees, the row resets
-  on the port registers' tree, a bank lead of 35 ps) failed at global route: the tiles' registers came
-  within 42 ps of each other at SS, but the spine 130 ps after them, for the same cause. The next attempt
-  has to balance on global-route or extracted parasitics, and needs a new layout and sign-off run of the
-  top.
+- Flat timing in mode func (`make flat-timing`) misses by 9.6 ps at SS on 5 endpoints on that database: the
+  bank copies' paths into g_tile[0], at the far end of row 0 from the copies, once the bank stages had
+  taken most of the rows' lead (signoff-08: +3.9 ps). These paths still carry three RVT hold buffers of the
+  final stage, and the ECO stage reads them on the tile's views 20.5 ps better than flat timing does (+10.9
+  ps). Hold and mode shift pass. The flow at the head of the branch gives the ECO stage's late threshold
+  swaps a margin of 25 ps for this; see runs/top-clock-05 for what that run has shown.
 - Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger and
   timing-driven placement's buffering adds 8.7% of area that the timing needs. Three attempts at placement
   and the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power
   recovery, 0.14 points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%.
 - Each miss above stands in signoff/pending as a project row (`project:`) with its figure; no sign-off
   row is pending.
+- Found and not mended (runs/top-clock-05): the tile's ECO stage reads its SPEF without `-corner`, so
+  only the slow corner gets the routed wires and its hold swaps at FF were judged without them; sign-off
+  reads the tile right (hold +6.3 ps), but the mend reruns the tile's signed-off ECO stage. The ECO
+  stage's set of the top's boundary registers (690) is larger than the clock report's (282), since the top
+  alone cannot see which tile register each path ends at; it is the stricter. OpenROAD reads a stage's
+  script as it runs, so an edit during a run breaks it (one ECO run was lost so).
 - One `make signoff` from a clean checkout (runs/signoff-08): `make signoff THREADS=8 SIGNOFF_RECORD=1`
   in a fresh clone of 1f82489 with an empty build folder. Both levels came out of every stage with the
   figures of runs tile-route-05 and top-route-05 to the last digit, and both recorded sign-off runs gave
