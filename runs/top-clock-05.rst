@@ -168,3 +168,36 @@ flat hold at FF, shift (ps)   +4.1              +2.9
 sign-off setup / hold (ps)    +3.9 / +7.7       +7.8 / +10.1
 ECO stage's port offset (ps)  37.2              30.2
 ============================= ================= =================
+
+Flat timing's miss: a wider margin for the late swaps
+-----------------------------------------------------
+
+The ECO stage's late threshold swaps, after the round's extraction, took only paths under 3 ps of setup on
+the tile's views. With a margin of 25 ps (13feeb3), which covers the 20.5 ps that flat timing read worse on
+the worst bank path, the stage ran again from the same final database in a folder of its own (8 threads,
+about 65 minutes, every figure before the late swaps as above)::
+
+    eco: round 0, 4 paths under 25.0 ps, 26 cells swapped faster, 0 taken back for hold
+    figure late_setup_swaps 26
+    figure setup_slack_slow_ps 18.8
+    figure hold_slack_fast_ps 10.1
+    figure late_window_slow_early_ps 31.1
+    figure late_window_fast_late_ps 31.2
+    figure slvt_share_pct 0.92
+
+Its database then went into build/ under the stamp of 13feeb3's inputs (the stage was not run a third time
+there), with ``make gds LEVEL=mlse_top``. Flat timing in mode func, the sessions of ``make flat-timing``
+run by hand, two side by side::
+
+    func SS: setup_wns_ps 8.3, setup_failing_endpoints 0
+    func SS: top_to_tile 13.2 failing 0 from u_reset_control.g_row[0].row_rst_n_reg/QN to g_tile[3].u_tile/u_bank_copy.cross_terms[10]_reg/D
+    func SS: tile_to_top 146.9 failing 0
+    func FF: hold_wns_ps 8.5, hold_failing_endpoints 0
+
+The bank copies' path into g_tile[0] is no longer the worst. Not run on this database: the top's sign-off
+run; the clock report and mode shift's flat sessions were started at the end of the session (below, if
+they ended in it).
+
+CI (``.ci/run``) passed in a clean clone of 9bf4c1b with an empty HOME: ``ci: 9 passed, 0 failed``
+(model tests, vectors, tile flow 706 s, check cases, top synthesis, both early sign-off runs, sign-off's
+function groups 470 s, tile coverage).

@@ -117,12 +117,13 @@ Closed:
   database gave SIGNOFF PASS (29 checks, setup +7.8 ps, hold +10.1 ps, DRC in 6,380 s).
 
 Open:
-- Flat timing in mode func (`make flat-timing`) misses by 9.6 ps at SS on 5 endpoints on that database: the
-  bank copies' paths into g_tile[0], at the far end of row 0 from the copies, once the bank stages had
-  taken most of the rows' lead (signoff-08: +3.9 ps). These paths still carry three RVT hold buffers of the
-  final stage, and the ECO stage reads them on the tile's views 20.5 ps better than flat timing does (+10.9
-  ps). Hold and mode shift pass. The flow at the head of the branch gives the ECO stage's late threshold
-  swaps a margin of 25 ps for this; see runs/top-clock-05 for what that run has shown.
+- Flat timing in mode func (`make flat-timing`) missed by 9.6 ps at SS on 5 endpoints on that database:
+  the bank copies' paths into g_tile[0], at the far end of row 0 from the copies, once the bank stages had
+  taken most of the rows' lead (signoff-08: +3.9 ps). The ECO stage read them on the tile's views 20.5 ps
+  better than flat timing (+10.9 ps). With the late threshold swaps' margin at 25 ps (13feeb3), the ECO
+  stage's database gives +8.3 ps setup at SS and +8.5 ps hold at FF in flat mode func (runs/top-clock-05);
+  that database is the one in the build, and its top sign-off run has not been run, so the block's figures
+  above are those of 9063801's database, and the pending row stays until a recorded run on 13feeb3's.
 - Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger and
   timing-driven placement's buffering adds 8.7% of area that the timing needs. Three attempts at placement
   and the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power
@@ -143,8 +144,8 @@ Open:
   `signoff run --release` passed again (SIGNOFF PASS, 28 checks, runs/top-clock-04); the top's was not
   run again. In that clone sign-off found no lock to compare (`N/A lock`); `signoff lock`
   in the working tree passed on the same limits files.
-- CI (`.ci/run`) passed in a clean clone of 45b9ebb with an empty HOME, 9 steps (runs/top-clock-04);
-  the commits after it change records only.
+- CI (`.ci/run`) passed in a clean clone of 9bf4c1b with an empty HOME, 9 steps (runs/top-clock-05); the
+  commits after it change records, and the ECO stage's late swap margin, which CI does not run.
 
 ## Building and testing
 
