@@ -768,3 +768,14 @@ first column.
      - 0
      -
      - 3,524
+   * - top-clock-05, late swaps at 25 ps
+     - mlse_top
+     - 13feeb3
+     - ECO stage again with the late swaps' margin at 25 ps, GDS; flat sessions by hand: func +8.3 ps setup at SS, +8.5 hold at FF, shift +2.9 hold; no sign-off run yet
+     - +18.8
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     -

@@ -194,9 +194,21 @@ run by hand, two side by side::
     func SS: tile_to_top 146.9 failing 0
     func FF: hold_wns_ps 8.5, hold_failing_endpoints 0
 
-The bank copies' path into g_tile[0] is no longer the worst. Not run on this database: the top's sign-off
-run; the clock report and mode shift's flat sessions were started at the end of the session (below, if
-they ended in it).
+The bank copies' path into g_tile[0] is no longer the worst. Mode shift's two sessions, then, side by side
+with the clock report::
+
+    shift SS: setup_wns_ps 4592.8, setup_failing_endpoints 0
+    shift FF: hold_wns_ps 2.9, hold_failing_endpoints 0
+
+Each of the four sessions ran to its ``end`` line with no FAIL line. They ran by hand with the make
+target's settings but without its exit-code files, so ``scripts/sta_results.tcl`` could not judge them (it
+failed all four, "stopped before its end (exit code )"), and ``make flat-timing`` itself has not run on
+this database. The clock report's SS session on it (``make clock-report``)::
+
+    boundary_window_ps 44.5 mean 714.3 earliest -31.0 latest 30.3
+
+The late swaps touch no clock cell, so the window is that of 9063801's database. Not run on this
+database: the top's sign-off run.
 
 CI (``.ci/run``) passed in a clean clone of 9bf4c1b with an empty HOME: ``ci: 9 passed, 0 failed``
 (model tests, vectors, tile flow 706 s, check cases, top synthesis, both early sign-off runs, sign-off's
