@@ -122,8 +122,8 @@ Open:
   taken most of the rows' lead (signoff-08: +3.9 ps). The ECO stage read them on the tile's views 20.5 ps
   better than flat timing (+10.9 ps). With the late threshold swaps' margin at 25 ps (13feeb3), the ECO
   stage's database gives +8.3 ps setup at SS and +8.5 ps hold at FF in mode func, and +4,592.8 ps setup
-  and +2.9 ps hold in mode shift, 0 failing endpoints, with the clock report's window at SS unchanged
-  (-31.0 to +30.3 ps) (runs/top-clock-05). The four flat sessions ran by hand with `make flat-timing`'s
+  and +2.9 ps hold in mode shift, 0 failing endpoints, and `make clock-report` passes on it unchanged
+  (-31.0 to +30.3 ps at SS, -31.0 to +31.7 ps at FF) (runs/top-clock-05). The four flat sessions ran by hand with `make flat-timing`'s
   settings, each to its end with no FAIL line, but without the make target's judge, so the pending row
   is gone while `make flat-timing` itself and the top's sign-off run on this database, which is the one in
   the build, are still to run. The table's top figures are those of 9063801's database.
