@@ -145,7 +145,9 @@ top ``flow/eco/reroute.tcl``):
    locked, the gaps get fill without decaps, the wires of every net whose pins changed or moved are removed,
    and the global and detailed routers route those nets. Where the detailed router stops on a pin with no
    access point (DRT-1231), that pin's net loses its wires and it runs again, up to four times. The round
-   ends with a new extraction and a second pass of swaps on it, the clock cells' first. The SPEF goes into
+   ends with a new extraction and a second pass of swaps on it, the clock cells' first. The second pass
+   of data swaps takes every path under 25 ps at SS, not 3 ps, since flat timing read the bank copies' paths
+   into g_tile[0] 20.5 ps worse than the stage does on the tile's views (runs/top-clock-05). The SPEF goes into
    both corners: read without ``-corner``, it annotated the slow corner only, and until runs/top-clock-05
    the top's ECO stage repaired hold at FF without the routed wires (the tile's still does; see the README).
 

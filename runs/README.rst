@@ -779,3 +779,14 @@ first column.
      - 0
      -
      -
+   * - top-clock-05, probe
+     - mlse_top
+     - 3e185e5 (experiment folder)
+     - the boundary window read in the ECO stage's way on signoff-08's ECO database: clock-cell swaps alone stop at 52.1 ps, with three stages ahead of each bank root 44.1 ps; decided the bank stages
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -9,8 +9,8 @@ swapped in at each lane's window boundary.
 
 ![Routed top level](doc/images/mlse_top.png)
 
-The picture is the routed top level with its 12 routed tiles (run top-route-05, the database that
-signoff-07 read), metals M2 to M6 only, drawn from the final GDS by `scripts/gds_picture.py`: the spine
+The picture is the routed top level with its 12 routed tiles (run top-clock-05, the ECO database of
+13feeb3's flow, which is in the build), metals M2 to M6 only, drawn from the final GDS by `scripts/gds_picture.py`: the spine
 with the port registers, configuration logic and clock root on the west, the 4 x 3 array of tiles with the
 bank bus copies in the row channels below them, and the decision port registers in the east strip.
 [doc/images/mlse_tile.png](doc/images/mlse_tile.png) is the routed tile alone (run tile-route-05).
@@ -133,7 +133,9 @@ Open:
   recovery, 0.14 points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%.
 - The tile's utilization stands in signoff/pending as a project row (`project:`) with its figure; no
   sign-off row is pending.
-- Found and not mended (runs/top-clock-05): the tile's ECO stage reads its SPEF without `-corner`, so
+- Found and not mended (runs/top-clock-05): why the tile's views read the bank copies' path into g_tile[0]
+  20.5 ps better than flat timing, against 6.0 ps on signoff-08's worst top-to-tile path, is not known; the
+  ECO stage's 25 ps swap margin covers the gap and does not explain it. The tile's ECO stage reads its SPEF without `-corner`, so
   only the slow corner gets the routed wires and its hold swaps at FF were judged without them; sign-off
   reads the tile right (hold +6.3 ps), but the mend reruns the tile's signed-off ECO stage. The ECO
   stage's set of the top's boundary registers (690) is larger than the clock report's (282), since the top
