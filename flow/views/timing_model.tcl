@@ -8,7 +8,20 @@
 # driving cell), twice: without derates, where it must give the model's own value to 0.05 ps, and with the
 # session's derates, whose margins go into the file. Inputs that reach no register keep no check arc.
 #
-# It changes the session's input delays and derates, so it comes last. clock_port names the clock and its port.
+# The arcs are tables on the data pin's transition. write_timing_model measures with ideal inputs and writes
+# scalar checks, but the top drives the tile's pins with 20 to 110 ps of slew at SS, and a slow edge makes the
+# first cell behind a pin slower: on the bank bus into g_tile[0] the tile's hold buffer took 42.9 ps in flat
+# timing and 21.0 ps in the model's measure, and the top read that path 19.5 ps better through the model than
+# flat timing did (runs/top-views-01). So each derated margin is measured again at every transition of
+# timing_model_transitions, with that set_input_transition on every input, and written as a table on
+# constrained_pin_transition; its first point, at 0 ps, is the scalar margin as before. The clock pin stays
+# ideal: the top's clock edge at a tile pin is 20 to 30 ps, which puts the tile's registers about 3 ps later.
+#
+# It changes the session's input delays, transitions and derates, so it comes last. clock_port names the clock
+# and its port.
+
+# the data pin transitions (ps) of the check tables; the first must be 0, the last covers the slew limit
+set timing_model_transitions {0 40 80 160 320}
 
 proc timing_model_fail {message} {
     error "timing model: $message"
@@ -92,6 +105,8 @@ proc write_derated_timing_model {library_name file clock_port} {
     set lines [split [read $handle] "\n"]
     close $handle
     set checks [timing_model_checks $lines $clock_port]
+    set transitions $::timing_model_transitions
+    if {[lindex $transitions 0] != 0} { timing_model_fail "the first transition of the check tables is not 0" }
 
     set inputs {}
     foreach port [all_inputs] {
@@ -99,7 +114,14 @@ proc write_derated_timing_model {library_name file clock_port} {
     }
     unset_input_delay $inputs
     set_input_delay 0 -clock [get_clocks $clock_port] $inputs
-    set derated [timing_model_margins $inputs]
+    # derated margins at each transition, {transition margins}
+    set tables {}
+    foreach transition $transitions {
+        set_input_transition $transition $inputs
+        lappend tables $transition [timing_model_margins $inputs]
+    }
+    set_input_transition 0 $inputs
+    set derated [dict get $tables 0]
     unset_timing_derate
     set plain [timing_model_margins $inputs]
 
@@ -123,33 +145,49 @@ proc write_derated_timing_model {library_name file clock_port} {
         }
     }
 
-    # derated margins into the file
+    # derated margins into the file, as tables on the data pin's transition
     set changed 0
     set largest 0.0
+    set steepest 0.0
     dict for {pin roles} $checks {
         dict for {role edges} $roles {
             dict for {edge record} $edges {
                 lassign $record index arc
-                if {![dict exists $derated $pin $role $edge] || [dict get $derated $pin $role $edge] eq ""} {
-                    timing_model_fail "pin $pin $role $edge: no timed path with derates"
+                set values {}
+                foreach {transition margins} $tables {
+                    if {![dict exists $margins $pin $role $edge] || [dict get $margins $pin $role $edge] eq ""} {
+                        timing_model_fail "pin $pin $role $edge: no timed path with derates at $transition ps"
+                    }
+                    lappend values [dict get $margins $pin $role $edge]
                 }
-                set margin [dict get $derated $pin $role $edge]
+                set margin [lindex $values 0]
                 # Derates only lengthen late and shorten early paths, so no margin may shrink.
                 if {$margin < $arc - 0.05} {
                     timing_model_fail [format "pin %s %s %s: derated margin %.2f below the model's %.2f" $pin $role $edge $margin $arc]
                 }
                 set largest [expr {max($largest, $margin - $arc)}]
+                set steepest [expr {max($steepest, abs([lindex $values 1] - $margin))}]
+                set head [lindex $lines [expr {$index - 1}]]
+                if {![regsub {_constraint\(scalar\)} $head {_constraint(check_transition)} head]} {
+                    timing_model_fail "pin $pin $role $edge: no scalar constraint line above its values"
+                }
+                lset lines [expr {$index - 1}] $head
                 set line [lindex $lines $index]
-                regsub {values\("[^"]+"\)} $line [format {values("%.5f")} $margin] line
+                regsub {values\("[^"]+"\)} $line "values(\"[join [lmap value $values { format %.5f $value }] {, }]\")" line
                 lset lines $index $line
                 incr changed
             }
         }
     }
+    set template [lsearch -regexp $lines {^\s*lu_table_template\(}]
+    if {$template < 0} { timing_model_fail "no lu_table_template in the model" }
+    set lines [linsert $lines $template "  lu_table_template(check_transition) \{" \
+        "    variable_1 : constrained_pin_transition;" \
+        "    index_1(\"[join [lmap transition $transitions { format %.5f $transition }] {, }]\");" "  \}"]
     set handle [open $file w]
     puts -nonewline $handle [join $lines "\n"]
     close $handle
-    puts [format "timing model: %s, %d check arcs derated (largest change %+.1f ps), %d compared underated (largest difference %.3f ps)" \
-        $file $changed $largest $compared $worst]
+    puts [format "timing model: %s, %d check arcs derated (largest change %+.1f ps) as tables on %s ps of input transition (largest change from the first point to the second %.1f ps), %d compared underated (largest difference %.3f ps)" \
+        $file $changed $largest [join $transitions /] $steepest $compared $worst]
     return $changed
 }
