@@ -293,10 +293,11 @@ if {$route_round} {
     # (runs/signoff-08) and could undo the boundary window.
     record_figure late_window_swaps [clock_window_swaps]
     report_clock_window late_
-    # The late swaps take every path under 25 ps at SS, since flat timing read the bank copies' paths into
-    # g_tile[0] 20.5 ps worse than this stage does on the tile's views (-9.6 against +10.9 ps; runs/top-clock-05),
-    # once the bank stages had taken most of the rows' lead. They change no wire.
-    record_figure late_setup_swaps [eco_setup_swaps 25 15]
+    # The late swaps take every path under 3 ps at SS, as the first swaps do. On the tile's scalar views they
+    # took every path under 25 ps, since flat timing read the bank copies' paths into g_tile[0] 20.5 ps worse
+    # than this stage did (runs/top-clock-05); the views' check arcs are now tables on the pin's transition,
+    # which read that path 3.2 ps worse than flat timing (runs/top-views-01). They change no wire.
+    record_figure late_setup_swaps [eco_setup_swaps 3 15]
     record_figure late_hold_swaps [eco_hold_swaps 3 12]
 }
 
