@@ -244,10 +244,19 @@ writes the model and then measures each input's setup and hold margin again, as 
 zero on the clock, no driving cell): first without derates, where every arc must equal the model's own value
 within 0.05 ps, which also gives the setup and hold uncertainty that the margins are taken from, and then
 with the constraints' derates, whose margins replace the model's values in the file. At SS the tile's 424
-check arcs grew by up to 25.1 ps (``rst_n`` setup, falling, from 65.4 to 85.4 ps). The check arcs stay
-scalar: they hold for the input slews of the model (none at the pins), and the top's clock stage ends each
-tile's clock path with a repeater under the tile's pin, which keeps the pin's slew near that. The hand-off's
-Liberty of both levels is written the same way (``scripts/handoff/liberty.tcl``).
+check arcs grew by up to 25.1 ps (``rst_n`` setup, falling, from 65.4 to 85.4 ps).
+
+The check arcs are tables on the data pin's transition, at 0, 40, 80, 160 and 320 ps: the derated margins
+are measured again at each point with ``set_input_transition`` on every input. ``write_timing_model``
+measures with ideal inputs and writes scalars, while the top drives the tiles' pins through the row
+channels with 20 to 110 ps of slew at SS, and the first cell behind a pin is slower on a slow edge: the tile's
+hold buffer behind ``bank_data[22]`` took 42.9 ps in flat timing and 21.0 ps in the model's measure, and the
+scalar model read that path into g_tile[0] 19.5 ps better than flat timing (runs/top-views-01). With the
+tables it reads it 3.2 ps worse. The clock pin stays ideal in the model; the top's clock stage ends each
+tile's clock path with a repeater under the tile's pin, and its 20 to 30 ps edge there puts the tile's
+registers about 3 ps later than the ideal edge, so the setup arcs are that much pessimistic and the hold arcs
+that much optimistic. The hand-off's Liberty of both levels is written the same way
+(``scripts/handoff/liberty.tcl``).
 
 A few registers of the top are placed by script before global placement, by their instance names, and fixed
 there. The floorplan stage puts the 12 root gates at mid-height in the spine and each gate's enable register
