@@ -790,3 +790,14 @@ first column.
      -
      -
      -
+   * - top-views-01
+     - mlse_top
+     - 13feeb3 (experiment folder), 62ee2f4
+     - sessions on top-clock-05's database: the tile's scalar check arcs, measured with ideal inputs, read the bank bus into g_tile[0] 19.5 ps better than flat timing (the first buffer's delay on the top's 67 ps edge); table arcs on the pin's transition read it 3.2 ps worse; decided the table views
+     - +8.3
+     - 0
+     -
+     -
+     -
+     -
+     -

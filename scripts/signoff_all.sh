@@ -36,16 +36,23 @@ step() {
     return 1
 }
 
-# A sign-off run passes only on SIGNOFF PASS, since OPEN and PARTIAL also exit 0: its step line says the
-# command ended with 0, and a FAIL line under it says the verdict was another.
+# A sign-off run passes only on SIGNOFF PASS, since OPEN and PARTIAL also exit 0: its one step line gives
+# the exit code and the verdict when either is another.
 signoff_step() {
     local name=$1
     shift
-    step "$name" "$@" || return 1
-    if ! tail -n 1 "$out/$name.log" | grep -q '^SIGNOFF PASS'; then
-        echo "FAIL $name: its verdict is not SIGNOFF PASS: $(tail -n 1 "$out/$name.log")" | tee -a "$summary"
-        return 1
+    local start=$SECONDS rc verdict
+    echo "=== $name"
+    "$@" > "$out/$name.log" 2>&1
+    rc=$?
+    verdict=$(tail -n 1 "$out/$name.log")
+    if [ $rc -eq 0 ] && [[ $verdict == "SIGNOFF PASS"* ]]; then
+        echo "PASS $name ($((SECONDS - start)) s)" | tee -a "$summary"
+        return 0
     fi
+    echo "FAIL $name ($((SECONDS - start)) s): exit $rc, verdict '$verdict', see $out/$name.log" | tee -a "$summary"
+    tail -n 5 "$out/$name.log"
+    return 1
 }
 
 skip() {

@@ -1,0 +1,111 @@
+Top views 01: why the tile's views read the bank bus into g_tile[0] 20 ps better than flat timing
+=================================================================================================
+
+runs/top-clock-05 left one question open: on 9063801's ECO database, flat timing read the bank copies'
+paths into g_tile[0] at -9.6 ps of setup at SS, where the ECO stage, timing the top on the tile's views,
+read the same path at +10.9 ps. The ECO stage's late threshold swaps were given a 25 ps margin (13feeb3),
+which closed flat timing without explaining the gap. This run finds the cause and tries a mend in the
+tile's timing model. Nothing in the build changed: every session below ran in an experiment folder on
+the databases of 13feeb3's build (the tile of signoff-08, the top's ECO database of top-clock-05).
+
+Sessions
+--------
+
+Each session is sta at SS in mode ``func``, with the netlists and SPEF that ``make flat-timing`` writes
+(``build/stachecks/views``) and ``constraints/mlse_top/func.sdc``, reporting the path from
+``u_bank_broadcast.row_data[22]_reg`` into ``g_tile[0].u_tile/u_bank_copy.g_beat[1].beat_data[22]_reg``
+(the worst of the -9.6 ps paths on 9063801's database):
+
+- flat, reduced: g_tile[0] as its netlist with its SPEF read by ``read_spef -reduce -path``, as flat timing
+  reads each copy, and the other eleven tiles as the view; the top's netlist was edited in the experiment
+  folder to name the view's cell for those eleven.
+- flat, full: the same with the SPEF read without ``-reduce``.
+- views: every tile as the slow view of ``build/mlse_tile/views``, as the ECO stage times the top.
+- tile alone: the tile's netlist and SPEF with its SDC less the driving cells, input delay 0 on
+  ``bank_data[22]``, as the timing model measures its margins.
+
+======================== ============= ============================================================
+session                  slack (ps)    what the path holds
+======================== ============= ============================================================
+flat, reduced            +74.6         tile pin 1,153.9 ps, D 1,398.6 ps, clock at the register
+                                       1,538.5 ps, setup 38.3 ps
+flat, full               +74.6         the same to 0.1 ps: ``-reduce`` is not the cause
+views                    +94.1         tile pin 1,153.8 ps, model setup arc 55.3 ps against the clock
+                                       at the tile's pin, 1,330.2 ps
+tile alone               +806.7        pin to D 222.0 ps, clock pin to the register 205.1 ps
+======================== ============= ============================================================
+
+The margin that the model writes, data delay less clock delay plus the setup check, is 222.0 - 205.1 +
+38.3 = 55.2 ps in the tile alone, the model's 55.29 ps. In the flat session the same margin, counted from
+the tile's pin, is 244.8 - 208.3 + 38.3 = 74.8 ps. The 19.6 ps come from two cells::
+
+    flat:        g_tile[0].u_tile/hold23620/A   slew 67.1 ps   hold23620/Y  delay 42.9 ps   (BUFx2_ASAP7_75t_R)
+    tile alone:               hold23620/A       slew  0.4 ps   hold23620/Y  delay 21.0 ps
+    flat:        g_tile[0].u_tile/clkbuf_0_clk/A   slew 48.3 ps   delay 27.7 ps
+    tile alone:               clkbuf_0_clk/A       slew 27.2 ps   delay 24.1 ps
+
+Cause
+-----
+
+The timing model's setup and hold arcs are scalars, and ``write_timing_model`` measures them with ideal
+inputs (input delay 0, no driving cell, 0 ps transition at the port); ``flow/views/timing_model.tcl``
+measures the derated margins the same way. The top drives the tile's pins through the row channels'
+long wires, and a slow edge makes the first cell behind a pin slower: the hold buffer behind
+``bank_data[22]`` takes 22 ps more on the top's 67 ps edge. The model keeps no trace of the pin's
+transition, so every top-to-tile path through it reads better than flat timing by what its first cells
+lose to the edge. The clock pin is the other way round: the top's 20 to 30 ps edge at a tile's ``clk``
+puts the tile's registers about 3 ps later than the ideal edge does, which makes the scalar setup arcs
+pessimistic by that much and the hold arcs optimistic by as much.
+
+The top's edges at the 1,332 input pins of its 12 tiles, in the views session (slew at SS)::
+
+    pins 1332
+    slew 193.899353 {g_tile[8].u_tile/scan_enable}
+    slew 172.365311 {g_tile[7].u_tile/rst_n}
+    slew 109.731102 {g_tile[11].u_tile/bank_data[15]}
+    over 20 ps: 1268
+    over 40 ps: 572
+    over 60 ps: 286
+    over 80 ps: 79
+    over 100 ps: 15
+    over 150 ps: 7
+
+On signoff-08's top the worst top-to-tile path had a 6.0 ps gap; on 9063801's the bank stages had made
+the bank copies' paths into g_tile[0] the worst, and those arrive with the slowest bank bus edges of row 0.
+
+Mend, not yet in the build
+--------------------------
+
+Commit 62ee2f4 (branch ``top-views-01``) writes each check arc as a table on
+``constrained_pin_transition`` at 0, 40, 80, 160 and 320 ps: the derated margins are measured again with
+``set_input_transition`` on every input at each point, and the first point is the scalar margin as before.
+The underated comparison with ``write_timing_model``'s own values still runs at 0 ps. The slow view of the
+same tile database, written in an experiment folder by ``flow/mlse_tile/views.tcl`` of that commit (13 min
+on 2 threads)::
+
+    timing model: /var/cache/exp/views_slew/mlse_tile_slow.lib, 424 check arcs derated (largest change +25.1 ps) as tables on 0/40/80/160/320 ps of input transition (largest change to the next point 15.5 ps), 424 compared underated (largest difference 0.000 ps)
+
+(The message's last words were changed to "from the first point to the second" before the commit.) The
+setup arc of ``bank_data[22]`` is now 55.29, 70.43, 81.77, 97.74 and 119.52 ps (rise). With that view
+in the views session:
+
+=========================================== ================ ================ ==============
+figure                                      scalar view      table view       flat timing
+=========================================== ================ ================ ==============
+``row_data[22]`` to g_tile[0]               +94.1            +71.4            +74.6
+worst setup slack of the top, SS            +18.8            +10.1            +8.3
+=========================================== ================ ================ ==============
+
+The table view reads the path 3.2 ps worse than flat timing, the clock pin's share above, in place of
+19.5 ps better. Flat timing's +8.3 ps is ``make flat-timing`` on this database.
+
+What is left
+------------
+
+- The top has not been rebuilt on the table views. The views are inputs of every top stage from the
+  floorplan on, so the mend reruns the whole top (about 4 hours with the ECO stage), then its sign-off run.
+  Until then main keeps the scalar views and the ECO stage's late swaps keep their 25 ps margin; with the
+  tables that margin can go back to a few picoseconds.
+- The typical and fast views of the branch have not been written; hold at FF through the tables was not
+  compared with flat timing.
+- The clock pin stays ideal in the model (about 3 ps at SS on this path).
