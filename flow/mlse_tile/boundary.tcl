@@ -23,15 +23,20 @@ foreach end [find_timing_paths -from $inputs -to [all_registers -data_pins] -pat
     if {[llength $pin]} { dict set clock_pins [get_full_name $pin] $pin }
 }
 set from_inputs [dict size $clock_pins]
+# A register may be both behind an input and ahead of an output, so the outputs' count is its own.
+set to_outputs {}
 foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
     set start [[[$end path] start_path] pin]
     if {[$start is_top_level_port]} continue
     set pin [get_pins -quiet [get_full_name [$start instance]]/CLK]
-    if {[llength $pin]} { dict set clock_pins [get_full_name $pin] $pin }
+    if {[llength $pin]} {
+        dict set clock_pins [get_full_name $pin] $pin
+        dict set to_outputs [get_full_name $pin] 1
+    }
 }
-puts "boundary: [dict size $clock_pins] registers, $from_inputs behind the inputs"
-if {$from_inputs == 0 || [dict size $clock_pins] == $from_inputs} {
-    error "boundary: the registers behind the inputs ($from_inputs) or ahead of the outputs were not found"
+puts "boundary: [dict size $clock_pins] registers, $from_inputs behind the inputs, [dict size $to_outputs] ahead of the outputs"
+if {$from_inputs == 0 || [dict size $to_outputs] == 0} {
+    error "boundary: the registers behind the inputs ($from_inputs) or ahead of the outputs ([dict size $to_outputs]) were not found"
 }
 
 set latencies [dict get [::clock_arrival::latencies] clk]
