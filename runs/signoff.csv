@@ -24,7 +24,7 @@ mlse_top,hold_slack_ns,0.010098
 mlse_top,max_delays_ns,10.835
 mlse_top,period_ns,0.889
 mlse_top,power_mw,436.893
-mlse_top,setup_slack_ns,0.007759
+mlse_top,setup_slack_ns,0.018774
 mlse_top,synth_cells,10615
 mlse_top,timed_endpoints,14370
 mlse_top,wire_length_um,448153
