@@ -6,11 +6,11 @@ these blocks, each with the equalizer abutting on the west, the FEC deinterleave
 configuration host on the south. These notes give what the team placing the blocks needs: the outline, the
 pins, the clock and its insertion delay, the port budgets, reset, scan and supplies.
 
-Both levels pass sign-off with the release bars: ``signoff run --release`` ended in SIGNOFF PASS on the
-tile (run tile-rel-01) and on the top (run top-rel-01), both recorded in runs/signoff-07, on the databases
-of tile-route-05 and top-route-05; doc/release.rst gives release 1.0 and its open items. One
-``make signoff`` from a clean checkout rebuilt both databases with the same figures (runs/signoff-08), and
-the clock figures below come from its clock report. The positions come from the routed top of
+The block delivered is the tile of tile-route-05, rebuilt with the same figures by one ``make signoff``
+from a clean checkout (runs/signoff-08), and the top whose ECO stage balanced the clock window on the
+boundary registers (runs/top-clock-05, flow of 13feeb3). Its sign-off runs, own checks and hand-off are
+in runs/signoff-09, and the clock and timing figures below come from there; doc/release.rst gives the
+release, its verdicts and its open items. The positions come from the routed top of
 top-route-01 and were compared with the pins stage of top-route-05, which gives the same spans on every
 edge. ``make handoff`` writes the top's own views (LEF, Liberty, netlists, SPEF, SDC).
 
@@ -95,20 +95,21 @@ lane has been idle for 16 cycles and no commit is in progress, which changes no 
 
 The DSP should treat the block as one clock sink whose insertion delay is the mean arrival at the top's own
 registers, since every port budget below counts from that mean. At SS, for example, the equalizer's sample
-registers must see their clock edge when it reaches the block's registers on average, that is 718.1 ps
-after it reaches ``clk`` (signoff-08).
+registers must see their clock edge when it reaches the block's registers on average, that is 724.2 ps
+after it reaches ``clk`` (signoff-09).
 
 =========== ================================ ============================== ==============
 corner      top's registers from ``clk``     tile registers at the          tile alone,
             (ps): mean, earliest to latest   boundary, from ``clk`` (ps)    view (ps)
 =========== ================================ ============================== ==============
-SS          718.1, 515.9 to 779.6            705.6, 652.4 to 747.7          245.74
-TT          not measured                     not measured                   188.00
-FF          431.5, 301.1 to 470.3            454.7, 429.5 to 480.5          155.11
+SS          724.2, 515.9 to 776.4            714.2, 683.3 to 744.6          245.74
+TT          port registers' mean 540.6       not measured                   188.00
+FF          434.5, 301.1 to 466.7            458.0, 429.5 to 489.5          155.11
 =========== ================================ ============================== ==============
 
-The SS and FF figures of the top come from ``make clock-report`` in run signoff-08 (flat timing of the
-``11_eco`` databases of top-route-05 and tile-route-05 as rebuilt there, mode ``func``). The top's earliest registers are
+The SS and FF figures of the top come from ``make clock-report`` in run signoff-09 (flat timing of the
+``11_eco`` databases of top-clock-05 and tile-route-05, mode ``func``); at TT only sign-off's clocks check
+gives a figure, the mean arrival at the 595 port registers. The top's earliest registers are
 the enable registers on the early tap, about 220 ps before the spine's mean by design. The tile registers
 are those at both ends of the boundary paths. The views' figure is the tile's mean register insertion from
 its own ``clk`` pin, written with the views from the tile's ``11_eco`` database. The same clock report
@@ -117,13 +118,12 @@ the views leave out.
 
 Clock results that an integrator will see in the block's timing:
 
-* the port registers lie within the 44.5 ps window of the top's mean at SS and FF (sign-off's clocks
-  check, signoff-07),
-* the boundary registers lie from -61.7 to +58.3 ps of their common mean at SS and from -66.6 to +26.3 ps
-  at FF, against a window of 44.5 ps: the bank bus copies lead the spine by about 60 ps by design, the row
-  reset register of row 2 is the latest, and the tiles' boundary registers alone span 95.3 ps at SS
-  (signoff-08, open),
-* the root gates meet their gating checks, +195.2 ps of setup at SS at the worst gate (signoff-08).
+* the port registers lie within 30.2 ps of their mean at SS, 23.9 ps at TT and 29.1 ps at FF, against the
+  44.5 ps window (sign-off's clocks check, signoff-09),
+* the boundary registers, the top's and the tiles' at both ends of every path between them, lie from
+  -31.0 to +30.3 ps of their common mean at SS and from -31.0 to +31.7 ps at FF, against 44.5 ps
+  (signoff-09),
+* the root gates meet their gating checks, +195.2 ps of setup at SS at the worst gate (signoff-09).
 
 Port budgets
 ------------
@@ -154,9 +154,9 @@ them there. Their hold is timed. A neighbour therefore launches samples and pack
 arrival (a minimum delay of 0 ps) and no later than the maximum above, and its capture of decisions and
 responses, wire and setup included, may take at most the output delay above.
 
-The top meets these budgets in sign-off (top-rel-01, signoff-07), with setup +3.9 ps at SS and hold +7.7 ps
-at FF at worst over the whole top. Flat timing of the whole block passes in both modes (signoff-08); that
-of the earlier top (signoff-06) read the row reset into the nearest tile 1.5 ps short of hold at FF.
+The top meets these budgets in sign-off (signoff-09), with setup +18.8 ps at SS and hold +10.1 ps at FF at
+worst over the whole top. Flat timing of the whole block passes in both modes (signoff-09: setup +8.3 ps at
+SS and hold +8.5 ps at FF in mode ``func``, hold +2.9 ps at FF in mode ``shift``).
 
 Reset
 -----
@@ -228,14 +228,14 @@ and those shapes belongs to the DSP's own budget.
 ======= ============ ============ ==================================================
 rail    top (2%)     tile (1%)    run
 ======= ============ ============ ==================================================
-VDD     1.26%        0.39%        signoff-06 (top, at g_tile[9]) and signoff-05
+VDD     1.26%        0.39%        signoff-09 (top, at g_tile[9]) and signoff-05
                                   (tile), on the final databases
 VSS     1.54%        0.40%        as above (top, at g_tile[8])
 ======= ============ ============ ==================================================
 
 On the testbench's workload at TT the block draws 475.1 mW, and at idle, with every valid low, the
-configuration quiet and the clock running, 6.069 mW, 1.28% of full load (``make idle-power``, signoff-08);
-doc/power.rst gives the split. Sign-off's own power figure on the workload is 436.92 mW (signoff-07).
+configuration quiet and the clock running, 6.060 mW, 1.28% of full load (``make idle-power``, signoff-09);
+doc/power.rst gives the split. Sign-off's own power figure on the workload is 436.89 mW (signoff-09).
 
 Routing layers and keep-outs
 ----------------------------
