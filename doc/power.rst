@@ -134,15 +134,16 @@ unparsed_line        lines the summary cannot read, appended to tile 2's     bot
 Results
 -------
 
-``make idle-power`` on the databases of the clean ``make signoff`` run (runs/signoff-08): the tile of
-runs/tile-route-05 rebuilt (75,577 cells, database sha256 bd88c970a1fa, the same bytes as the database that
-signoff-06 read) and the top of runs/top-route-05 rebuilt (25,209 cells, sha256 a097ec024b26), both routed
-with extracted parasitics, RTL and vectors of commit 1f82489. Every cell pin and port of the block was
-annotated from the simulation in both runs (2,989,963 of 2,989,963), and no tile clock rose in the idle
-window (0 of 13,056 tile clock edges; the last one in cycle 8, 392 cycles before the window opens). The
-check passes::
+``make idle-power`` on the release's databases (runs/signoff-09): the tile of runs/tile-route-05 as rebuilt
+by the clean ``make signoff`` run of signoff-08 (75,577 cells, database sha256 bd88c970a1fa) and the top's ECO
+database of runs/top-clock-05 (25,213 cells, sha256 44619341e1f3), both routed with extracted parasitics,
+RTL and vectors of commit 895cc0a. Every cell pin and port of the block was annotated from the simulation in
+both runs (2,989,971 of 2,989,971), and no tile clock rose in the idle window (0 of 13,056 tile clock edges;
+the last one in cycle 8, 392 cycles before the window opens). The check passes::
 
-    idle-power: PASS limit 15% at TT, tiles 3.034 / 457.385 mW = 0.66%, block 6.069 / 475.145 mW = 1.28%
+    idle-power: PASS limit 15% at TT, tiles 3.034 / 457.385 mW = 0.66%, block 6.060 / 475.116 mW = 1.28%
+
+On signoff-08's top (before the ECO stage's clock window) it read 6.069 against 475.145 mW, also 1.28%.
 
 Split by group, in mW (leakage apart from the three dynamic groups):
 
@@ -151,26 +152,26 @@ corner part       run      clock tree sequential combinational leakage total   i
 ====== ========== ======== ========== ========== ============= ======= ======= ===========
 TT     12 tiles   idle     0.000      0.000      0.000         3.034   3.034   0.66%
 TT     12 tiles   workload 55.743     80.309     319.280       2.052   457.385
-TT     top's own  idle     2.289      0.705      0.000         0.042   3.036   17.1%
-TT     top's own  workload 5.654      3.790      8.280         0.035   17.760
-TT     block      idle     2.289      0.705      0.000         3.075   6.069   1.28%
-TT     block      workload 61.397     84.100     327.560       2.088   475.145
+TT     top's own  idle     2.281      0.705      0.000         0.040   3.026   17.07%
+TT     top's own  workload 5.623      3.790      8.283         0.034   17.730
+TT     block      idle     2.281      0.705      0.000         3.073   6.060   1.28%
+TT     block      workload 61.367     84.100     327.563       2.086   475.116
 SS     12 tiles   idle     0.000      0.000      0.000         22.852  22.852  5.84%
 SS     12 tiles   workload 45.183     65.874     264.709       15.698  391.464
-SS     block      idle     1.869      0.580      0.000         23.231  25.680  6.32%
-SS     block      workload 49.818     68.982     271.287       16.018  406.105
+SS     block      idle     1.858      0.580      0.000         23.218  25.656  6.32%
+SS     block      workload 49.780     68.982     271.289       16.008  406.059
 ====== ========== ======== ========== ========== ============= ======= ======= ===========
 
 By threshold flavour, in mW, each total with its leakage in parentheses:
 
-====== ======== ======== =============== ============== =============
-corner part     run      LVT (leakage)   SLVT (leakage) RVT (leakage)
-====== ======== ======== =============== ============== =============
-TT     block    idle     3.999 (1.252)   2.060 (1.816)  0.010 (0.007)
-TT     block    workload 400.351 (0.894) 64.062 (1.188) 10.731 (0.005)
-SS     block    idle     14.429 (12.197) 11.152 (10.938) 0.099 (0.096)
-SS     block    workload 332.877 (8.720) 64.709 (7.224) 8.520 (0.074)
-====== ======== ======== =============== ============== =============
+====== ======== ======== =============== =============== =============
+corner part     run      LVT (leakage)   SLVT (leakage)  RVT (leakage)
+====== ======== ======== =============== =============== =============
+TT     block    idle     3.849 (1.252)   2.039 (1.814)   0.172 (0.007)
+TT     block    workload 400.237 (0.894) 63.886 (1.186)  10.993 (0.005)
+SS     block    idle     14.307 (12.196) 11.122 (10.925) 0.226 (0.097)
+SS     block    workload 332.785 (8.719) 64.549 (7.214)  8.726 (0.074)
+====== ======== ======== =============== =============== =============
 
 At idle the tiles cost only leakage, since no tile clock rises in the window and no tile input changes. The
 top's own idle power is 17% of its own full load, since its spine, port registers and lane stages stay
@@ -178,7 +179,8 @@ clocked; it is 0.64% of the block's full load, and the limit is judged on the bl
 half as high again as under the workload, because the kit's leakage depends on the state of each cell, and
 the idle tiles hold one fixed state. At SS and 100 C leakage grows about sevenfold, and the block's ratio is
 6.32%, still within the limit, which is judged at TT. Sign-off's power check on the workload passes, 3 of 3
-items (runs/signoff-07; the top's recorded figure is 436.92 mW at its own corner).
+items, with 100% of 68,598 pins annotated (runs/signoff-09; the top's recorded figure is 436.89 mW at its
+own corner).
 
 The earlier estimate, on the tile after its clock tree with placement parasitics (commit c0e056f), read
 0.56% for the 12 tiles at TT (2.470 of 438.028 mW).
