@@ -801,3 +801,25 @@ first column.
      -
      -
      -
+   * - signoff-09
+     - mlse_top
+     - 0871b7c (databases of top-clock-05, flow of 13feeb3)
+     - recorded sign-off run SIGNOFF PASS (29 checks, DRC 6,899 s); own checks by make: all pass but cell mix (tile utilization); flat timing judged
+     - +18.8
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     - 3,524
+   * - signoff-09, top-rel-02
+     - mlse_top
+     - 0871b7c
+     - signoff run --release: SIGNOFF PASS, 30 checks, 17 of 17 recorded figures matched; hand-off written at a6e1ea1
+     - +18.8
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     - 3,524

@@ -94,3 +94,50 @@ Cell mix fails on the tile's utilization alone, as before (signoff/pending)::
 
     cell-mix: tile: FAIL tile: utilization 53.13% of the core, above 52%
     cell-mix: top: top_vt SLVT 233 LVT 12724 RVT 12244 slvt_share_pct 0.92 limit_pct 28
+
+Release run
+-----------
+
+``signoff run signoff/mlse_top.toml --release -j 6 --out build/signoff/top-rel-02`` (top-rel-02), 83 min
+(00:14 to 01:38 UTC), against the record just written::
+
+    PASS  electrical   13 of 13 items passed, 143 s
+    PASS  slack        36 of 36 items passed, 144 s
+    PASS  clocks       10 of 10 items passed, 402 s
+    PASS  power        3 of 3 items passed, 475 s
+    PASS  mutants      2 of 2 items passed, 1509 s
+    PASS  drc          3 of 3 items passed, 5002 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_latency_cycles=75 bench_pairs_per_cycle=9.882 synth_cells=10615 die_area_um2=2.8102e+05 core_area_um2=2.7855e+05 cell_area_um2=3523.6 wire_length_um=4.4815e+05 power_mw=436.89 period_ns=0.889 setup_slack_ns=0.018774 hold_slack_ns=0.010098 timed_endpoints=14370 exceptions=10 excepted_endpoints=32 max_delays_ns=10.835
+    SIGNOFF PASS mlse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The tile's release run was not repeated: its database is the one that tile-rel-02 passed (runs/top-clock-04).
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN=top-clock-05`` (17 min on 2 threads) from a clean tree at a6e1ea1. A first
+run, from 0871b7c while two documents were being edited, recorded ``tree dirty`` and was written again::
+
+    handoff: mlse_top mode func, 982 input and 280 output delays, 1262 of them against a reference register, setup 18.8 ps at slow, hold 10.1 ps at fast
+    handoff: mlse_top mode shift, 982 input and 280 output delays, 1262 of them against a reference register, setup 4916.4 ps at slow, hold 11.0 ps at fast
+    handoff: commit a6e1ea1cc11b675f01d403220f5bd3dcc1c4b5c3, tree clean, run top-clock-05
+    handoff: 23 files in build/handoff/manifest.txt
+
+The manifest's sources: tile database sha256 bd88c970a1fa..., GDS da3b4e4c1561...; top database
+44619341e1f3..., GDS c9ba320dc71c...
+
+``make handoff-check`` ran in two parts, since the agreement step's flat sessions could not share memory
+with the release run and an experiment then running. The first, ``HANDOFF_STEPS="manifest lef top_flow gds
+liberty timing"``, 28 min::
+
+    handoff-check: PASS (manifest lef top_flow gds liberty timing)
+
+Its timing step, the top's lines at SS (the views' timing of the same netlist and SPEF as the database's)::
+
+    handoff-check: timing mlse_top func slow: setup_wns_ps 18.8
+    handoff-check: timing mlse_top func slow: top_to_tile 18.8 from u_reset_control.g_row[0].row_rst_n_reg/QN to g_tile[3].u_tile/rst_n
+    handoff-check: timing mlse_top func slow: tile_to_top 146.5 from g_tile[0].u_tile/decision_data[3] to g_tile[0].u_decision_port.pin_data[3]_reg/D
+    handoff-check: timing mlse_top func fast: hold_wns_ps 10.1
+    handoff-check: timing mlse_top shift slow: setup_wns_ps 4916.4
+    handoff-check: timing mlse_top shift fast: hold_wns_ps 11.0
