@@ -147,7 +147,9 @@ top ``flow/eco/reroute.tcl``):
    access point (DRT-1231), that pin's net loses its wires and it runs again, up to four times. The round
    ends with a new extraction and a second pass of swaps on it, the clock cells' first. The second pass
    of data swaps takes every path under 25 ps at SS, not 3 ps, since flat timing read the bank copies' paths
-   into g_tile[0] 20.5 ps worse than the stage does on the tile's views (runs/top-clock-05). The SPEF goes into
+   into g_tile[0] 20.5 ps worse than the stage does on the tile's views (runs/top-clock-05): the views'
+   check arcs are scalars measured with ideal inputs, and the tile's first buffer behind a pin is slower on
+   the top's slow edge (runs/top-views-01, whose table arcs are not yet in the flow). The SPEF goes into
    both corners: read without ``-corner``, it annotated the slow corner only, and until runs/top-clock-05
    the top's ECO stage repaired hold at FF without the routed wires (the tile's still does; see the README).
 

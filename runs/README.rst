@@ -823,3 +823,14 @@ first column.
      - 0
      -
      - 3,524
+   * - top-views-01, top on table views
+     - mlse_top
+     - 6386254 (branch top-views-01)
+     - tile views with table check arcs, top from the floorplan, ECO stage, GDS; ECO -21.6 ps on the row reset into g_tile[3], 843 router markers in the round; flat timing -18.2 ps on 76 endpoints (failed)
+     - -21.6
+     - -21.6
+     - +9.7
+     - 0
+     - 843
+     -
+     -

@@ -141,3 +141,21 @@ Its timing step, the top's lines at SS (the views' timing of the same netlist an
     handoff-check: timing mlse_top func fast: hold_wns_ps 10.1
     handoff-check: timing mlse_top shift slow: setup_wns_ps 4916.4
     handoff-check: timing mlse_top shift fast: hold_wns_ps 11.0
+
+CI
+--
+
+``.ci/run`` in a clean clone of 5a83413, with ``HOME`` set to an empty folder::
+
+    pass model_tests (15 s)
+    pass vectors_current (8 s)
+    pass tile_flow (503 s)
+    pass check_cases (19 s)
+    pass top_synth (9 s)
+    pass early_tile (39 s)
+    pass early_top (21 s)
+    pass signoff_function (403 s)
+    pass tile_coverage (62 s)
+    ci: 9 passed, 0 failed
+
+614 s in all.

@@ -109,3 +109,41 @@ What is left
 - The typical and fast views of the branch have not been written; hold at FF through the tables was not
   compared with flat timing.
 - The clock pin stays ideal in the model (about 3 ps at SS on this path).
+
+The top rebuilt on the table views (failed)
+-------------------------------------------
+
+On branch ``top-views-01`` (62ee2f4 with the late swaps' margin back at 3 ps, 6386254), in a worktree with a
+build folder of its own that started from a copy of the tile's build: ``make tile-views THREADS=4`` (930 s;
+every view's arcs as tables, 424 a corner, each compared equal to the model's own value underated), then
+``make gds LEVEL=mlse_top THREADS=8``, every top stage from the floorplan on (10,726 s with the views).
+
+======================================= ============================ ===========================
+figure                                  release top (scalar views)   branch top (table views)
+======================================= ============================ ===========================
+final stage, setup at SS                -121.7 ps, 12 endpoints      -125.8 ps, 8 endpoints
+ECO stage, setup at SS                  +18.8 ps                     -21.6 ps, 1 endpoint
+ECO stage, hold at FF                   +10.1 ps                     +9.7 ps
+ECO round's router markers              0                            843
+ECO stage, pins over the slew limit     0                            1
+flat timing, func, setup at SS          +8.3 ps                      -18.2 ps, 76 endpoints
+======================================= ============================ ===========================
+
+The ECO stage's worst path and flat timing's are the same, the row reset of row 0 into g_tile[3], at the far
+end of the row from the reset register::
+
+    ECO stage:    u_reset_control.g_row[0].row_rst_n_reg to g_tile[3].u_tile/rst_n, library setup time -100.6, slack -21.6 (VIOLATED)
+    flat timing:  worst_path -18.2 from top u_reset_control.g_row[0].row_rst_n_reg/QN to g_tile[3].u_tile g_tile[3].u_tile/u_bank_copy.cross_terms[10]_reg/D
+                  FAIL timing: setup slack -18.2 ps at SS in mode func, 76 endpoints failing
+
+So the table views read this path 3.4 ps worse than flat timing, where the scalar views read the release
+top's same path 5.6 ps better (+18.8 against +13.2, hand-off check of signoff-09). The rebuilt top is not
+the release top: placement put the row reset's wire through five repeaters (``wire711`` to ``wire706``,
+355 ps from the register's output to the tile's pin), and the ECO stage's swaps found no cell left to
+swap on it (``late_setup_swaps 0``) and split one wire. Its round's detailed route stopped at 843
+markers, metal spacing on M1 and M2 between the supply rails and new cells beside the port registers'
+delay stages and the bank stages near ``clk`` (x about 10 to 18 um), the class that runs/tile-eco-01 met
+in the tile's round; the release top's round ended with 0. Neither is caused by the views as such, but
+the branch is not mergeable as built. Next: the row reset's path into the column-3 tiles (a register copy
+nearer the far tiles, or the ECO stage's splits on that wire), and the round's legalisation beside the
+spine's clock stages, then the top again on the table views.
