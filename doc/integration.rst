@@ -295,8 +295,8 @@ boundary paths through the tile's Liberty against flat timing of the same netlis
 (17.8 ps), setup at SS and hold at FF. ``make handoff-check-bad`` puts a truncated Liberty file in a copy of
 the hand-off, and the check must fail it.
 
-The release's hand-off was written from the databases of signoff-08, and ``make handoff-check`` passed
-every step on it, the agreement within 6.6 ps on every boundary class (runs/signoff-08).
+The release's hand-off was written from its databases at a6e1ea1, and ``make handoff-check`` passed every
+step on it, the agreement within 12.4 ps on every boundary class (runs/signoff-09).
 
 What was not checked
 --------------------

@@ -9,13 +9,16 @@ to rebuild them, and the items that are still open.
 Commit and runs
 ---------------
 
-The release's figures come from the databases of runs tile-route-05 (the tile, flow of 42e8c99) and
-top-route-05 (the top, flow of 54f45ea, on the tile's views with derated check arcs), and from the sign-off
-and hand-off runs recorded in runs/signoff-07 and runs/signoff-08. The flow files it builds with are those
-of 1f82489. One ``make signoff THREADS=8 SIGNOFF_RECORD=1`` in a clean clone of 1f82489, from an empty
-build folder (runs/signoff-08), built both levels again with every stage's figures equal to those runs',
-wrote the hand-off from them, and ran the project's own checks; runs/signoff-08 gives the checksums of the
-layouts it built.
+The release's databases are the tile of run tile-route-05 (flow of 42e8c99), as rebuilt to the same bytes
+by one ``make signoff THREADS=8 SIGNOFF_RECORD=1`` in a clean clone of 1f82489 (runs/signoff-08, database
+sha256 bd88c970a1fa), and the top's ECO database of run top-clock-05 (sha256 44619341e1f3), whose stages up
+to the final one are those of signoff-08 and whose ECO stage is that of 13feeb3: it balances the clock
+window on the boundary registers on the routed parasitics. The flow files it builds with are those of
+13feeb3. A clean ``make signoff`` has run for 1f82489 (signoff-08), not for 13feeb3, whose ECO stage ran on
+signoff-08's routed top in the build. runs/signoff-09 gives the sign-off, release and hand-off runs on these
+databases; the commits between 13feeb3 and the hand-off's a6e1ea1 change records, documents,
+signoff/pending (its flat timing row removed once flat timing passed), ``scripts/signoff_all.sh`` and
+``boundary.tcl``'s stop condition (its figures unchanged to the byte), none of them an input of a stage.
 
 Sign-off verdict
 ----------------
@@ -24,27 +27,26 @@ Sign-off verdict
 applies the release bars and compares its figures with the record in runs/signoff.csv, which a run with
 ``--record`` writes; the two cannot be one run, so each level has a recorded run and a release run.
 
-* ``mlse_tile``: ``signoff run signoff/mlse_tile.toml --release`` (tile-rel-01), against the record of
-  signoff-05: SIGNOFF PASS, 28 checks; setup +3.3 ps, hold +6.3 ps; 16 recorded figures matched.
-* ``mlse_top``: ``signoff run signoff/mlse_top.toml --release`` (top-rel-01), against the record of top-08,
-  a run of every check but DRC: SIGNOFF PASS, 30 checks; setup +3.9 ps, hold +7.7 ps, DRC in 4,390 s;
-  17 recorded figures matched.
+* ``mlse_tile``: ``signoff run signoff/mlse_tile.toml --release`` against the record of signoff-05:
+  SIGNOFF PASS, 28 checks, setup +3.3 ps, hold +6.3 ps (tile-rel-01, runs/signoff-07); and again on the
+  rebuilt database of signoff-08, SIGNOFF PASS, 28 checks (tile-rel-02, runs/top-clock-04).
+* ``mlse_top``: ``signoff run signoff/mlse_top.toml --record -j 6`` on the release's database: SIGNOFF
+  PASS, 29 checks, setup +18.8 ps, hold +10.1 ps, DRC in 6,899 s (runs/signoff-09). Then
+  ``signoff run signoff/mlse_top.toml --release -j 6`` (top-rel-02), against that record: SIGNOFF PASS,
+  30 checks, 17 of 17 recorded figures matched, DRC in 5,002 s (runs/signoff-09).
 
-* Both levels again in one ``make signoff`` from a clean checkout of 1f82489 with ``--record``
-  (runs/signoff-08): SIGNOFF PASS on the tile (26 checks) and the top (28 checks, DRC in 9,393 s), with
-  the recorded figures unchanged. On these databases the tile's release run passed again (tile-rel-02,
-  SIGNOFF PASS, 28 checks, runs/top-clock-04); the top's was not repeated.
-
-Both levels are signed off.
+Both levels are signed off by the ``signoff`` command; the block is not signed off as a whole while the
+tile's utilization stays open (below).
 
 The project's own checks
 ------------------------
 
-On the databases of signoff-08 (doc/checks.rst): flat timing passes in both modes (setup +3.9 ps at SS and
-hold +7.7 ps at FF in mode func, +4,564.4 and +4.1 ps in mode shift), and scan flush, the four-state reset
-run, the workload figures, loop slack and the hand-off check pass. The clock report's window on the
-boundary registers (-61.7 to +58.3 ps at SS against 44.5 ps) and the tile's utilization (53.13% against
-52%) are missed; each stands in signoff/pending as a project row.
+On the release's databases (runs/signoff-09, doc/checks.rst): flat timing passes in both modes (setup +8.3 ps
+at SS and hold +8.5 ps at FF in mode func, +4,592.8 and +2.9 ps in mode shift), and the clock report's
+window on the boundary registers (-31.0 to +30.3 ps of their mean at SS, -31.0 to +31.7 ps at FF, against
+44.5 ps), the root gates' checks, scan flush, the four-state reset run, the workload figures, loop slack
+and idle power (1.28%) pass. Cell mix fails on the tile's utilization alone (53.13% against 52%), which
+stands in signoff/pending as a project row.
 
 Hand-off views
 --------------
@@ -80,24 +82,27 @@ Liberty, which must agree within 2% of the period on setup at SS and hold at FF.
 committed. To rebuild them, build both levels (``make signoff`` or the stage targets in the README) and run
 the two targets.
 
-The release's views were written by ``make handoff HANDOFF_RUN=signoff-08`` from the databases of the clean
-run (manifest: commit 1f82489, tree clean, 23 files). Every Liberty's check arcs were derated, and each arc
-compared equal to the model's own value underated (424 a corner for the tile, 1,925 for the top).
-``make handoff-check`` passed every step on them: each view read back, and the top timed on the tile's
-Liberty agrees with flat timing within 6.6 ps on every boundary class (top-to-tile setup +6.0 ps at SS,
-tile-to-top -0.5, hold -2.3 and +6.6 at FF), against 17.8 ps allowed, where signoff-06's views, without
-derates in their check arcs, read +26.3 ps (runs/signoff-08).
+The release's views were written by ``make handoff HANDOFF_RUN=top-clock-05`` from the release's databases
+(manifest: commit a6e1ea1, tree clean, 23 files; the top's timing in it: func setup +18.8 ps at SS and hold
++10.1 ps at FF, shift +4,916.4 and +11.0 ps). ``make handoff-check`` passed every step on them: each view
+read back, and the top timed on the tile's Liberty agrees with flat timing within 12.4 ps on every boundary class
+(top-to-tile setup +5.6 ps at SS, tile-to-top -0.4, hold -12.4 and +6.6 at FF), against 17.8 ps allowed
+(runs/signoff-09).
 
 Open items
 ----------
 
-The rows of signoff/pending, each with its figure and what limits it:
+The row of signoff/pending, with its figure and what limits it:
 
-- the clock report's window on the boundary registers: -61.7 to +58.3 ps of their mean at SS and -66.6 to
-  +26.3 ps at FF, against 44.5 ps. At SS the early end is the bank copies, which the clock stage leads by
-  60 ps by design, the late end the row reset register of row 2, and the tiles' boundary registers alone
-  span 95.3 ps against the 89 ps that the window allows;
 - the tile's utilization, 53.13% against 52%: the delay-mapped netlist and the placement's timing buffers,
   which three attempts could not remove without losing timing (runs/tile-util-01).
 
-CI passed in a clean clone of 1f82489 (runs/signoff-08).
+Known and not in this release:
+
+- The tile's timing views hold scalar check arcs, measured with ideal inputs, and read the top's slow edges
+  at the tile pins too well: the bank bus into g_tile[0] 19.5 ps better than flat timing (runs/top-views-01).
+  The release's top was closed with a 25 ps margin on its late swaps and passes flat timing; the
+  hand-off's Liberty of both levels has the same scalar arcs, so a user of the top's Liberty should allow
+  for the slew at its inputs. Tables on the pin's transition are on branch ``top-views-01``.
+
+CI passed in a clean clone of 5a83413 with an empty HOME (runs/signoff-09).

@@ -159,3 +159,13 @@ CI
     ci: 9 passed, 0 failed
 
 614 s in all.
+
+The agreement step needs the flat sessions of the same check run, so a run of it alone failed at once, as
+it should (``FAIL agreement: no file build/handoff_work/check/flat/func_SS.result``). The whole check then
+ran again, every step, 22 min on 4 threads::
+
+    handoff-check: agreement: top_to_tile setup at SS: flat 13.2 ps, tile Liberty 18.8 ps (flat's path 18.8 ps), difference +5.6 ps
+    handoff-check: agreement: tile_to_top setup at SS: flat 146.9 ps, tile Liberty 146.5 ps (flat's path 146.5 ps), difference -0.4 ps
+    handoff-check: agreement: top_to_tile hold at FF: flat 36.2 ps, tile Liberty 23.8 ps (flat's path 35.0 ps), difference -12.4 ps
+    handoff-check: agreement: tile_to_top hold at FF: flat 35.7 ps, tile Liberty 42.3 ps (flat's path 42.3 ps), difference +6.6 ps
+    handoff-check: PASS (manifest lef top_flow gds liberty timing agreement)

@@ -17,48 +17,44 @@ bank bus copies in the row channels below them, and the decision port registers 
 
 ## Targets and results
 
-Each figure names the run that made it; [runs/](runs/README.rst) has the records. Both levels were built
-once more from an empty build folder by one `make signoff` in a clean clone of 1f82489 (runs/signoff-08),
-and every stage gave the figures of runs tile-route-05 (the tile, flow of 42e8c99, RTL of 3b6cdce with the
-assertion change of 3f08e10) and top-route-05 (the top, flow of 54f45ea, on the tile's views with derated
-check arcs) to the last digit; the project's own checks in the table come from that run. Both levels pass
-sign-off with the release bars (SIGNOFF PASS from `signoff run --release`, runs/signoff-07, on databases
-with the same figures); the tile's release run passed again on the rebuilt database (runs/top-clock-04).
-The top's ECO stage then balanced the clock window on the boundary registers on the routed parasitics
-(runs/top-clock-05, flow of 9063801): its recorded sign-off run gave SIGNOFF PASS and the clock report
-passes, but flat timing then missed by 9.6 ps; a wider margin for the ECO stage's late swaps (13feeb3)
-closes it on a database whose sign-off run is still to come. The block is not signed off as a whole: the
-tile's utilization stays open, and 13feeb3's top has no sign-off run yet (Status gives each).
+Each figure names the run that made it; [runs/](runs/README.rst) has the records. The release's databases
+are the tile of run tile-route-05 (flow of 42e8c99), as rebuilt to the same bytes by one `make signoff`
+in a clean clone of 1f82489 (runs/signoff-08), and the top's ECO database of run top-clock-05 (flow of
+13feeb3), whose ECO stage balances the clock window on the boundary registers on the routed parasitics.
+On these databases (runs/signoff-09, commits 0871b7c to 7f288b4) the top's recorded sign-off run gave
+SIGNOFF PASS, its release run (`--release`) gave SIGNOFF PASS with 30 checks, every project
+check passes but cell mix, which misses on the tile's utilization alone, and the hand-off was
+written from them and passes its check. The tile's release run passed on its database (runs/top-clock-04). The block is not signed off as a whole: the tile's utilization stays open (Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`), on the database of signoff-07 and again on that of signoff-08; 27 in the recorded run | signoff-07, top-clock-04, signoff-05 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the database of top-clock-05 (DRC in 6,380 s); 30 checks with the release bars on that of signoff-07, not yet repeated on top-clock-05's | top-clock-05, signoff-07 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the release's database (DRC in 6,899 s); 30 checks with the release bars (`--release`, 17 of 17 recorded figures matched, DRC in 5,002 s) | signoff-09 |
 | setup at SS, tile, routed | no negative slack | +3.3 ps (was -165.8 in signoff-01) | signoff-05, signoff-07 |
 | hold at FF, tile, routed | no negative slack | +6.3 ps | signoff-05, signoff-07 |
 | transition, tile | 320 ps | every pin within the limit (was 19 pins up to 339.5 ps), after 53 nets were split ahead of the final route | signoff-05, tile-route-05 |
 | clock slew at TT, tile | 60 ps | every clock pin within 60 ps | signoff-05 |
-| setup at SS, top, routed | no negative slack | +7.8 ps, met at every corner and mode (sign-off slack check, 36 of 36), on the tile's derated views; the same in the ECO stage's own timing | top-clock-05 |
-| hold at FF, top, routed | no negative slack | +10.1 ps (sign-off slack check), the same in the ECO stage's own timing, which now reads its parasitics into both corners | top-clock-05 |
-| transition, top | 320 ps | every pin within the limit in every mode (sign-off electrical check, 13 of 13) | signoff-07 |
-| root gates' gating checks | met | +195.2 ps setup and +502.3 ps hold at SS, +282.3 ps hold at FF, at the worst root gate | signoff-08 (make clock-report) |
-| boundary registers' clock arrival | within 44.5 ps of their mean | -31.0 to +30.3 ps at SS, -31.0 to +31.7 ps at FF (was -61.7 to +58.3 and -66.6 to +26.3 in signoff-08) | top-clock-05 (make clock-report) |
-| port registers' clock arrival | within 44.5 ps of their mean | within the window at SS and FF (sign-off clocks check, 10 of 10); 30.2 ps in the ECO stage's own timing | top-clock-05 |
-| scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14 | signoff-08 (make scan-flush) |
-| flat timing of the whole block | no negative slack | func: setup -9.6 ps at SS on 5 endpoints (top-to-tile, the bank copies into g_tile[0]; tile-to-top +146.9), hold +8.5 ps at FF; shift: setup +4,592.8 ps at SS, hold +2.9 ps at FF: **open** (signoff-08: +3.9 ps setup, 0 failing) | top-clock-05 (make flat-timing) |
-| tile's views against flat timing | within 2% of the period (17.8 ps) | top-to-tile setup +6.0 ps, tile-to-top setup -0.5, top-to-tile hold -2.3, tile-to-top hold +6.6 (was +26.3 on signoff-06's views, without derates in their check arcs); the hand-off check passes | signoff-08 (make handoff-check) |
-| DRC, top | sign-off's deck passes | passes, 4,390 s | signoff-07 |
-| static IR drop | tile 1.0%, top 2.0% | tile and top pass (sign-off ir check) | signoff-05, signoff-07 |
-| throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-05 (bench workload) |
-| latency, pins to pins at full rate | at most 80 cycles | 75 | signoff-07 (bench workload) |
+| setup at SS, top, routed | no negative slack | +18.8 ps, met at every corner and mode (sign-off slack check, 36 of 36), on the tile's derated views; the same in the ECO stage's own timing | signoff-09 |
+| hold at FF, top, routed | no negative slack | +10.1 ps (sign-off slack check), the same in the ECO stage's own timing | signoff-09 |
+| transition, top | 320 ps | every pin within the limit in every mode (sign-off electrical check, 13 of 13) | signoff-09 |
+| root gates' gating checks | met | +195.2 ps setup and +502.3 ps hold at SS, +282.3 ps hold at FF, at the worst root gate | signoff-09 (make clock-report) |
+| boundary registers' clock arrival | within 44.5 ps of their mean | -31.0 to +30.3 ps at SS, -31.0 to +31.7 ps at FF (was -61.7 to +58.3 and -66.6 to +26.3 in signoff-08) | signoff-09 (make clock-report) |
+| port registers' clock arrival | within 44.5 ps of their mean | 30.2 ps at SS, 23.9 at TT, 29.1 at FF (sign-off clocks check, 10 of 10) | signoff-09 |
+| scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14 | signoff-09 (make scan-flush) |
+| flat timing of the whole block | no negative slack | func: setup +8.3 ps at SS (inside g_tile[7]; top-to-tile +13.2, tile-to-top +146.9), hold +8.5 ps at FF; shift: setup +4,592.8 ps at SS, hold +2.9 ps at FF; 0 failing endpoints | signoff-09 (make flat-timing) |
+| tile's views against flat timing | within 2% of the period (17.8 ps) | top-to-tile setup +5.6 ps at SS, tile-to-top setup -0.4, top-to-tile hold -12.4 at FF, tile-to-top hold +6.6; the hand-off check passes every step. The views' scalar check arcs read the bank bus into g_tile[0] 19.5 ps better than flat timing (top-views-01) | signoff-09 (make handoff-check), top-views-01 |
+| DRC, top | sign-off's deck passes | passes, 6,899 s | signoff-09 |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.40%, top 1.54% (VSS at g_tile[8]; VDD 1.26%) (sign-off ir check) | signoff-05, signoff-09 |
+| throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-09 (make workload-figures) |
+| latency, pins to pins at full rate | at most 80 cycles | 75 | signoff-09 (make workload-figures) |
 | die area | tile 17,640 to 17,650 um^2, top 281,000 to 281,050 um^2 | tile 17,646.5 um^2 (132.84 um square), top 281,021.8 um^2 (629.36 x 446.52 um) | signoff-05, top-route-05 |
 | tile size | 48,000 cells (the size check allows 1.5 times when synthesized) | 64,000 synthesized, 75,577 placed and routed | tile-route-05 |
 | tile utilization | 52% at the frozen outline | 53.1% (130.68 um core): **open** | tile-route-05 |
-| SLVT share | at most 28% of cells at each level | tile 11.3%, top 1.1% | tile-route-05, top-route-05 |
-| router markers after detailed route | none | tile 0, top 0 (final and ECO round) | tile-route-05, top-route-05 |
-| idle power | at most 15% of full load | block 1.28% at TT (6.060 against 475.115 mW), 12 tiles 0.66% (signoff-08: 6.069 against 475.145 mW; 6.32% at SS) | top-clock-05 (make idle-power) |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 (survivors 11, 14, 90, 91, 99, 100, 103, doc/verification.rst); the check passes at both levels | signoff-05, signoff-07 |
-| coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-05, signoff-07 |
+| SLVT share | at most 28% of cells at each level | tile 11.3%, top 0.92% | tile-route-05, signoff-09 (make cell-mix) |
+| router markers after detailed route | none | tile 0, top 0 (final and ECO round) | tile-route-05, top-clock-05 |
+| idle power | at most 15% of full load | block 1.28% at TT (6.060 against 475.116 mW), 12 tiles 0.66% (6.32% at SS) | signoff-09 (make idle-power) |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 (survivors 11, 14, 90, 91, 99, 100, 103, doc/verification.rst); the check passes at both levels | signoff-05, signoff-09 |
+| coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-05, signoff-09 |
 
 ## Size
 
@@ -92,65 +88,67 @@ Closed:
   path near failing, which took the row reset of row 0 into g_tile[3] from -10.0 to +23.4 ps on the derated
   views. The ECO stage's own timing: setup +3.9 ps, hold +9.6 ps, no pin over the slew limit, 0 router
   markers.
-- The top is signed off on those databases: SIGNOFF PASS with the release bars, 30 checks, setup +3.9 ps,
-  hold +7.7 ps, DRC passed in 4,390 s, its figures within 2% of the record that a run without DRC wrote
-  just before (runs/signoff-07).
+- The top's ECO database of top-clock-05 is signed off: its recorded sign-off run gave SIGNOFF PASS, 29
+  checks, setup +18.8 ps, hold +10.1 ps, DRC in 6,899 s, and its release run SIGNOFF PASS, 30 checks, 17
+  of 17 recorded figures matched (runs/signoff-09). The earlier top of top-route-05 passed with the
+  release bars too (runs/signoff-07).
 - The top's bank bus copies in the row channels on a branch of their own, its hold and port-register window,
   the ECO round's extraction in a session of its own (runs/top-route-04), and its architecture for the
   three structural misses of the first pass (doc/design_review.rst, rows A1 to A3).
 - The tiles' scan inputs as synthesized, the top's gate-level runs with the tile RTL's transition-metric
   assertion held off until the first window start, the top grid's VSS drop, and the mutants that survived
   signoff-01.
-- Flat timing in both modes, scan flush, the four-state reset run, the workload figures, loop slack, idle
-  power and the hand-off check pass on signoff-08's rebuilt databases (runs/signoff-08). The hand-off check's earlier failure was
-  its own exact compare of each flat session's last line (`end ` has a trailing space), mended in
-  scripts/handoff/check.sh; it now passes every step, and the views agree with flat timing within 6.6 ps. On the database of top-clock-05 all but flat timing
-  pass again (below).
-- The clock report's window on the boundary registers (`make clock-report`) passes on the routed top of
-  runs/top-clock-05: -31.0 to +30.3 ps of the mean at SS and -31.0 to +31.7 ps at FF, against 44.5 ps
-  (signoff-08: -61.7 to +58.3 and -66.6 to +26.3). The clock stage balances on placement parasitics, which
-  read the long tile clock paths up to 78 ps slower than routed (runs/top-clock-04); the ECO stage now
-  reads the same window on the routed parasitics (`flow/mlse_top/clock_window.tcl`), with each tile's
-  boundary registers as its pin's arrival plus the tile's boundary insertion (`make tile-boundary`), puts
-  8 BUFx4 stages ahead of the bank rows' roots, and swaps clock cells' threshold flavour (56 swaps) while
-  the worse of this window and the port registers' gets smaller. The top's recorded sign-off run on that
-  database gave SIGNOFF PASS (29 checks, setup +7.8 ps, hold +10.1 ps, DRC in 6,380 s).
+- The project's own checks by their make targets on the release's databases (runs/signoff-09): flat
+  timing in both modes (func +8.3 ps setup at SS and +8.5 ps hold at FF, shift +2.9 ps hold at FF, 0
+  failing endpoints), the clock report, scan flush, the four-state reset run, the workload figures, loop
+  slack and idle power pass; cell mix fails on the tile's utilization alone (Open). The hand-off, written
+  from these databases, passes `make handoff-check`: every view read back, and the top on the tile's
+  Liberty within 12.4 ps of flat timing on every boundary class.
+- The clock report's window on the boundary registers (`make clock-report`) passes: -31.0 to +30.3 ps of
+  the mean at SS and -31.0 to +31.7 ps at FF, against 44.5 ps (signoff-08: -61.7 to +58.3 and -66.6 to
+  +26.3). The clock stage balances on placement parasitics, which read the long tile clock paths up to 78 ps
+  slower than routed (runs/top-clock-04); the ECO stage reads the same window on the routed parasitics
+  (`flow/mlse_top/clock_window.tcl`), with each tile's boundary registers as its pin's arrival plus the
+  tile's boundary insertion (`make tile-boundary`), puts 8 BUFx4 stages ahead of the bank rows' roots, and
+  swaps clock cells' threshold flavour (56 swaps) while the worse of this window and the port registers'
+  gets smaller (runs/top-clock-05).
+- Why the tile's views read the bank copies' paths into g_tile[0] about 20 ps better than flat timing
+  (runs/top-views-01): the timing model's check arcs are scalars measured with ideal inputs, and the tile's
+  first buffer behind a pin takes 42.9 ps on the top's 67 ps edge where the model's measure gives it 21.0.
+  The ECO stage's late swaps at a 25 ps margin (13feeb3) cover the gap in the release's top, and flat
+  timing, which has no such gap, passes on it.
 
 Open:
-- Flat timing in mode func (`make flat-timing`) missed by 9.6 ps at SS on 5 endpoints on that database:
-  the bank copies' paths into g_tile[0], at the far end of row 0 from the copies, once the bank stages had
-  taken most of the rows' lead (signoff-08: +3.9 ps). The ECO stage read them on the tile's views 20.5 ps
-  better than flat timing (+10.9 ps). With the late threshold swaps' margin at 25 ps (13feeb3), the ECO
-  stage's database gives +8.3 ps setup at SS and +8.5 ps hold at FF in mode func, and +4,592.8 ps setup
-  and +2.9 ps hold in mode shift, 0 failing endpoints, and `make clock-report` passes on it unchanged
-  (-31.0 to +30.3 ps at SS, -31.0 to +31.7 ps at FF) (runs/top-clock-05). The four flat sessions ran by hand with `make flat-timing`'s
-  settings, each to its end with no FAIL line, but without the make target's judge, so the pending row
-  is gone while `make flat-timing` itself and the top's sign-off run on this database, which is the one in
-  the build, are still to run. The table's top figures are those of 9063801's database.
 - Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger and
   timing-driven placement's buffering adds 8.7% of area that the timing needs. Three attempts at placement
   and the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power
-  recovery, 0.14 points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%.
-- The tile's utilization stands in signoff/pending as a project row (`project:`) with its figure; no
-  sign-off row is pending.
-- Found and not mended (runs/top-clock-05): why the tile's views read the bank copies' path into g_tile[0]
-  20.5 ps better than flat timing, against 6.0 ps on signoff-08's worst top-to-tile path, is not known; the
-  ECO stage's 25 ps swap margin covers the gap and does not explain it. The tile's ECO stage reads its SPEF without `-corner`, so
-  only the slow corner gets the routed wires and its hold swaps at FF were judged without them; sign-off
-  reads the tile right (hold +6.3 ps), but the mend reruns the tile's signed-off ECO stage. The ECO
-  stage's set of the top's boundary registers (690) is larger than the clock report's (282), since the top
-  alone cannot see which tile register each path ends at; it is the stricter. OpenROAD reads a stage's
-  script as it runs, so an edit during a run breaks it (one ECO run was lost so).
-- One `make signoff` from a clean checkout (runs/signoff-08): `make signoff THREADS=8 SIGNOFF_RECORD=1`
-  in a fresh clone of 1f82489 with an empty build folder. Both levels came out of every stage with the
-  figures of runs tile-route-05 and top-route-05 to the last digit, and both recorded sign-off runs gave
-  SIGNOFF PASS (tile 26 checks, top 28, DRC in 9,393 s) with the figures already in runs/signoff.csv; the
-  run ended with 2 failed steps, the clock report and cell mix above. On these databases the tile's
-  `signoff run --release` passed again (SIGNOFF PASS, 28 checks, runs/top-clock-04); the top's was not
-  run again. In that clone sign-off found no lock to compare (`N/A lock`); `signoff lock`
-  in the working tree passed on the same limits files.
-- CI (`.ci/run`) passed in a clean clone of 9bf4c1b with an empty HOME, 9 steps (runs/top-clock-05); the
-  commits after it change records, and the ECO stage's late swap margin, which CI does not run.
+  recovery, 0.14 points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%. It stands
+  in signoff/pending as a project row (`project:`) with its figure; no sign-off row is pending.
+- The mend of the views' gap is on branch `top-views-01` and not in the release: check arcs as tables on
+  the data pin's transition (0 to 320 ps), which read the same path 3.2 ps worse than flat timing, in
+  place of 19.5 ps better (runs/top-views-01). The views are an input of every top stage, so it rebuilds
+  the top from its floorplan. Rebuilt so on the branch, the top missed: its ECO stage read -21.6 ps and flat
+  timing -18.2 ps at SS on the row reset into g_tile[3] (76 endpoints), the views now within 3.4 ps of
+  flat timing on that path, and the ECO round ended with 843 router markers beside the spine's clock
+  stages (runs/top-views-01, failed). The row reset's path to the far tiles and the round's legalisation
+  come first.
+- Found and not mended: the tile's ECO stage reads its SPEF without `-corner`, so only the slow corner gets
+  the routed wires and its hold swaps at FF were judged without them; sign-off reads the tile right (hold
+  +6.3 ps), but the mend reruns the tile's signed-off ECO stage. The ECO stage's set of the top's boundary
+  registers (690) is larger than the clock report's (282), since the top alone cannot see which tile
+  register each path ends at; it is the stricter. The timing model keeps the tile's clock pin ideal, which
+  puts its registers about 3 ps early against the top's 20 to 30 ps edge. OpenROAD reads a stage's script
+  as it runs, so an edit during a run breaks it (one ECO run was lost so). In the ECO stage's scripts,
+  `window_bank_stages` repeats `stages_ahead` with another measure, `window_cells_to_round` reaches into
+  the round's record in `reroute.tcl`, and `tile_boundary` and `window_arrival` repeat `clock.tcl`'s
+  readers; each edit there reruns the stage, so they wait for the next top run.
+- One `make signoff` from a clean checkout has run for the flow of 1f82489 (runs/signoff-08: every stage of
+  both levels gave the figures of tile-route-05 and top-route-05 to the last digit, both recorded sign-off
+  runs SIGNOFF PASS), not for 13feeb3's, whose top ECO stage ran on that run's routed top in the build.
+  In that clone sign-off found no lock to compare (`N/A lock`); `signoff lock` in the working tree passed
+  on the same limits files.
+- CI (`.ci/run`) passed in a clean clone of 5a83413 with an empty HOME: 9 passed, 0 failed, 614 s
+  (runs/signoff-09); the commits after it change documents and records only.
 
 ## Building and testing
 
