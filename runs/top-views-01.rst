@@ -137,13 +137,23 @@ end of the row from the reset register::
                   FAIL timing: setup slack -18.2 ps at SS in mode func, 76 endpoints failing
 
 So the table views read this path 3.4 ps worse than flat timing, where the scalar views read the release
-top's same path 5.6 ps better (+18.8 against +13.2, hand-off check of signoff-09). The rebuilt top is not
-the release top: placement put the row reset's wire through five repeaters (``wire711`` to ``wire706``,
-355 ps from the register's output to the tile's pin), and the ECO stage's swaps found no cell left to
-swap on it (``late_setup_swaps 0``) and split one wire. Its round's detailed route stopped at 843
-markers, metal spacing on M1 and M2 between the supply rails and new cells beside the port registers'
-delay stages and the bank stages near ``clk`` (x about 10 to 18 um), the class that runs/tile-eco-01 met
-in the tile's round; the release top's round ended with 0. Neither is caused by the views as such, but
-the branch is not mergeable as built. Next: the row reset's path into the column-3 tiles (a register copy
-nearer the far tiles, or the ECO stage's splits on that wire), and the round's legalisation beside the
-spine's clock stages, then the top again on the table views.
+top's same path 5.6 ps better (+18.8 against +13.2, hand-off check of signoff-09). The same four repeaters
+(``wire711`` to ``wire706``) carry it in both tops; the 31.4 ps between them in flat timing, read from the
+two flat path reports::
+
+    release:  wire706/Y 1175.3   g_tile[3].u_tile/input22709/A  slew 34.3  delay  9.2  1184.5   D 1498.1   g_tile[3] clkbuf_0_clk/A 1322.5   slack  13.2
+    branch:   wire706/Y 1177.9   g_tile[3].u_tile/input22709/A  slew 67.9  delay 21.3  1199.2   D 1519.3   g_tile[3] clkbuf_0_clk/A 1312.1   slack -18.2
+
+The last net into the tile's pin, routed anew in the branch's build (15.6 fF on ``wire706`` against 14.4),
+is 12 ps slower with twice the slew, which costs the tile's input buffer and its fanout another 9 ps (21.2 ps
+of data in all), and g_tile[3]'s clock comes 10.4 ps earlier after the branch's clock window swaps (34
+against the release's 47). The branch's round split the net after ``wire711`` (``eco_setup_014074``),
+whose wire the release top kept at 77 ps and a 234 ps slew: 18.4 ps gained to ``wire709``'s output, and
+20.7 ps lost on its next net (42.4 fF against 27.5), so the two tops reach ``wire706``'s output within
+2.6 ps. No swap was left on the path (``late_setup_swaps 0``). Its round's detailed route stopped at 843 markers, metal spacing on M1 and M2
+between the supply rails and new cells beside the port registers' delay stages and the bank stages near
+``clk`` (x about 10 to 18 um), the class that runs/tile-eco-01 met in the tile's round; the release top's
+round ended with 0. Neither miss comes from the views as such, but the branch is not mergeable as built.
+Next: the row reset's path into the column-3 tiles (a register copy nearer the far tiles, or the ECO
+stage's splits on its last net), and the round's legalisation beside the spine's clock stages, then the
+top again on the table views.
