@@ -801,3 +801,36 @@ first column.
      -
      -
      -
+   * - signoff-09
+     - mlse_top
+     - 0871b7c (databases of top-clock-05, flow of 13feeb3)
+     - recorded sign-off run SIGNOFF PASS (29 checks, DRC 6,899 s); own checks by make: all pass but cell mix (tile utilization); flat timing judged
+     - +18.8
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     - 3,524
+   * - signoff-09, top-rel-02
+     - mlse_top
+     - 0871b7c
+     - signoff run --release: SIGNOFF PASS, 30 checks, 17 of 17 recorded figures matched; hand-off written at a6e1ea1
+     - +18.8
+     - 0
+     - +10.1
+     -
+     - 0
+     -
+     - 3,524
+   * - top-views-01, top on table views
+     - mlse_top
+     - 6386254 (branch top-views-01)
+     - tile views with table check arcs, top from the floorplan, ECO stage, GDS; ECO -21.6 ps on the row reset into g_tile[3], 843 router markers in the round; flat timing -18.2 ps on 76 endpoints (failed)
+     - -21.6
+     - -21.6
+     - +9.7
+     - 0
+     - 843
+     -
+     -
