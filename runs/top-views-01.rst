@@ -129,6 +129,18 @@ ECO stage, pins over the slew limit     0                            1
 flat timing, func, setup at SS          +8.3 ps                      -18.2 ps, 76 endpoints
 ======================================= ============================ ===========================
 
+``make flat-timing STA_THREADS=4`` on the branch top (36 min)::
+
+    flat-timing: func_SS: setup_wns_ps -18.2
+    flat-timing: func_SS: setup_failing_endpoints 76
+    flat-timing: func_FF: hold_wns_ps 8.5
+    flat-timing: func_FF: hold_failing_endpoints 0
+    flat-timing: shift_SS: setup_wns_ps 4567.6
+    flat-timing: shift_SS: setup_failing_endpoints 0
+    flat-timing: shift_FF: hold_wns_ps 4.1
+    flat-timing: shift_FF: hold_failing_endpoints 0
+    flat-timing: FAIL, 1 of 4 sessions failed
+
 The ECO stage's worst path and flat timing's are the same, the row reset of row 0 into g_tile[3], at the far
 end of the row from the reset register::
 
