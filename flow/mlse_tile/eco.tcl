@@ -5,10 +5,12 @@ source flow/eco/swaps.tcl
 set ::clock_tree_built 1
 open_stage 10_final
 
-# The swaps change no wire, so the final stage's SPEF holds for every net.
+# The swaps change no wire, so the final stage's SPEF holds for every net. It goes into each corner: read
+# without -corner it annotated the slow corner only, and the hold swaps at FF were judged without the routed
+# wires (as the top's ECO stage was until runs/top-clock-05).
 set spef $report_dir/10_final.spef
 if {![file exists $spef]} { error "eco: no parasitics at $spef" }
-read_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
 report_routed_timing before_
 record_figure before_slvt_share_pct [slvt_percent]
 
