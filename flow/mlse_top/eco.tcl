@@ -259,7 +259,7 @@ record_figure eco_route_round $route_round
 # The clock report's window on the boundary registers, and the port registers' window with it
 # (flow/mlse_top/clock_window.tcl): delay stages ahead of the bank rows' roots, which the round then places and
 # routes, and threshold swaps of clock cells, ahead of the data paths' repair against the clocks they leave.
-# The aim keeps 14 ps of the 44.5 ps window for what the round and the flat session read differently.
+# The aim keeps 14.5 ps of the 44.5 ps window for what the round and the flat session read differently.
 source flow/mlse_top/clock_window.tcl
 set window_aim_ps 30.0
 set port_registers [port_register_pins]
