@@ -175,7 +175,8 @@ It builds both levels to GDS, writes the tile's views, runs `signoff run` on `ml
 (the tile's run beside the top's layout, the checks beside the top's run, at most about 30 GB together),
 and lists every result in `build/signoff_all/summary.txt` (`SIGNOFF_RECORD=1` records the sign-off
 figures in runs/signoff.csv).
-It has not yet run end to end in one go: the runs in runs/ took its steps one at a time. The flow, stage
+It ran end to end once, in a clean clone of 1f82489 (runs/signoff-08); the
+release's top ECO stage of 13feeb3 has run on that build's routed top, not in a whole run. The flow, stage
 by stage (see [doc/flow.rst](doc/flow.rst)):
 
     make eco LEVEL=mlse_tile THREADS=8       # synthesis to the routed, filled tile and its ECO stage
