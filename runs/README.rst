@@ -834,3 +834,14 @@ first column.
      - 843
      -
      -
+   * - top-views-01, tile ECO in both corners
+     - mlse_tile
+     - 43f87d9 (branch top-views-01)
+     - the tile's ECO stage reads its SPEF into slow and fast: 21 hold swaps (32), hold +3.7 ps (+3.4); signoff run SIGNOFF PASS, 28 checks, record 16 of 16
+     - +6.0
+     - 0
+     - +3.7
+     -
+     - 0
+     - 75,577
+     - 9,010

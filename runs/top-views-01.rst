@@ -169,3 +169,28 @@ round ended with 0. Neither miss comes from the views as such, but the branch is
 Next: the row reset's path into the column-3 tiles (a register copy nearer the far tiles, or the ECO
 stage's splits on its last net), and the round's legalisation beside the spine's clock stages, then the
 top again on the table views.
+
+The tile's ECO stage with its SPEF in both corners (branch)
+-----------------------------------------------------------
+
+On the same branch (43f87d9) the tile's ECO stage reads the final stage's SPEF with ``-corner`` for slow
+and fast, as the top's does since runs/top-clock-05; read without it, only the slow corner had the routed
+wires. ``make eco LEVEL=mlse_tile THREADS=8`` on the branch's copy of the tile's final stage (77 s):
+
+======================================= ==================== ====================
+figure                                  release tile         branch tile
+======================================= ==================== ====================
+hold at FF before the swaps             -1.0 ps              -0.7 ps
+setup swaps, hold swaps                 986, 32              991, 21
+setup at SS after                       +6.0 ps              +6.0 ps
+hold at FF after                        +3.4 ps              +3.7 ps
+======================================= ==================== ====================
+
+``signoff run signoff/mlse_tile.toml -j 6 --out build/signoff/tile-branch`` on it (17 min)::
+
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_latency_cycles=75 bench_pairs_per_cycle=9.882 synth_cells=64000 die_area_um2=17646 core_area_um2=17077 cell_area_um2=9010.3 wire_length_um=3.774e+05 power_mw=34.968 period_ns=0.889 setup_slack_ns=0.003293 hold_slack_ns=0.006332 timed_endpoints=21034 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Sign-off's figures are the release tile's to the digit. The branch's tile database has changed, so its
+views and top are stale until they are written and built again.

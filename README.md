@@ -132,9 +132,11 @@ Open:
   flat timing on that path, and the ECO round ended with 843 router markers beside the spine's clock
   stages (runs/top-views-01, failed). The row reset's path to the far tiles and the round's legalisation
   come first.
-- Found and not mended: the tile's ECO stage reads its SPEF without `-corner`, so only the slow corner gets
-  the routed wires and its hold swaps at FF were judged without them; sign-off reads the tile right (hold
-  +6.3 ps), but the mend reruns the tile's signed-off ECO stage. The ECO stage's set of the top's boundary
+- The tile's ECO stage reads its SPEF without `-corner`, so only the slow corner gets the routed wires and
+  its hold swaps at FF were judged without them; sign-off reads the tile right (hold +6.3 ps). The mend is
+  on branch `top-views-01` (43f87d9): 21 hold swaps in place of 32, and the tile's sign-off run on it
+  gave SIGNOFF PASS with the release tile's figures to the digit (runs/top-views-01).
+- Found and not mended: the top's ECO stage's set of the top's boundary
   registers (690) is larger than the clock report's (282), since the top alone cannot see which tile
   register each path ends at; it is the stricter. The timing model keeps the tile's clock pin ideal, which
   puts its registers about 3 ps early against the top's 20 to 30 ps edge. OpenROAD reads a stage's script
