@@ -132,9 +132,11 @@ Open:
   flat timing on that path, and the ECO round ended with 843 router markers beside the spine's clock
   stages (runs/top-views-01, failed). The row reset's path to the far tiles and the round's legalisation
   come first.
-- Found and not mended: the tile's ECO stage reads its SPEF without `-corner`, so only the slow corner gets
-  the routed wires and its hold swaps at FF were judged without them; sign-off reads the tile right (hold
-  +6.3 ps), but the mend reruns the tile's signed-off ECO stage. The ECO stage's set of the top's boundary
+- The tile's ECO stage reads its SPEF without `-corner`, so only the slow corner gets the routed wires and
+  its hold swaps at FF were judged without them; sign-off reads the tile right (hold +6.3 ps). The mend is
+  on branch `top-views-01` (43f87d9): 21 hold swaps in place of 32, and the tile's sign-off run on it
+  gave SIGNOFF PASS with the release tile's figures to the digit (runs/top-views-01).
+- Found and not mended: the top's ECO stage's set of the top's boundary
   registers (690) is larger than the clock report's (282), since the top alone cannot see which tile
   register each path ends at; it is the stricter. The timing model keeps the tile's clock pin ideal, which
   puts its registers about 3 ps early against the top's 20 to 30 ps edge. OpenROAD reads a stage's script
@@ -175,7 +177,8 @@ It builds both levels to GDS, writes the tile's views, runs `signoff run` on `ml
 (the tile's run beside the top's layout, the checks beside the top's run, at most about 30 GB together),
 and lists every result in `build/signoff_all/summary.txt` (`SIGNOFF_RECORD=1` records the sign-off
 figures in runs/signoff.csv).
-It has not yet run end to end in one go: the runs in runs/ took its steps one at a time. The flow, stage
+It ran end to end once, in a clean clone of 1f82489 (runs/signoff-08); the
+release's top ECO stage of 13feeb3 has run on that build's routed top, not in a whole run. The flow, stage
 by stage (see [doc/flow.rst](doc/flow.rst)):
 
     make eco LEVEL=mlse_tile THREADS=8       # synthesis to the routed, filled tile and its ECO stage
