@@ -803,7 +803,7 @@ first column.
      -
    * - signoff-09
      - mlse_top
-     - 0871b7c (databases of top-clock-05, flow of 13feeb3)
+     - daf86c7 (databases of top-clock-05, flow of 13feeb3)
      - recorded sign-off run SIGNOFF PASS (29 checks, DRC 6,899 s); own checks by make: all pass but cell mix (tile utilization); flat timing judged
      - +18.8
      - 0

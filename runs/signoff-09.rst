@@ -8,9 +8,10 @@ targets, the top's release run and the hand-off. The tile's database is that of 
 figures), whose recorded and release runs stand (signoff-08, top-clock-04). ``make gds`` of both levels
 found every stage up to date before the runs began: no stage ran again.
 
-The flow files are those of 13feeb3; the commits after it up to this run change records, ``boundary.tcl``'s
-stop condition (its figures unchanged to the byte) and ``scripts/signoff_all.sh``'s step lines, none of them
-an input of a stage.
+The recorded run and the own checks started at daf86c7, the release run at 0871b7c, the hand-off at
+a6e1ea1 and CI at 5a83413. The flow files are those of 13feeb3; the commits after it up to this run change
+records, documents, signoff/pending, ``boundary.tcl``'s stop condition (its figures unchanged to the byte)
+and ``scripts/signoff_all.sh``'s step lines, none of them an input of a stage.
 
 Recorded sign-off run
 ---------------------

@@ -21,10 +21,11 @@ Each figure names the run that made it; [runs/](runs/README.rst) has the records
 are the tile of run tile-route-05 (flow of 42e8c99), as rebuilt to the same bytes by one `make signoff`
 in a clean clone of 1f82489 (runs/signoff-08), and the top's ECO database of run top-clock-05 (flow of
 13feeb3), whose ECO stage balances the clock window on the boundary registers on the routed parasitics.
-On these databases (runs/signoff-09, commits 0871b7c to 7f288b4) the top's recorded sign-off run gave
-SIGNOFF PASS, its release run (`--release`) gave SIGNOFF PASS with 30 checks, every project
-check passes but cell mix, which misses on the tile's utilization alone, and the hand-off was
-written from them and passes its check. The tile's release run passed on its database (runs/top-clock-04). The block is not signed off as a whole: the tile's utilization stays open (Status).
+On these databases (runs/signoff-09, run from commits daf86c7 to 5a83413, all with 13feeb3's flow) the
+top's recorded sign-off run gave SIGNOFF PASS, its release run (`--release`) gave SIGNOFF PASS with 30
+checks, every project check passes but cell mix, which misses on the tile's utilization alone, and the
+hand-off was written from them and passes its check. The tile's release run passed on its database
+(runs/top-clock-04). The block is not signed off as a whole: the tile's utilization stays open (Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -136,9 +137,9 @@ Open:
   its hold swaps at FF were judged without them; sign-off reads the tile right (hold +6.3 ps). The mend is
   on branch `top-views-01` (43f87d9): 21 hold swaps in place of 32, and the tile's sign-off run on it
   gave SIGNOFF PASS with the release tile's figures to the digit (runs/top-views-01).
-- Found and not mended: the top's ECO stage's set of the top's boundary
-  registers (690) is larger than the clock report's (282), since the top alone cannot see which tile
-  register each path ends at; it is the stricter. The timing model keeps the tile's clock pin ideal, which
+- Found and not mended: the top's ECO stage's set of the top's boundary registers (690) is larger than
+  the clock report's (282), since the top alone cannot see which tile register each path ends at; it is
+  the stricter. The timing model keeps the tile's clock pin ideal, which
   puts its registers about 3 ps early against the top's 20 to 30 ps edge. OpenROAD reads a stage's script
   as it runs, so an edit during a run breaks it (one ECO run was lost so). In the ECO stage's scripts,
   `window_bank_stages` repeats `stages_ahead` with another measure, `window_cells_to_round` reaches into
