@@ -272,7 +272,7 @@ registers                                           placed
 ``u_reset_control.u_reset_sync.*``, ``spine_rst_n`` spine, beside ``rst_n``
 ``u_reset_control.enable_rst_n``                    spine, among the root gates
 ``u_reset_control.g_row[r].port_rst_n``             spine, at the middle of row r's band
-``u_reset_control.g_row[r].row_rst_n``              spine, east edge, at the mouth of row r's channel
+``u_reset_control.g_row[r].row_rst_n``              channel under row r, among the row's bank copy
 ``u_reset_control.strip_rst_n``                     east strip, mid-height
 ``g_tile[k].u_lane_stage.*``                        channel under tile k, below the tile's lane pins
 ``u_bank_broadcast.g_row[r].*`` and its registers   channel under row r, half way between the bank pins
@@ -301,7 +301,8 @@ The top's clock tree is built by ``flow/mlse_top/clock.tcl``:
 1. The root gates, the enable registers with their lockup latch, and the lane stages leave the clock nets.
    The port registers (those on paths from the inputs and to the outputs, found as sign-off finds them)
    move to a buffer of their own at the root, every register in the east strip to a buffer in the
-   strip, and each bank row copy's gate and valid register to a buffer at the copy's centre. Each of these
+   strip, and each bank row copy's gate and valid register, with the row's tile reset register placed among
+   them, to a buffer at the copy's centre. Each of these
    buffers carries a stand-in clock while the tree builder builds the spine's tree and the other trees in
    one run. On the spine's tree, the copies in the channels stretched that tree into the three channels,
    and the spine's registers came 140 ps after the port registers at FF (runs/top-route-03). With the strip's registers on the port registers' buffer, the builder

@@ -523,7 +523,7 @@ synchronous reset or none, since the kit's scan flops have no asynchronous reset
      - spine, in row r's band
      - the sample port and lookahead registers of the row's four lanes
    * - ``u_reset_control.g_row[r].row_rst_n``
-     - spine, at the mouth of row r's channel
+     - row r's channel, with the row's bank copy, half way along the row
      - the row's four lane stages and the ``rst_n`` pins of its four tiles
    * - ``u_reset_control.strip_rst_n``
      - east strip, at mid-height
@@ -552,7 +552,10 @@ early), so the wire has 889 + 687 - 27 - 15 - 820.5 - 72 = 641 ps, which a net b
 should meet. The strip register then reaches the decision port registers within the strip, at most about
 225 um away. In the routed top of runs/top-route-01, where the synchronizer drove every load itself, the
 run to the strip fanned out through the whole reset tree and took 1.1 ns, for a setup slack of -370.3 ps. The row registers drive the same tile pins as before, so the
-tiles keep their reset input delay of 500 ps.
+tiles keep their reset input delay of 500 ps. A row register sits half way along its row, with the row's
+bank copy and on its clock branch, ahead of the copy's gate: at the mouth of the channel it was about 490 um
+from the last tile's ``rst_n`` and that run took 420 ps at SS (runs/top-views-01), and half way along no
+``rst_n`` pin is more than about 220 um away.
 
 Registers whose contents are always written before they are read (the tiles' shadow copies, the path
 metrics and survivors, the datapath stages behind a valid, the snapshot, the data bits of the lane
@@ -582,10 +585,14 @@ Timing of the new registers
      - tile clock, on a branch at the tile registers' mean
      - the channel run from the spine may take 616 ps (Timing budgets)
      - runs shorter than about 100 ps at FF (column 0) get hold buffers
-   * - 6 region reset registers and 3 single ones
+   * - 3 port reset registers and 3 single ones
      - spine tree
      - at most 641 ps for a run of about 610 um (Reset)
      - long runs from the synchronizer, no hold risk beyond the spine register beside it
+   * - 3 row reset registers
+     - bank row branch, ahead of the gate
+     - about 520 um from the synchronizer; to the tiles' ``rst_n`` at most about 220 um
+     - the lane stages' reset gates nearest them, repaired with the rest
 
 Scan
 ~~~~

@@ -140,7 +140,11 @@ dict for {row members} $bank_rows {
     set net [odb::dbNet_create $block clock_bank_row_$row]
     $net setSigType CLOCK
     [$root findITerm Y] connect $net
-    foreach inst [lrange $members 0 1] {
+    # The row's tile reset register sits among the copies (flow/mlse_top/global_place.tcl) and joins their
+    # branch, ahead of the gate, so that it keeps its clock while the row's bank copy is gated.
+    set reset [instance_named "$reset_register_prefix.g_row\[$row\].row_rst_n_reg"]
+    dict set bank_registers [plain_name $reset]/CLK $row
+    foreach inst [concat [lrange $members 0 1] [list $reset]] {
         set iterm [$inst findITerm CLK]
         if {[$iterm getNet] ne $clock_net} { error "clock: [plain_name $inst] is not on the port's net" }
         $iterm disconnect

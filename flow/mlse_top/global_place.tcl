@@ -27,8 +27,8 @@ proc tile_box_um {tile} {
 }
 
 # Reset registers, one a region: the synchronizer and the spine's register beside rst_n, each row's port
-# register in the row's band of the spine, each row's tile register at the mouth of the row's channel, and the
-# strip's at mid-height in the strip. The enable reset register sits at the clock root already.
+# register in the row's band of the spine, and the strip's at mid-height in the strip. Each row's tile register
+# goes with the row's bank copy, below. The enable reset register sits at the clock root already.
 set reset_box [[$block findBTerm $reset_port] getBBox]
 set reset_y [expr {([$reset_box yMin] + [$reset_box yMax]) / 2.0 / $units}]
 set offset 0
@@ -40,8 +40,6 @@ for {set row 0} {$row < $tile_rows} {incr row} {
     lassign [tile_box_um [dict get $tiles [expr {$row * $tile_columns}]]] x_low y_low x_high y_high
     place_cell_near [instance_named "$reset_register_prefix.g_row\[$row\].port_rst_n_reg"] \
         [expr {$spine_width_um / 2.0}] [expr {($y_low + $y_high) / 2.0}]
-    place_cell_near [instance_named "$reset_register_prefix.g_row\[$row\].row_rst_n_reg"] \
-        [expr {$spine_width_um - 2.0}] [expr {$y_low - $channel_um / 2.0}]
 }
 place_cell_near [instance_named $reset_register_prefix.strip_rst_n_reg] \
     [expr {$die_width - $decision_strip_um / 2.0}] [expr {$die_height / 2.0}]
@@ -97,9 +95,14 @@ record_figure lane_stage_cells [dict size $lane_stage_cells]
 # its first and last tile, so that no tile's bank pins lie more than about half a row from their registers.
 # The inverters behind the registers' outputs are left to the placer outside the fences, as at the lane
 # stages; the reset gate ahead of the valid registers serves all rows and stays in the spine.
+# The row's tile reset register goes with them, on their clock branch (flow/mlse_top/clock.tcl). At the mouth
+# of the channel it was 490 um from the rst_n pin of the row's last tile, and that run took 420 ps at SS from
+# its clock pin to the pin; the path into g_tile[3] was the top's worst in flat timing (runs/top-views-01).
+# From the middle of the row no rst_n pin is more than about 220 um away.
 set bank_cells {}
 set bank_flops 0
 dict for {row members} [bank_row_members] {
+    lappend members [instance_named "$reset_register_prefix.g_row\[$row\].row_rst_n_reg"]
     set xs {}
     foreach lane [list [expr {$row * $tile_columns}] [expr {($row + 1) * $tile_columns - 1}]] {
         foreach iterm [[dict get $tiles $lane] getITerms] {
