@@ -101,8 +101,14 @@ record_figure lane_stage_cells [dict size $lane_stage_cells]
 # From the middle of the row no rst_n pin is more than about 220 um away.
 set bank_cells {}
 set bank_flops 0
+# The reset register takes the largest drive of its flop before it is fixed: resize grew it in place to x2 to
+# x4, and beside the copy's fixed registers the larger cell overlapped them.
 dict for {row members} [bank_row_members] {
-    lappend members [instance_named "$reset_register_prefix.g_row\[$row\].row_rst_n_reg"]
+    set reset [instance_named "$reset_register_prefix.g_row\[$row\].row_rst_n_reg"]
+    set largest [regsub {x[0-9]+_} [[$reset getMaster] getName] x4_]
+    if {[[ord::get_db] findMaster $largest] eq "NULL"} { error "global place: no cell $largest for [plain_name $reset]" }
+    $reset swapMaster [[ord::get_db] findMaster $largest]
+    lappend members $reset
     set xs {}
     foreach lane [list [expr {$row * $tile_columns}] [expr {($row + 1) * $tile_columns - 1}]] {
         foreach iterm [[dict get $tiles $lane] getITerms] {
