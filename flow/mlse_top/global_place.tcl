@@ -91,6 +91,27 @@ foreach flop [dict keys $lane_stage_cells] {
 }
 record_figure lane_stage_cells [dict size $lane_stage_cells]
 
+# the buffers and inverters that a cell's outputs reach through buffers and inverters alone
+proc buffer_cone {inst} {
+    set found {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set cell [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$cell getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set next [$load getInst]
+                if {![$load isInputSignal] || [dict exists $found $next]} continue
+                if {![regexp {^(INV|BUF)} [[$next getMaster] getName]]} continue
+                dict set found $next 1
+                lappend queue $next
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
 # Bank bus row copies: each row's gate and registers in the row's channel, half way between the bank pins of
 # its first and last tile, so that no tile's bank pins lie more than about half a row from their registers.
 # The inverters behind the registers' outputs are left to the placer outside the fences, as at the lane
@@ -139,6 +160,9 @@ dict for {row members} [bank_row_members] {
             }
         }
     }
+    # The reset register reaches its tile pins through a buffer and the inverters behind it, which join it
+    # too: left in the spine's fence, they put two 300 um runs on the path into the row's last tile.
+    foreach cell [buffer_cone $reset] { dict set bank_cells $cell $row }
     puts [format "global place: bank row %d, %d cells at (%.1f, %.1f)" $row [llength $members] $centre_x $centre_y]
 }
 record_figure bank_row_flops $bank_flops
