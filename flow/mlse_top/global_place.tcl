@@ -122,6 +122,7 @@ proc buffer_cone {inst} {
 # From the middle of the row no rst_n pin is more than about 220 um away.
 set bank_cells {}
 set bank_flops 0
+set reset_cones {}
 # The reset register takes the largest drive of its flop before it is fixed: resize grew it in place to x2 to
 # x4, and beside the copy's fixed registers the larger cell overlapped them.
 dict for {row members} [bank_row_members] {
@@ -160,8 +161,12 @@ dict for {row members} [bank_row_members] {
             }
         }
     }
-    # The reset register reaches its tile pins through a buffer and the inverters behind it, which join it
-    # too: left in the spine's fence, they put two 300 um runs on the path into the row's last tile.
+    # The reset register reaches its tile pins through a buffer and the inverters behind it, and they go in a
+    # fence of their own beside it. In the spine's fence, the inverter ahead of the tile pins stayed at the
+    # spine's edge, and resize read -40.6 ps into g_tile[3] over two 300 um runs; left to the placer, it went
+    # west to the loads that share its buffer, the lane stage of tile 0, and the run into g_tile[3] went 230 um
+    # west and 430 um back east (0.8 ps after resize).
+    dict set reset_cones $row [list [buffer_cone $reset] $centre_x $centre_y]
     foreach cell [buffer_cone $reset] { dict set bank_cells $cell $row }
     puts [format "global place: bank row %d, %d cells at (%.1f, %.1f)" $row [llength $members] $centre_x $centre_y]
 }
@@ -233,7 +238,26 @@ foreach inst [$block getInsts] {
 record_figure strip_group_cells [llength [$strip_group getInsts]]
 record_figure spine_group_cells [llength [$spine_group getInsts]]
 
+set reset_fences {}
+dict for {row cone} $reset_cones {
+    lassign $cone cells x y
+    set region [odb::dbRegion_create $block reset_row_$row]
+    odb::dbBox_create $region [expr {round(($x - $reset_fence_um / 2.0) * $units)}] \
+        [expr {round(($y - $channel_um / 2.0 + 1.0) * $units)}] [expr {round(($x + $reset_fence_um / 2.0) * $units)}] \
+        [expr {round(($y + $channel_um / 2.0 - 1.0) * $units)}]
+    $region setRegionType EXCLUSIVE
+    set group [odb::dbGroup_create $region reset_row_$row]
+    foreach cell $cells { $group addInst $cell }
+    lappend reset_fences $group $region
+    puts "global place: reset cone of row $row, [llength $cells] cells in a fence at ([format %.1f $x], [format %.1f $y])"
+}
+
 global_placement -density $place_density
+
+foreach {group region} $reset_fences {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 odb::dbGroup_destroy $spine_group
 odb::dbGroup_destroy $strip_group
