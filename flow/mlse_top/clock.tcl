@@ -143,7 +143,6 @@ dict for {row members} $bank_rows {
     # The row's tile reset register sits among the copies (flow/mlse_top/global_place.tcl) and joins their
     # branch, ahead of the gate, so that it keeps its clock while the row's bank copy is gated.
     set reset [instance_named "$reset_register_prefix.g_row\[$row\].row_rst_n_reg"]
-    dict set bank_registers [plain_name $reset]/CLK $row
     foreach inst [concat [lrange $members 0 1] [list $reset]] {
         set iterm [$inst findITerm CLK]
         if {[$iterm getNet] ne $clock_net} { error "clock: [plain_name $inst] is not on the port's net" }
@@ -729,6 +728,51 @@ dict for {row head} $bank_heads {
     record_figure bank_${row}_offset_after_ps [format %.1f $offset]
 }
 record_figure bank_delay_stages $bank_stages
+
+# Each row's tile reset register is on its bank copy's branch, which leads the spine's mean, but it launches
+# into the tiles' rst_n, whose hold check is about 110 ps at FF. Led by the branch, it had five hold buffers
+# (165 ps) put ahead of its whole tree by this stage's hold repair, for the tiles beside it, and read -51.8 ps
+# of setup into g_tile[0] after the route stage. So BUFx4 stages go in ahead of its clock pin until it meets
+# the spine's mean arrival, as at the mouth of the channel on the spine's tree, judged at the worse corner.
+proc reset_offset {reset} {
+    set pin [get_pins [$reset getName]/CLK]
+    set worst 0.0
+    foreach corner {slow fast} {
+        set offset [expr {[arrival_at $pin $corner] - [dict get [register_means $corner] spine]}]
+        if {abs($offset) > abs($worst)} { set worst $offset }
+    }
+    return $worst
+}
+set reset_stages 0
+for {set row 0} {$row < $tile_rows} {incr row} {
+    set reset [instance_named "$reset_register_prefix.g_row\[$row\].row_rst_n_reg"]
+    lassign [$reset getLocation] reset_x reset_y
+    set offset [reset_offset $reset]
+    record_figure reset_${row}_offset_before_ps [format %.1f $offset]
+    set stages 0
+    while {$offset < 0 && $stages < 8} {
+        incr stages
+        set name clock_reset_${row}_$stages
+        set clock_iterm [$reset findITerm CLK]
+        insert_buffer -net [[$clock_iterm getNet] getName] -load_pins [get_pins [$reset getName]/CLK] \
+            -buffer_cell $delay_cell -location [list [expr {double($reset_x) / $units}] \
+            [expr {double($reset_y) / $units + 0.27 * $stages}]] -buffer_name $name -net_name ${name}_net
+        set stage [driver_of [$clock_iterm getNet]]
+        estimate_parasitics -placement
+        set next [reset_offset $reset]
+        if {abs($next) >= abs($offset)} {
+            remove_stage $stage
+            estimate_parasitics -placement
+            incr stages -1
+            break
+        }
+        lappend created_clock_cells $stage
+        set offset $next
+    }
+    incr reset_stages $stages
+    record_figure reset_${row}_offset_after_ps [format %.1f $offset]
+}
+record_figure reset_delay_stages $reset_stages
 lappend created_clock_cells {*}[stages_above $spine_root $spine_tree_root]
 
 # Early tap: a chain of delay stages from the port's net to the enable registers and their lockup latch,
