@@ -323,7 +323,9 @@ The top's clock tree is built by ``flow/mlse_top/clock.tcl``:
 4. BUFx4 stages go in between the port and the spine's tree until the spine's mean register latency meets
    the tiles' registers, judged at SS and FF together, and between the port and each port tree until that
    tree's mean meets the spine's, and between the port and each bank copy's feed until the copy's mean leads
-   the spine's by ``bank_row_lead_ps`` (60 ps; a stage moves it by about 30 ps).
+   the spine's by ``bank_row_lead_ps`` (60 ps; a stage moves it by about 30 ps). Each row's tile reset
+   register, on that feed ahead of the copy's gate, then gets stages ahead of its clock pin until it meets
+   the spine's mean, since it launches into the tiles' ``rst_n``, whose hold check is about 110 ps at FF.
 5. The early tap is a chain of BUFx4 stages from the port's net to the enable registers and the latch. It
    is built until the registers see the clock 223 ps before the spine's mean at SS, as 500 ps is before
    723 ps in the specification's enable budget, and it stays out of every balance above.

@@ -553,7 +553,8 @@ should meet. The strip register then reaches the decision port registers within 
 225 um away. In the routed top of runs/top-route-01, where the synchronizer drove every load itself, the
 run to the strip fanned out through the whole reset tree and took 1.1 ns, for a setup slack of -370.3 ps. The row registers drive the same tile pins as before, so the
 tiles keep their reset input delay of 500 ps. A row register sits half way along its row, with the row's
-bank copy and on its clock branch, ahead of the copy's gate: at the mouth of the channel it was about 490 um
+bank copy and on its clock branch, ahead of the copy's gate and behind delay stages that bring it to the
+spine's mean arrival, since the tiles' ``rst_n`` has a hold check of about 110 ps at FF: at the mouth of the channel it was about 490 um
 from the last tile's ``rst_n`` and that run took 420 ps at SS (runs/top-views-01), and half way along no
 ``rst_n`` pin is more than about 220 um away.
 
@@ -590,7 +591,7 @@ Timing of the new registers
      - at most 641 ps for a run of about 610 um (Reset)
      - long runs from the synchronizer, no hold risk beyond the spine register beside it
    * - 3 row reset registers
-     - bank row branch, ahead of the gate
+     - bank row branch, ahead of the gate, behind delay stages to the spine's mean
      - about 520 um from the synchronizer; to the tiles' ``rst_n`` at most about 220 um
      - the lane stages' reset gates nearest them, repaired with the rest
 
