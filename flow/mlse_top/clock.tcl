@@ -735,6 +735,7 @@ record_figure bank_delay_stages $bank_stages
 # of setup into g_tile[0] after the route stage. So BUFx4 stages go in ahead of its clock pin until it meets
 # the spine's mean arrival, as at the mouth of the channel on the spine's tree, judged at the worse corner.
 proc reset_offset {reset} {
+    sta::worst_slack_cmd max
     set pin [get_pins [$reset getName]/CLK]
     set worst 0.0
     foreach corner {slow fast} {
