@@ -758,16 +758,16 @@ for {set row 0} {$row < $tile_rows} {incr row} {
         insert_buffer -net [[$clock_iterm getNet] getName] -load_pins [get_pins [$reset getName]/CLK] \
             -buffer_cell $delay_cell -location [list [expr {double($reset_x) / $units}] \
             [expr {double($reset_y) / $units + 0.27 * $stages}]] -buffer_name $name -net_name ${name}_net
-        set stage [driver_of [$clock_iterm getNet]]
+        set reset_stage [driver_of [$clock_iterm getNet]]
         estimate_parasitics -placement
         set next [reset_offset $reset]
         if {abs($next) >= abs($offset)} {
-            remove_stage $stage
+            remove_stage $reset_stage
             estimate_parasitics -placement
             incr stages -1
             break
         }
-        lappend created_clock_cells $stage
+        lappend created_clock_cells $reset_stage
         set offset $next
     }
     incr reset_stages $stages
