@@ -554,9 +554,9 @@ should meet. The strip register then reaches the decision port registers within 
 run to the strip fanned out through the whole reset tree and took 1.1 ns, for a setup slack of -370.3 ps. The row registers drive the same tile pins as before, so the
 tiles keep their reset input delay of 500 ps. A row register sits half way along its row, with the row's
 bank copy and on its clock branch, ahead of the copy's gate and behind delay stages that bring it to the
-spine's mean arrival, since the tiles' ``rst_n`` has a hold check of about 110 ps at FF: at the mouth of the channel it was about 490 um
-from the last tile's ``rst_n`` and that run took 420 ps at SS (runs/top-views-01), and half way along no
-``rst_n`` pin is more than about 240 um away.
+spine's mean arrival, since the tiles' ``rst_n`` has a hold check of about 110 ps at FF. At the mouth of
+the channel it was about 490 um from the last tile's ``rst_n`` and that run took 420 ps at SS
+(runs/top-views-01); half way along, no ``rst_n`` pin is more than about 240 um away.
 
 Registers whose contents are always written before they are read (the tiles' shadow copies, the path
 metrics and survivors, the datapath stages behind a valid, the snapshot, the data bits of the lane
@@ -593,7 +593,7 @@ Timing of the new registers
    * - 3 row reset registers
      - bank row branch, ahead of the gate, behind delay stages to the spine's mean
      - about 520 um from the synchronizer; to the tiles' ``rst_n`` at most about 240 um
-     - the lane stages' reset gates nearest them, repaired with the rest
+     - the tiles' ``rst_n`` beside them (a check of about 110 ps at FF): the delay stages, then repair
 
 Scan
 ~~~~
