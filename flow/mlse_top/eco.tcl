@@ -284,6 +284,15 @@ if {$route_round} {
     record_figure slew_splits [eco_slew_splits BUFx12f_ASAP7_75t_L]
     record_figure setup_splits [eco_setup_splits 5 100 60 BUFx12f_ASAP7_75t_SL]
     record_figure hold_buffers [eco_hold_buffers 10 20 BUFx2_ASAP7_75t_R]
+    # A hold buffer goes in at its endpoint, often among packed registers. One for a scan link in the
+    # spine's south-west corner, where logic takes nearly every site, found no site in the round's cleared
+    # box of 12 um by 3 um and legalisation stopped (DPL-0036, runs/top-views-02), so the fill around each
+    # hold buffer comes out over 30 um by 10 um first.
+    set hold_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match eco_hold_* [$inst getName]]} { lappend hold_cells $inst }
+    }
+    record_figure hold_fill_removed [clear_fill_around $hold_cells 15.0 5.0]
     record_figure eco_route_markers [eco_route_end [eco_fill_cells] $report_dir/$stage.drc.rpt]
     extract_apart
     report_routed_timing split_
