@@ -275,7 +275,38 @@ proc eco_route_end {fill_cells drc_report {attempts 4}} {
         puts "eco: no access point on $pin_name, wires of [[$iterm getNet] getName] removed, route again"
     }
     record_figure eco_access_retries [llength $cleared]
-    return [route_markers $drc_report]
+    # After a retry the router held its markers through every later iteration (843 and 835 in the top's
+    # rounds of runs/top-views-01 and -02, metal spacing on M1 and M2 beside untouched clock nets). On the
+    # ECO database of runs/top-views-02, the wires of every net that a marker names (282 nets, 216 with
+    # wires) removed and those nets routed again took the markers from 835 to 0 in four iterations, in a
+    # session of its own. So the round does that once when markers are left.
+    set markers [route_markers $drc_report]
+    record_figure eco_route_markers_first $markers
+    if {$markers} {
+        set nets [marker_nets $drc_report]
+        global_route -start_incremental
+        record_figure eco_marker_nets_rerouted [destroy_wires $nets]
+        global_route -end_incremental -allow_congestion
+        global_connect
+        detailed_route -output_drc $drc_report -verbose 1
+        set markers [route_markers $drc_report]
+    }
+    return $markers
+}
+
+# the signal nets that the router's markers name, from its report
+proc marker_nets {report} {
+    if {![file exists $report]} { error "no router report $report" }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source -> name] && $name ni {VDD VSS}} { dict set nets $name 1 }
+        }
+    }
+    return [dict keys $nets]
 }
 
 # Fill of every flavour for the gaps that the round leaves, so that each gap takes its neighbours' threshold

@@ -119,7 +119,7 @@ proc buffer_cone {inst} {
 # The row's tile reset register goes with them, on their clock branch (flow/mlse_top/clock.tcl). At the mouth
 # of the channel it was 490 um from the rst_n pin of the row's last tile, and that run took 420 ps at SS from
 # its clock pin to the pin; the path into g_tile[3] was the top's worst in flat timing (runs/top-views-01).
-# From the middle of the row no rst_n pin is more than about 220 um away.
+# From the middle of the row no rst_n pin is more than about 240 um away.
 set bank_cells {}
 set bank_flops 0
 set reset_cones {}
