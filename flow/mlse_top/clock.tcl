@@ -733,13 +733,19 @@ record_figure bank_delay_stages $bank_stages
 # into the tiles' rst_n, whose hold check is about 110 ps at FF. Led by the branch, it had five hold buffers
 # (165 ps) put ahead of its whole tree by this stage's hold repair, for the tiles beside it, and read -51.8 ps
 # of setup into g_tile[0] after the route stage. So BUFx4 stages go in ahead of its clock pin until it meets
-# the spine's mean arrival, as at the mouth of the channel on the spine's tree, judged at the worse corner.
+# the spine's mean arrival less reset_lead_ps, judged at the worse corner.
+# The register leaves the bank tree for the root's input first. Behind the root, the ECO stage's bank stages,
+# which bring the copies' early registers to the window, delayed it too: in runs/top-views-02 the window
+# stopped with the reset registers 47 to 54 ps late and the copies' valid registers 48 to 54 ps early, no cell
+# left to swap at either end. The lead: the same run put them 33 to 37 ps later against the window's mean once
+# routed than this stage did against the spine's.
 proc reset_offset {reset} {
     sta::worst_slack_cmd max
     set pin [get_pins [$reset getName]/CLK]
     set worst 0.0
     foreach corner {slow fast} {
-        set offset [expr {[arrival_at $pin $corner] - [dict get [register_means $corner] spine]}]
+        set target [expr {[dict get [register_means $corner] spine] - $::reset_lead_ps}]
+        set offset [expr {[arrival_at $pin $corner] - $target}]
         if {abs($offset) > abs($worst)} { set worst $offset }
     }
     return $worst
@@ -748,10 +754,20 @@ set reset_stages 0
 for {set row 0} {$row < $tile_rows} {incr row} {
     set reset [instance_named "$reset_register_prefix.g_row\[$row\].row_rst_n_reg"]
     lassign [$reset getLocation] reset_x reset_y
+    set root [$block findInst clock_bank_root_$row]
+    if {$root eq "NULL"} { error "clock: no clock_bank_root_$row" }
+    set clock_iterm [$reset findITerm CLK]
+    set tree_net [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect [[$root findITerm A] getNet]
+    set loads 0
+    foreach iterm [$tree_net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {!$loads} { remove_stage [driver_of $tree_net] }
+    estimate_parasitics -placement
     set offset [reset_offset $reset]
     record_figure reset_${row}_offset_before_ps [format %.1f $offset]
     set stages 0
-    while {$offset < 0 && $stages < 8} {
+    while {$offset < 0 && $stages < 12} {
         incr stages
         set name clock_reset_${row}_$stages
         set clock_iterm [$reset findITerm CLK]
@@ -882,6 +898,8 @@ set_clock_uncertainty -hold 28 $port_clock_pins
 repair_timing -hold -hold_margin 10
 unset_clock_uncertainty -hold $port_clock_pins
 check_register_clocks "hold repair"
+detailed_placement
+record_figure row_channel_moves [move_cells_to_row_channels]
 detailed_placement
 check_placement -verbose
 record_figure clock_pins_checked [check_register_clocks "the last legal placement"]

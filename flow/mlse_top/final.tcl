@@ -33,6 +33,7 @@ unset_clock_uncertainty -hold $lane_clock_pins
 check_register_clocks "hold repair"
 repair_timing -setup -setup_margin 5
 check_register_clocks "setup repair"
+record_figure row_channel_moves [move_cells_to_row_channels]
 detailed_placement
 check_placement -verbose
 report_congestion

@@ -52,6 +52,8 @@ set bank_row_valid_pattern {u_bank_broadcast.g_row[%d].valid_reg}
 set bank_row_lead_ps 60
 # width of the fence that keeps the buffers and inverters behind each row's tile reset register beside it
 set reset_fence_um 20.0
+# how far ahead of the spine's mean arrival the clock stage puts each row's tile reset register (clock.tcl)
+set reset_lead_ps 30.0
 set lockup_latch_name scan_lockup_early_tap
 set lockup_latch_cell DLLx1_ASAP7_75t_L
 

@@ -447,3 +447,100 @@ proc remove_stage {inst} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output
 }
+
+# No top wire runs east-west over a tile: its abstract blocks M1 to M6, and M7 runs north-south. A cell that
+# legalization left in a column channel at a tile row's mid-height therefore reaches a pin across a tile,
+# itself at mid-height, only by a row channel, up to twice the 66 um to one longer than the placement estimate. On the
+# branch top of runs/top-views-02, repeaters left so at y 75 um on the spine's run to the bank copies' valid
+# registers took 181.8 and 198.6 ps routed against 83.3 and 99.9 ps placed, and the path missed by 147.8 ps at
+# the final stage. Each such cell (placed, not fixed, not on a clock net, in the channels more than snap_um
+# from a row channel, on a net with a pin across a tile at that tile's mid-height) moves to the middle of the
+# nearest row channel, where every connection has an L-shaped route; the caller legalizes. Returns the number
+# moved.
+proc move_cells_to_row_channels {{snap_um 10.0}} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set margin [expr {round($snap_um * $units)}]
+    set tiles {}
+    set row_spans {}
+    dict for {lane tile} [tile_instances] {
+        set box [$tile getBBox]
+        lappend tiles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set span [list [$box yMin] [$box yMax]]
+        if {$span ni $row_spans} { lappend row_spans $span }
+    }
+    set row_spans [lsort -integer -index 0 $row_spans]
+    set core [$block getCoreArea]
+    # row channels as {low high}: below the first tile row, between rows, above the last
+    set channels {}
+    set low [$core yMin]
+    foreach span $row_spans {
+        lappend channels [list $low [lindex $span 0]]
+        set low [lindex $span 1]
+    }
+    lappend channels [list $low [$core yMax]]
+    set west [expr {round($::spine_width_um * $units)}]
+    set east [expr {[[$block getDieArea] xMax] - round($::decision_strip_um * $units)}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clocked 1 }
+        }
+        if {$clocked} continue
+        set box [$inst getBBox]
+        set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+        set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$cx < $west || $cx >= $east} continue
+        set row ""
+        foreach span $row_spans {
+            lassign $span y0 y1
+            if {$cy > $y0 + $margin && $cy < $y1 - $margin} { set row $span; break }
+        }
+        if {$row eq ""} continue
+        lassign $row y0 y1
+        set across 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set others [$net getITerms]
+            if {[llength $others] > 64} continue
+            foreach other $others {
+                if {[$other getInst] eq $inst} continue
+                set pbox [[$other getInst] getBBox]
+                if {[[[$other getInst] getMaster] getName] eq $::tile_master} {
+                    lassign [$other getAvgXY] found px py
+                    if {!$found} continue
+                } else {
+                    set px [expr {([$pbox xMin] + [$pbox xMax]) / 2}]
+                    set py [expr {([$pbox yMin] + [$pbox yMax]) / 2}]
+                }
+                if {$py <= $y0 + $margin || $py >= $y1 - $margin} continue
+                foreach t $tiles {
+                    lassign $t tx0 ty0 tx1 ty1
+                    if {$ty0 != $y0} continue
+                    if {$tx0 >= min($cx, $px) && $tx1 <= max($cx, $px)} { set across 1; break }
+                }
+                if {$across} break
+            }
+            if {$across} break
+        }
+        if {!$across} continue
+        # the nearer row channel, below or above the tile row
+        foreach channel $channels {
+            lassign $channel c0 c1
+            if {$c1 == $y0} { set below [expr {($c0 + $c1) / 2}] }
+            if {$c0 == $y1} { set above [expr {($c0 + $c1) / 2}] }
+        }
+        set target [expr {$cy - $y0 <= $y1 - $cy ? $below : $above}]
+        $inst setLocation [$box xMin] [expr {$target - [$master getHeight] / 2}]
+        puts "row channels: [$inst getName] from ([format %.1f [expr {double($cx) / $units}]],\
+            [format %.1f [expr {double($cy) / $units}]]) to y [format %.1f [expr {double($target) / $units}]]"
+        incr moved
+    }
+    return $moved
+}
