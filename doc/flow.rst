@@ -285,6 +285,17 @@ Synthesis names only the stage's flops, so the stage also takes the inverter beh
 the reset gates ahead of its ``D``. The stage's cells stay out of the spine's fence, and the placer sets
 them between the fixed flops and the tile pins.
 
+No top wire runs east-west over a tile: the tile's abstract blocks M1 to M6 and M7 runs north-south. A
+cell that legalization leaves in a column channel at a tile row's mid-height reaches a pin across a tile,
+itself at mid-height, only through a row channel, up to twice the 66 um to one longer than the placement
+estimate. After each legalization in the detailed placement, clock and final stages, every such cell that
+is placed and not fixed, on no clock net, more than 10 um from a row channel and on a net with a pin across
+a tile at that tile's mid-height moves to the middle of the nearest row channel, and legalization runs
+again (``move_cells_to_row_channels`` in ``flow/mlse_top/top.tcl``). On the top of runs/top-views-02 two
+repeaters so left took 181.8 and 198.6 ps routed against 83.3 and 99.9 ps placed on the spine's reset into
+the bank copies' valid registers, which missed by 147.8 ps at the final stage; 13 cells qualified on its
+placement and on the release top's.
+
 The top's chains are stitched after global placement by ``flow/mlse_top/scan_chains.tcl``. Lane k's stage
 ends tile k's chain: from ``scan_in[k]`` through the tile, then from the tile's ``scan_out`` west to east
 under the tile to ``scan_out[k]``, so that chain shifts on the tile's clock and stays in its channel. Ahead
@@ -324,8 +335,11 @@ The top's clock tree is built by ``flow/mlse_top/clock.tcl``:
    the tiles' registers, judged at SS and FF together, and between the port and each port tree until that
    tree's mean meets the spine's, and between the port and each bank copy's feed until the copy's mean leads
    the spine's by ``bank_row_lead_ps`` (60 ps; a stage moves it by about 30 ps). Each row's tile reset
-   register, on that feed ahead of the copy's gate, then gets stages ahead of its clock pin until it meets
-   the spine's mean, since it launches into the tiles' ``rst_n``, whose hold check is about 110 ps at FF.
+   register then leaves the copy's tree for the input of the copy's root buffer, so that the ECO stage's
+   stages ahead of that buffer do not delay it, and gets stages ahead of its clock pin until it meets the
+   spine's mean less ``reset_lead_ps`` (30 ps), since it launches into the tiles' ``rst_n``, whose hold
+   check is about 110 ps at FF. Routed, these registers came 33 to 37 ps later against the window's mean
+   than the clock stage put them against the spine's (runs/top-views-02), which the lead takes up.
 5. The early tap is a chain of BUFx4 stages from the port's net to the enable registers and the latch. It
    is built until the registers see the clock 223 ps before the spine's mean at SS, as 500 ps is before
    723 ps in the specification's enable budget, and it stays out of every balance above.

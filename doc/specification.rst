@@ -591,7 +591,8 @@ Timing of the new registers
      - at most 641 ps for a run of about 610 um (Reset)
      - long runs from the synchronizer, no hold risk beyond the spine register beside it
    * - 3 row reset registers
-     - bank row branch, ahead of the gate, behind delay stages to the spine's mean
+     - bank row branch at the input of the copy's root buffer, behind delay stages to 30 ps ahead of the
+       spine's mean
      - about 520 um from the synchronizer; to the tiles' ``rst_n`` at most about 240 um
      - the tiles' ``rst_n`` beside them (a check of about 110 ps at FF): the delay stages, then repair
 
