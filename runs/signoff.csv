@@ -15,16 +15,16 @@ mlse_tile,timed_endpoints,21034
 mlse_tile,wire_length_um,377400
 mlse_top,bench_latency_cycles,75
 mlse_top,bench_pairs_per_cycle,9.882
-mlse_top,cell_area_um2,3523.58
+mlse_top,cell_area_um2,3522.94
 mlse_top,core_area_um2,278551
 mlse_top,die_area_um2,281022
 mlse_top,excepted_endpoints,32
 mlse_top,exceptions,10
-mlse_top,hold_slack_ns,0.010098
+mlse_top,hold_slack_ns,0.001732
 mlse_top,max_delays_ns,10.835
 mlse_top,period_ns,0.889
-mlse_top,power_mw,436.893
-mlse_top,setup_slack_ns,0.018774
+mlse_top,power_mw,436.959
+mlse_top,setup_slack_ns,0.005419
 mlse_top,synth_cells,10615
 mlse_top,timed_endpoints,14370
-mlse_top,wire_length_um,448153
+mlse_top,wire_length_um,451803
