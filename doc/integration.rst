@@ -6,10 +6,10 @@ these blocks, each with the equalizer abutting on the west, the FEC deinterleave
 configuration host on the south. These notes give what the team placing the blocks needs: the outline, the
 pins, the clock and its insertion delay, the port budgets, reset, scan and supplies.
 
-The block delivered is the tile of tile-route-05, rebuilt with the same figures by one ``make signoff``
-from a clean checkout (runs/signoff-08), and the top whose ECO stage balanced the clock window on the
-boundary registers (runs/top-clock-05, flow of 13feeb3). Its sign-off runs, own checks and hand-off are
-in runs/signoff-09, and the clock and timing figures below come from there; doc/release.rst gives the
+The block delivered is the tile of tile-route-05 with its ECO stage's swaps judged on the routed wires at
+both corners (runs/top-views-01), and the top built on that tile's table views, with its row reset registers
+beside the bank copies (runs/top-views-03). Its sign-off runs, own checks and hand-off are in
+runs/signoff-10, and the clock and timing figures below come from there; doc/release.rst gives the
 release, its verdicts and its open items. The positions come from the routed top of
 top-route-01 and were compared with the pins stage of top-route-05, which gives the same spans on every
 edge. ``make handoff`` writes the top's own views (LEF, Liberty, netlists, SPEF, SDC).
@@ -95,20 +95,20 @@ lane has been idle for 16 cycles and no commit is in progress, which changes no 
 
 The DSP should treat the block as one clock sink whose insertion delay is the mean arrival at the top's own
 registers, since every port budget below counts from that mean. At SS, for example, the equalizer's sample
-registers must see their clock edge when it reaches the block's registers on average, that is 724.2 ps
-after it reaches ``clk`` (signoff-09).
+registers must see their clock edge when it reaches the block's registers on average, that is 719.5 ps
+after it reaches ``clk`` (signoff-10).
 
 =========== ================================ ============================== ==============
 corner      top's registers from ``clk``     tile registers at the          tile alone,
             (ps): mean, earliest to latest   boundary, from ``clk`` (ps)    view (ps)
 =========== ================================ ============================== ==============
-SS          724.2, 515.9 to 776.4            714.2, 683.3 to 744.6          245.74
-TT          port registers' mean 540.6       not measured                   188.00
-FF          434.5, 301.1 to 466.7            458.0, 429.5 to 489.5          155.11
+SS          719.5, 514.9 to 774.4            713.1, 682.1 to 741.1          245.74
+TT          port registers' mean 536.5       not measured                   188.00
+FF          430.7, 299.9 to 464.1            457.8, 427.7 to 482.5          155.11
 =========== ================================ ============================== ==============
 
-The SS and FF figures of the top come from ``make clock-report`` in run signoff-09 (flat timing of the
-``11_eco`` databases of top-clock-05 and tile-route-05, mode ``func``); at TT only sign-off's clocks check
+The SS and FF figures of the top come from ``make clock-report`` in run signoff-10 (flat timing of the
+``11_eco`` databases of top-views-03 and of the tile, mode ``func``); at TT only sign-off's clocks check
 gives a figure, the mean arrival at the 595 port registers. The top's earliest registers are
 the enable registers on the early tap, about 220 ps before the spine's mean by design. The tile registers
 are those at both ends of the boundary paths. The views' figure is the tile's mean register insertion from
@@ -118,12 +118,12 @@ the views leave out.
 
 Clock results that an integrator will see in the block's timing:
 
-* the port registers lie within 30.2 ps of their mean at SS, 23.9 ps at TT and 29.1 ps at FF, against the
-  44.5 ps window (sign-off's clocks check, signoff-09),
+* the port registers lie within 29.2 ps of their mean at SS, 27.0 ps at TT and 27.0 ps at FF, against the
+  44.5 ps window (sign-off's clocks check, signoff-10),
 * the boundary registers, the top's and the tiles' at both ends of every path between them, lie from
-  -31.0 to +30.3 ps of their common mean at SS and from -31.0 to +31.7 ps at FF, against 44.5 ps
-  (signoff-09),
-* the root gates meet their gating checks, +195.2 ps of setup at SS at the worst gate (signoff-09).
+  -31.0 to +27.9 ps of their common mean at SS and from -31.8 to +24.9 ps at FF, against 44.5 ps
+  (signoff-10),
+* the root gates meet their gating checks, +198.2 ps of setup at SS at the worst gate (signoff-10).
 
 Port budgets
 ------------
@@ -154,9 +154,9 @@ them there. Their hold is timed. A neighbour therefore launches samples and pack
 arrival (a minimum delay of 0 ps) and no later than the maximum above, and its capture of decisions and
 responses, wire and setup included, may take at most the output delay above.
 
-The top meets these budgets in sign-off (signoff-09), with setup +18.8 ps at SS and hold +10.1 ps at FF at
-worst over the whole top. Flat timing of the whole block passes in both modes (signoff-09: setup +8.3 ps at
-SS and hold +8.5 ps at FF in mode ``func``, hold +2.9 ps at FF in mode ``shift``).
+The top meets these budgets in sign-off (signoff-10), with setup +5.4 ps at SS and hold +1.7 ps at FF at
+worst over the whole top. Flat timing of the whole block passes in both modes (signoff-10: setup +5.4 ps at
+SS and hold +1.7 ps at FF in mode ``func``, hold +1.7 ps at FF in mode ``shift``).
 
 Reset
 -----
@@ -228,14 +228,14 @@ and those shapes belongs to the DSP's own budget.
 ======= ============ ============ ==================================================
 rail    top (2%)     tile (1%)    run
 ======= ============ ============ ==================================================
-VDD     1.26%        0.39%        signoff-09 (top, at g_tile[9]) and signoff-05
+VDD     1.26%        0.39%        signoff-10 (top, at g_tile[9]) and signoff-05
                                   (tile), on the final databases
 VSS     1.54%        0.40%        as above (top, at g_tile[8])
 ======= ============ ============ ==================================================
 
-On the testbench's workload at TT the block draws 475.1 mW, and at idle, with every valid low, the
-configuration quiet and the clock running, 6.060 mW, 1.28% of full load (``make idle-power``, signoff-09);
-doc/power.rst gives the split. Sign-off's own power figure on the workload is 436.89 mW (signoff-09).
+On the testbench's workload at TT the block draws 475.2 mW, and at idle, with every valid low, the
+configuration quiet and the clock running, 6.112 mW, 1.29% of full load (``make idle-power``, signoff-10);
+doc/power.rst gives the split. Sign-off's own power figure on the workload is 436.96 mW (signoff-10).
 
 Routing layers and keep-outs
 ----------------------------
@@ -295,8 +295,7 @@ boundary paths through the tile's Liberty against flat timing of the same netlis
 (17.8 ps), setup at SS and hold at FF. ``make handoff-check-bad`` puts a truncated Liberty file in a copy of
 the hand-off, and the check must fail it.
 
-The release's hand-off was written from its databases at a6e1ea1, and ``make handoff-check`` passed every
-step on it, the agreement within 12.4 ps on every boundary class (runs/signoff-09).
+The hand-off of this release and its check are recorded in runs/signoff-10.
 
 What was not checked
 --------------------

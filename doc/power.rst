@@ -134,52 +134,63 @@ unparsed_line        lines the summary cannot read, appended to tile 2's     bot
 Results
 -------
 
-``make idle-power`` on the release's databases (runs/signoff-09): the tile of runs/tile-route-05 as rebuilt
-by the clean ``make signoff`` run of signoff-08 (75,577 cells, database sha256 bd88c970a1fa) and the top's ECO
-database of runs/top-clock-05 (25,213 cells, sha256 44619341e1f3), both routed with extracted parasitics,
-RTL and vectors of commit 895cc0a. Every cell pin and port of the block was annotated from the simulation in
-both runs (2,989,971 of 2,989,971), and no tile clock rose in the idle window (0 of 13,056 tile clock edges;
-the last one in cycle 8, 392 cycles before the window opens). The check passes::
+``make idle-power`` on the release's databases (runs/signoff-10): the tile of runs/tile-route-05 with its
+ECO stage's swaps judged on the routed wires at both corners (runs/top-views-01; 75,577 cells, database
+sha256 f87d6ac98692) and the top's ECO database of runs/top-views-03 (25,022 cells, sha256 3d9947d5f89d),
+both routed with extracted parasitics, RTL and vectors of commit 4189aab. Every cell pin and port of the
+block was annotated from the simulation in both runs (2,989,589 of 2,989,589), and no tile clock rose in the
+idle window (0 of 13,056 tile clock edges; the last one in cycle 8, 392 cycles before the window opens). The
+check passes::
 
-    idle-power: PASS limit 15% at TT, tiles 3.034 / 457.385 mW = 0.66%, block 6.060 / 475.116 mW = 1.28%
+    idle-power: PASS limit 15% at TT, tiles 3.034 / 457.386 mW = 0.66%, block 6.112 / 475.178 mW = 1.29%
 
-On signoff-08's top (before the ECO stage's clock window) it read 6.069 against 475.145 mW, also 1.28%.
+On the databases of signoff-09 it read 6.060 against 475.116 mW, 1.28%.
 
 Split by group, in mW (leakage apart from the three dynamic groups):
 
-====== ========== ======== ========== ========== ============= ======= ======= ===========
-corner part       run      clock tree sequential combinational leakage total   idle / full
-====== ========== ======== ========== ========== ============= ======= ======= ===========
-TT     12 tiles   idle     0.000      0.000      0.000         3.034   3.034   0.66%
-TT     12 tiles   workload 55.743     80.309     319.280       2.052   457.385
-TT     top's own  idle     2.281      0.705      0.000         0.040   3.026   17.07%
-TT     top's own  workload 5.623      3.790      8.283         0.034   17.730
-TT     block      idle     2.281      0.705      0.000         3.073   6.060   1.28%
-TT     block      workload 61.367     84.100     327.563       2.086   475.116
-SS     12 tiles   idle     0.000      0.000      0.000         22.852  22.852  5.84%
-SS     12 tiles   workload 45.183     65.874     264.709       15.698  391.464
-SS     block      idle     1.858      0.580      0.000         23.218  25.656  6.32%
-SS     block      workload 49.780     68.982     271.289       16.008  406.059
-====== ========== ======== ========== ========== ============= ======= ======= ===========
+====== ========= ======== ========== ========== ============= ======= ======= ===========
+corner part      run      clock tree sequential combinational leakage total   idle / full
+====== ========= ======== ========== ========== ============= ======= ======= ===========
+TT     12 tiles  idle     0.000      0.000      0.000         3.034   3.034   0.66%
+TT     12 tiles  workload 55.743     80.309     319.280       2.053   457.386
+TT     top's own idle     2.331      0.706      0.000         0.040   3.077   17.30%
+TT     top's own workload 5.695      3.785      8.279         0.034   17.792
+TT     block     idle     2.331      0.706      0.000         3.074   6.112   1.29%
+TT     block     workload 61.438     84.094     327.559       2.087   475.178
+SS     12 tiles  idle     0.000      0.000      0.000         22.855  22.855  5.84%
+SS     12 tiles  workload 45.183     65.874     264.709       15.703  391.469
+SS     top's own idle     1.899      0.582      0.000         0.370   2.851   19.45%
+SS     top's own workload 4.665      3.104      6.576         0.313   14.658
+SS     block     idle     1.899      0.582      0.000         23.224  25.705  6.33%
+SS     block     workload 49.848     68.978     271.285       16.015  406.127
+====== ========= ======== ========== ========== ============= ======= ======= ===========
 
 By threshold flavour, in mW, each total with its leakage in parentheses:
 
-====== ======== ======== =============== =============== =============
-corner part     run      LVT (leakage)   SLVT (leakage)  RVT (leakage)
-====== ======== ======== =============== =============== =============
-TT     block    idle     3.849 (1.252)   2.039 (1.814)   0.172 (0.007)
-TT     block    workload 400.237 (0.894) 63.886 (1.186)  10.993 (0.005)
-SS     block    idle     14.307 (12.196) 11.122 (10.925) 0.226 (0.097)
-SS     block    workload 332.785 (8.719) 64.549 (7.214)  8.726 (0.074)
-====== ======== ======== =============== =============== =============
+====== ========= ======== =============== =============== ==============
+corner part      run      LVT (leakage)   SLVT (leakage)  RVT (leakage)
+====== ========= ======== =============== =============== ==============
+TT     12 tiles  idle     1.226 (1.226)   1.805 (1.805)   0.003 (0.003)
+TT     12 tiles  workload 390.812 (0.871) 62.478 (1.180)  4.096 (0.003)
+TT     top's own idle     2.665 (0.026)   0.221 (0.011)   0.192 (0.004)
+TT     top's own workload 9.343 (0.023)   1.498 (0.008)   6.952 (0.003)
+TT     block     idle     3.891 (1.252)   2.025 (1.816)   0.195 (0.007)
+TT     block     workload 400.155 (0.894) 63.976 (1.188)  11.047 (0.005)
+SS     12 tiles  idle     11.938 (11.938) 10.866 (10.866) 0.050 (0.050)
+SS     12 tiles  workload 324.904 (8.489) 63.322 (7.177)  3.242 (0.037)
+SS     top's own idle     2.396 (0.251)   0.259 (0.072)   0.195 (0.047)
+SS     top's own workload 7.809 (0.225)   1.321 (0.049)   5.527 (0.039)
+SS     block     idle     14.334 (12.189) 11.126 (10.938) 0.245 (0.097)
+SS     block     workload 332.713 (8.714) 64.644 (7.226)  8.770 (0.075)
+====== ========= ======== =============== =============== ==============
 
 At idle the tiles cost only leakage, since no tile clock rises in the window and no tile input changes. The
 top's own idle power is 17% of its own full load, since its spine, port registers and lane stages stay
-clocked; it is 0.64% of the block's full load, and the limit is judged on the block. Idle leakage is about
+clocked; it is 0.65% of the block's full load, and the limit is judged on the block. Idle leakage is about
 half as high again as under the workload, because the kit's leakage depends on the state of each cell, and
 the idle tiles hold one fixed state. At SS and 100 C leakage grows about sevenfold, and the block's ratio is
-6.32%, still within the limit, which is judged at TT. Sign-off's power check on the workload passes, 3 of 3
-items, with 100% of 68,598 pins annotated (runs/signoff-09; the top's recorded figure is 436.89 mW at its
+6.33%, still within the limit, which is judged at TT. Sign-off's power check on the workload passes, 3 of 3
+items, with 100% of 68,213 pins annotated (runs/signoff-10; the top's recorded figure is 436.96 mW at its
 own corner).
 
 The earlier estimate, on the tile after its clock tree with placement parasitics (commit c0e056f), read

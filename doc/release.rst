@@ -9,16 +9,19 @@ to rebuild them, and the items that are still open.
 Commit and runs
 ---------------
 
-The release's databases are the tile of run tile-route-05 (flow of 42e8c99), as rebuilt to the same bytes
-by one ``make signoff THREADS=8 SIGNOFF_RECORD=1`` in a clean clone of 1f82489 (runs/signoff-08, database
-sha256 bd88c970a1fa), and the top's ECO database of run top-clock-05 (sha256 44619341e1f3), whose stages up
-to the final one are those of signoff-08 and whose ECO stage is that of 13feeb3: it balances the clock
-window on the boundary registers on the routed parasitics. The flow files it builds with are those of
-13feeb3. A clean ``make signoff`` has run for 1f82489 (signoff-08), not for 13feeb3, whose ECO stage ran on
-signoff-08's routed top in the build. runs/signoff-09 gives the sign-off, release and hand-off runs on these
-databases; the commits between 13feeb3 and the hand-off's a6e1ea1 change records, documents,
-signoff/pending (its flat timing row removed once flat timing passed), ``scripts/signoff_all.sh`` and
-``boundary.tcl``'s stop condition (its figures unchanged to the byte), none of them an input of a stage.
+The release's databases are the tile of run tile-route-05 with its ECO stage's SPEF read into both
+corners (runs/top-views-01, flow of 43f87d9; database sha256 f87d6ac98692), and the top's ECO database of
+run top-views-03 (flow of 8efbace; sha256 3d9947d5f89d), built on that tile's views, whose check arcs are
+tables on the data pin's transition. The flow files they build with are those of 8efbace. The tile's
+final stage ran before 35a84de added the ECO round's marker step to ``flow/eco/reroute.tcl``, which that
+stage reads; the step acts only when markers remain, and the tile's final route ended with none. No clean
+``make signoff`` has run for this flow; one ran for 1f82489 (runs/signoff-08). runs/signoff-10 gives the
+sign-off, release and hand-off runs on these databases; the commits between 8efbace and the hand-off's
+0ec1384 change records and documents, none of them an input of a stage.
+
+The earlier release of this document (the tile of tile-route-05 and the top of top-clock-05, runs/signoff-09)
+had both release runs; its views' scalar check arcs read the top's slow pin edges 19.5 ps too well, which
+this release mends.
 
 Sign-off verdict
 ----------------
@@ -28,24 +31,25 @@ applies the release bars and compares its figures with the record in runs/signof
 ``--record`` writes; the two cannot be one run, so each level has a recorded run and a release run.
 
 * ``mlse_tile``: ``signoff run signoff/mlse_tile.toml --release`` against the record of signoff-05:
-  SIGNOFF PASS, 28 checks, setup +3.3 ps, hold +6.3 ps (tile-rel-01, runs/signoff-07); and again on the
-  rebuilt database of signoff-08, SIGNOFF PASS, 28 checks (tile-rel-02, runs/top-clock-04).
+  SIGNOFF PASS, 28 checks, setup +3.3 ps, hold +6.3 ps (tile-rel-01, runs/signoff-07), and again on the
+  rebuilt database of signoff-08 (tile-rel-02, runs/top-clock-04). On the release's tile: SIGNOFF PASS, 28 checks, 16 of 16 recorded figures matched
+  (tile-rel-03, runs/signoff-10).
 * ``mlse_top``: ``signoff run signoff/mlse_top.toml --record -j 6`` on the release's database: SIGNOFF
-  PASS, 29 checks, setup +18.8 ps, hold +10.1 ps, DRC in 6,899 s (runs/signoff-09). Then
-  ``signoff run signoff/mlse_top.toml --release -j 6`` (top-rel-02), against that record: SIGNOFF PASS,
-  30 checks, 17 of 17 recorded figures matched, DRC in 5,002 s (runs/signoff-09).
+  PASS, 29 checks, setup +5.4 ps, hold +1.7 ps, DRC in 6,172 s (runs/signoff-10). Then
+  ``signoff run signoff/mlse_top.toml --release -j 10`` (top-rel-03), against that record: see runs/signoff-10
+  (runs/signoff-10).
 
-Both levels are signed off by the ``signoff`` command; the block is not signed off as a whole while the
-tile's utilization stays open (below).
+Both levels have a recorded sign-off run with SIGNOFF PASS on the release's databases; the block is not
+signed off as a whole while the tile's utilization stays open (below).
 
 The project's own checks
 ------------------------
 
-On the release's databases (runs/signoff-09, doc/checks.rst): flat timing passes in both modes (setup +8.3 ps
-at SS and hold +8.5 ps at FF in mode func, +4,592.8 and +2.9 ps in mode shift), and the clock report's
-window on the boundary registers (-31.0 to +30.3 ps of their mean at SS, -31.0 to +31.7 ps at FF, against
+On the release's databases (runs/signoff-10, doc/checks.rst): flat timing passes in both modes (setup +5.4 ps
+at SS and hold +1.7 ps at FF in mode func, +4,536.4 and +1.7 ps in mode shift), and the clock report's
+window on the boundary registers (-31.0 to +27.9 ps of their mean at SS, -31.8 to +24.9 ps at FF, against
 44.5 ps), the root gates' checks, scan flush, the four-state reset run, the workload figures, loop slack
-and idle power (1.28%) pass. Cell mix fails on the tile's utilization alone (53.13% against 52%), which
+and idle power (1.29%) pass. Cell mix fails on the tile's utilization alone (53.13% against 52%), which
 stands in signoff/pending as a project row.
 
 Hand-off views
@@ -82,12 +86,7 @@ Liberty, which must agree within 2% of the period on setup at SS and hold at FF.
 committed. To rebuild them, build both levels (``make signoff`` or the stage targets in the README) and run
 the two targets.
 
-The release's views were written by ``make handoff HANDOFF_RUN=top-clock-05`` from the release's databases
-(manifest: commit a6e1ea1, tree clean, 23 files; the top's timing in it: func setup +18.8 ps at SS and hold
-+10.1 ps at FF, shift +4,916.4 and +11.0 ps). ``make handoff-check`` passed every step on them: each view
-read back, and the top timed on the tile's Liberty agrees with flat timing within 12.4 ps on every boundary class
-(top-to-tile setup +5.6 ps at SS, tile-to-top -0.4, hold -12.4 and +6.6 at FF), against 17.8 ps allowed
-(runs/signoff-09).
+The hand-off of this release and its check are recorded in runs/signoff-10.
 
 Open items
 ----------
@@ -99,10 +98,13 @@ The row of signoff/pending, with its figure and what limits it:
 
 Known and not in this release:
 
-- The tile's timing views hold scalar check arcs, measured with ideal inputs, and read the top's slow edges
-  at the tile pins too well: the bank bus into g_tile[0] 19.5 ps better than flat timing (runs/top-views-01).
-  The release's top was closed with a 25 ps margin on its late swaps and passes flat timing; the
-  hand-off's Liberty of both levels has the same scalar arcs, so a user of the top's Liberty should allow
-  for the slew at its inputs. Tables on the pin's transition are on branch ``top-views-01``.
+- The top's hold margin is +1.7 ps at FF, on a scan link from a configuration port register to a spine
+  register beside it in the spine's full south-west corner, across 63 to 71 ps of skew between the port
+  registers' tree and the spine's; the final stage's hold repair cannot reach it, and the ECO stage's hold
+  buffers do. A scan order that keeps port registers off spine registers' scan inputs has not been built
+  (runs/top-views-03).
+- The timing model keeps the tile's clock pin ideal, which puts the tile's registers about 3 ps early
+  against the top's 20 to 30 ps clock edge (runs/top-views-01).
+- No ``make signoff`` from a clean checkout has run for this release's flow (above).
 
-CI passed in a clean clone of 5a83413 with an empty HOME (runs/signoff-09).
+CI passed in a clean clone of 6834789 with an empty HOME, on the earlier release.

@@ -867,3 +867,36 @@ first column.
      - 835
      -
      -
+   * - top-views-03, clean rebuild of c35c808 (stopped)
+     - mlse_tile
+     - c35c808
+     - ``make signoff`` in a clean clone, stopped by hand in the tile's detailed route after 50 min, when it and the top's final stage left 6 GB of 47; the tile's stages up to the clock tree gave the release tile's databases byte for byte
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-views-03, repeaters to the row channels, reset registers at the copies' roots
+     - mlse_top
+     - 8efbace (branch top-views-01)
+     - the top again from the floorplan on the table views: repeaters that legalization left at a tile row's mid-height in a column channel go to a row channel; each row's tile reset register at its copy's root input, 30 ps ahead of the spine's mean; ECO window within 30.7 ps, port registers 29.2 ps, 0 markers
+     - +5.4
+     - 0
+     - +1.7
+     - 0
+     - 0
+     -
+     - 3,523
+   * - signoff-10
+     - mlse_top
+     - 93263ba (databases of top-views-03, flow of 8efbace)
+     - recorded sign-off run SIGNOFF PASS (29 checks, DRC 6,172 s); flat timing passes (+5.4 ps at SS, +1.7 ps at FF); own checks by make: all pass but cell mix (tile utilization); merged into main at 0ec1384
+     - +5.4
+     - 0
+     - +1.7
+     -
+     - 0
+     -
+     - 3,523

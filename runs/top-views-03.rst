@@ -107,23 +107,6 @@ DRT-1231, so the marker step had nothing to do and has still not been seen to ac
 worst setup path is inside the energy unit (+5.4 ps); the bank bus into g_tile[11] is next (+13.9 ps).
 The worst hold path is the scan link above at +1.7 ps, which the ECO stage's hold buffers reached.
 
-Flat timing
------------
-
-``make flat-timing STA_THREADS=4`` on this build (36 min, beside the sign-off run)::
-
-    flat-timing: func_SS: setup_wns_ps 5.4, 0 failing endpoints
-                 top_to_tile 17.1 from u_bank_broadcast.row_data[154]_reg/QN to g_tile[11].u_tile/u_bank_copy.g_beat[3].beat_data[26]_reg/D
-                 tile_to_top 144.9 from g_tile[0].u_tile/u_output.decision_valid_reg/QN to g_tile[0].u_decision_port.pin_valid_reg/D
-                 worst_path 5.4 from top u_energy_unit.vector_b[2]_reg/QN to top u_energy_unit.partial_im_low[15]_reg/D
-    flat-timing: func_FF: hold_wns_ps 1.7, 0 failing endpoints
-                 top_to_tile 46.0, tile_to_top 42.8
-                 worst_path 1.7 from top u_config_decoder.write_data[60]_reg/QN to top u_config_decoder.header_opcode[5]_reg/SI
-    flat-timing: shift_SS: setup_wns_ps 4536.4, 0 failing endpoints
-    flat-timing: shift_FF: hold_wns_ps 1.7, 0 failing endpoints (the same scan link)
-    flat-timing: PASS, 4 sessions
-
-Flat timing and the ECO stage on the table views agree: the same worst path at SS (+5.4 ps in both), the
-bank bus into g_tile[11] at +17.1 ps flat against +13.9 ps on the views (the views 3.2 ps on the
-pessimistic side, as runs/top-views-01 found on g_tile[0]), and the same scan link at +1.7 ps at FF. The row
-reset and the spine's reset into the copies are off every list of worst paths.
+Flat timing, the project's own checks, the sign-off runs and the hand-off on this build are in
+runs/signoff-10: flat timing passes in both modes (+5.4 ps setup at SS, +1.7 ps hold at FF), and the top's
+recorded sign-off run gave SIGNOFF PASS.

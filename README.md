@@ -9,8 +9,8 @@ swapped in at each lane's window boundary.
 
 ![Routed top level](doc/images/mlse_top.png)
 
-The picture is the routed top level with its 12 routed tiles (run top-clock-05, the ECO database of
-13feeb3's flow, which is in the build), metals M2 to M6 only, drawn from the final GDS by `scripts/gds_picture.py`: the spine
+The picture is the routed top level with its 12 routed tiles (run top-views-03, the ECO database of
+8efbace's flow, which is in the build), metals M2 to M6 only, drawn from the final GDS by `scripts/gds_picture.py`: the spine
 with the port registers, configuration logic and clock root on the west, the 4 x 3 array of tiles with the
 bank bus copies in the row channels below them, and the decision port registers in the east strip.
 [doc/images/mlse_tile.png](doc/images/mlse_tile.png) is the routed tile alone (run tile-route-05).
@@ -18,44 +18,46 @@ bank bus copies in the row channels below them, and the decision port registers 
 ## Targets and results
 
 Each figure names the run that made it; [runs/](runs/README.rst) has the records. The release's databases
-are the tile of run tile-route-05 (flow of 42e8c99), as rebuilt to the same bytes by one `make signoff`
-in a clean clone of 1f82489 (runs/signoff-08), and the top's ECO database of run top-clock-05 (flow of
-13feeb3), whose ECO stage balances the clock window on the boundary registers on the routed parasitics.
-On these databases (runs/signoff-09, run from commits daf86c7 to 5a83413, all with 13feeb3's flow) the
-top's recorded sign-off run gave SIGNOFF PASS, its release run (`--release`) gave SIGNOFF PASS with 30
-checks, every project check passes but cell mix, which misses on the tile's utilization alone, and the
-hand-off was written from them and passes its check. The tile's release run passed on its database
-(runs/top-clock-04). The block is not signed off as a whole: the tile's utilization stays open (Status).
+are the tile of run tile-route-05 with its ECO stage's swaps judged on the routed wires at both corners
+(runs/top-views-01, flow of 43f87d9), and the top's ECO database of run top-views-03 (flow of 8efbace),
+built on that tile's views with their check arcs as tables on the data pin's transition, so that the top's
+timing on the views stays within a few picoseconds of flat timing. On these databases (runs/signoff-10,
+commits 93263ba to 0ec1384) the top's recorded sign-off run gave SIGNOFF PASS, every project check
+passes but cell mix, which misses on the tile's utilization alone, and the hand-off was written from them
+(the hand-off: below). On the tile's database its recorded figures matched (runs/top-views-01) and its release run
+(`--release`) gave SIGNOFF PASS, 28 checks, 16 of 16 recorded figures matched (runs/signoff-10). The top's release run (`--release`) has not run on its
+database yet. The block is not signed off as a whole: the tile's
+utilization stays open (Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`), on the database of signoff-07 and again on that of signoff-08; 27 in the recorded run | signoff-07, top-clock-04, signoff-05 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the release's database (DRC in 6,899 s); 30 checks with the release bars (`--release`, 17 of 17 recorded figures matched, DRC in 5,002 s) | signoff-09 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`) on the database of signoff-07 and that of signoff-08; on the release's tile (ECO swaps judged at both corners) 28 checks with its figures equal to the record, and SIGNOFF PASS, 28 checks, 16 of 16 recorded figures matched with the release bars | signoff-07, top-clock-04, top-views-01, signoff-10 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the release's database (DRC in 6,172 s); the release run (`--release`) not yet made on it | signoff-10 |
 | setup at SS, tile, routed | no negative slack | +3.3 ps (was -165.8 in signoff-01) | signoff-05, signoff-07 |
 | hold at FF, tile, routed | no negative slack | +6.3 ps | signoff-05, signoff-07 |
 | transition, tile | 320 ps | every pin within the limit (was 19 pins up to 339.5 ps), after 53 nets were split ahead of the final route | signoff-05, tile-route-05 |
 | clock slew at TT, tile | 60 ps | every clock pin within 60 ps | signoff-05 |
-| setup at SS, top, routed | no negative slack | +18.8 ps, met at every corner and mode (sign-off slack check, 36 of 36), on the tile's derated views; the same in the ECO stage's own timing | signoff-09 |
-| hold at FF, top, routed | no negative slack | +10.1 ps (sign-off slack check), the same in the ECO stage's own timing | signoff-09 |
-| transition, top | 320 ps | every pin within the limit in every mode (sign-off electrical check, 13 of 13) | signoff-09 |
-| root gates' gating checks | met | +195.2 ps setup and +502.3 ps hold at SS, +282.3 ps hold at FF, at the worst root gate | signoff-09 (make clock-report) |
-| boundary registers' clock arrival | within 44.5 ps of their mean | -31.0 to +30.3 ps at SS, -31.0 to +31.7 ps at FF (was -61.7 to +58.3 and -66.6 to +26.3 in signoff-08) | signoff-09 (make clock-report) |
-| port registers' clock arrival | within 44.5 ps of their mean | 30.2 ps at SS, 23.9 at TT, 29.1 at FF (sign-off clocks check, 10 of 10) | signoff-09 |
-| scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14 | signoff-09 (make scan-flush) |
-| flat timing of the whole block | no negative slack | func: setup +8.3 ps at SS (inside g_tile[7]; top-to-tile +13.2, tile-to-top +146.9), hold +8.5 ps at FF; shift: setup +4,592.8 ps at SS, hold +2.9 ps at FF; 0 failing endpoints | signoff-09 (make flat-timing) |
-| tile's views against flat timing | within 2% of the period (17.8 ps) | top-to-tile setup +5.6 ps at SS, tile-to-top setup -0.4, top-to-tile hold -12.4 at FF, tile-to-top hold +6.6; the hand-off check passes every step. The views' scalar check arcs read the bank bus into g_tile[0] 19.5 ps better than flat timing (top-views-01) | signoff-09 (make handoff-check), top-views-01 |
-| DRC, top | sign-off's deck passes | passes, 6,899 s | signoff-09 |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.40%, top 1.54% (VSS at g_tile[8]; VDD 1.26%) (sign-off ir check) | signoff-05, signoff-09 |
-| throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-09 (make workload-figures) |
-| latency, pins to pins at full rate | at most 80 cycles | 75 | signoff-09 (make workload-figures) |
+| setup at SS, top, routed | no negative slack | +5.4 ps, met at every corner and mode (sign-off slack check, 36 of 36), on the tile's table views; +5.4 ps in the ECO stage's own timing | signoff-10, top-views-03 |
+| hold at FF, top, routed | no negative slack | +1.7 ps (sign-off slack check); +1.7 ps in the ECO stage's own timing, on a scan link in the spine's south-west corner | signoff-10, top-views-03 |
+| transition, top | 320 ps | every pin within the limit in every mode (sign-off electrical check, 13 of 13) | signoff-10 |
+| root gates' gating checks | met | +198.2 ps setup and +500.1 ps hold at SS, +280.1 ps hold at FF, at the worst root gate | signoff-10 (make clock-report) |
+| boundary registers' clock arrival | within 44.5 ps of their mean | -31.0 to +27.9 ps at SS, -31.8 to +24.9 ps at FF (was -61.7 to +58.3 and -66.6 to +26.3 in signoff-08) | signoff-10 (make clock-report) |
+| port registers' clock arrival | within 44.5 ps of their mean | 29.2 ps at SS, 27.0 at TT, 27.0 at FF (sign-off clocks check, 10 of 10) | signoff-10 |
+| scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14 | signoff-10 (make scan-flush) |
+| flat timing of the whole block | no negative slack | func: setup +5.4 ps at SS (inside the energy unit; top-to-tile +17.1, tile-to-top +144.9), hold +1.7 ps at FF (a scan link in the spine); shift: setup +4,536.4 ps at SS, hold +1.7 ps at FF; 0 failing endpoints | signoff-10 (make flat-timing) |
+| tile's views against flat timing | within 2% of the period (17.8 ps) | the hand-off check on these databases: see runs/signoff-10; the bank bus into g_tile[11], the worst top-to-tile path, reads +13.9 ps on the table views and +17.1 ps flat (top-views-03). The scalar views of the earlier release read the bank bus into g_tile[0] 19.5 ps better than flat timing (top-views-01) | signoff-10 (make handoff-check), top-views-03, top-views-01 |
+| DRC, top | sign-off's deck passes | passes, 6,172 s | signoff-10 |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.40%, top 1.54% (VSS at g_tile[8]; VDD 1.26%) (sign-off ir check) | signoff-05, signoff-10 |
+| throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-10 (make workload-figures) |
+| latency, pins to pins at full rate | at most 80 cycles | 75 | signoff-10 (make workload-figures) |
 | die area | tile 17,640 to 17,650 um^2, top 281,000 to 281,050 um^2 | tile 17,646.5 um^2 (132.84 um square), top 281,021.8 um^2 (629.36 x 446.52 um) | signoff-05, top-route-05 |
 | tile size | 48,000 cells (the size check allows 1.5 times when synthesized) | 64,000 synthesized, 75,577 placed and routed | tile-route-05 |
 | tile utilization | 52% at the frozen outline | 53.1% (130.68 um core): **open** | tile-route-05 |
-| SLVT share | at most 28% of cells at each level | tile 11.3%, top 0.92% | tile-route-05, signoff-09 (make cell-mix) |
-| router markers after detailed route | none | tile 0, top 0 (final and ECO round) | tile-route-05, top-clock-05 |
-| idle power | at most 15% of full load | block 1.28% at TT (6.060 against 475.116 mW), 12 tiles 0.66% (6.32% at SS) | signoff-09 (make idle-power) |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 (survivors 11, 14, 90, 91, 99, 100, 103, doc/verification.rst); the check passes at both levels | signoff-05, signoff-09 |
-| coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-05, signoff-09 |
+| SLVT share | at most 28% of cells at each level | tile 11.3%, top 1.02% | tile-route-05, signoff-10 (make cell-mix) |
+| router markers after detailed route | none | tile 0, top 0 (final and ECO round) | tile-route-05, top-views-03 |
+| idle power | at most 15% of full load | block 1.29% at TT (6.112 against 475.178 mW), 12 tiles 0.66% (6.33% at SS) | signoff-10 (make idle-power) |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 (survivors 11, 14, 90, 91, 99, 100, 103, doc/verification.rst); the check passes at both levels | signoff-05, signoff-10 |
+| coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-05, signoff-10 |
 
 ## Size
 
@@ -74,50 +76,39 @@ Closed:
 - The tile is signed off: SIGNOFF PASS with the release bars (`signoff run --release`, runs/signoff-07, 28
   checks), its figures within 2% of the record of runs/signoff-05 (setup +3.3 ps, hold +6.3 ps, every pin
   within the slew limit). Transition closed once the final stage split, ahead of its detailed route, every
-  net over 220 ps on the global route (53 nets) (runs/tile-route-05).
-- The tile's views no longer read better than flat timing for want of variation. OpenSTA's
-  `write_timing_model` moves the constraints' derates aside while it measures, so the tile's setup and hold
-  arcs held no 5% on its own clock and data paths, and the top's timer derates a macro's delay arcs but not
-  its check arcs: the top read its boundary paths 4 to 26 ps better than flat timing (runs/signoff-06).
-  `flow/views/timing_model.tcl` writes the model, takes each input's margins again from its path ends, checks
-  each underated one against the model's (all 424 tile arcs and 1,925 top arcs equal, in the hand-off of
-  signoff-07), and writes the derated ones (up to +25.1 ps at SS in the tile). The hand-off's Liberty of
-  both levels uses it (runs/top-route-05, runs/signoff-07).
-- The top rebuilt from its floorplan on those views (runs/top-route-05): the tile clocks' last repeater now
-  stands under each tile's pin, since the tile's first clock buffers saw 130 ps slews in flat timing and a
-  path inside g_tile[8] read 7.6 ps worse there than alone; the ECO stage's round splits a slow wire on a
-  path near failing, which took the row reset of row 0 into g_tile[3] from -10.0 to +23.4 ps on the derated
-  views. The ECO stage's own timing: setup +3.9 ps, hold +9.6 ps, no pin over the slew limit, 0 router
-  markers.
-- The top's ECO database of top-clock-05 is signed off: its recorded sign-off run gave SIGNOFF PASS, 29
-  checks, setup +18.8 ps, hold +10.1 ps, DRC in 6,899 s, and its release run SIGNOFF PASS, 30 checks, 17
-  of 17 recorded figures matched (runs/signoff-09). The earlier top of top-route-05 passed with the
-  release bars too (runs/signoff-07).
+  net over 220 ps on the global route (53 nets) (runs/tile-route-05). The release's tile is that database
+  with its ECO stage's SPEF read into both corners, where the slow corner alone had the routed wires: 21 hold
+  swaps in place of 32, the same sign-off figures to the digit (runs/top-views-01), and SIGNOFF PASS, 28 checks, 16 of 16 recorded figures matched with the
+  release bars (runs/signoff-10).
+- The tile's views match flat timing. Their setup and hold arcs hold the constraints' derates, which
+  `write_timing_model` moves aside while it measures (runs/signoff-06), and they are tables on the data
+  pin's transition (0 to 320 ps), since the scalar arcs, measured with ideal inputs, read the bank bus into
+  g_tile[0] 19.5 ps better than flat timing: the tile's first buffer takes 42.9 ps on the top's 67 ps edge
+  where the ideal input gives it 21.0 (runs/top-views-01). On the release's top the views read the worst
+  top-to-tile path 3.2 ps worse than flat timing (runs/top-views-03), so the ECO stage's late swaps keep a
+  3 ps margin where the earlier release needed 25.
+- The top, rebuilt from its floorplan on those views (runs/top-views-03), after two builds that missed
+  (runs/top-views-01 and -02): each row's tile reset register stands beside the row's bank copy, half way
+  along its row, on the copy's clock ahead of its root buffer and behind delay stages to 30 ps before the
+  spine's mean; repeaters that legalization left in a column channel at a tile row's mid-height, with a pin
+  across a tile, move to a row channel, since no top wire can cross a tile east-west. Its ECO stage's own
+  timing: setup +5.4 ps, hold +1.7 ps, the window on the boundary registers within 30.7 ps and the port
+  registers within 29.2 ps, no pin over the slew limit, 0 router markers.
+- The top's ECO database of top-views-03 is signed off: its recorded sign-off run gave SIGNOFF PASS, 29 checks, setup +5.4 ps, hold +1.7 ps, DRC in 6,172 s
+  (runs/signoff-10). The earlier release's top (top-clock-05) passed both its recorded and its release run
+  (runs/signoff-09).
+- The project's own checks by their make targets on the release's databases (runs/top-views-03 and
+  signoff-10): flat timing in both modes (func +5.4 ps setup at SS and +1.7 ps hold at FF, shift +1.7 ps
+  hold at FF, 0 failing endpoints), the clock report (the window -31.0 to +27.9 ps of the mean at SS and
+  -31.8 to +24.9 ps at FF, against 44.5 ps), scan flush, the four-state reset run, the workload figures,
+  loop slack and idle power pass; cell mix fails on the tile's utilization alone (Open).
 - The top's bank bus copies in the row channels on a branch of their own, its hold and port-register window,
-  the ECO round's extraction in a session of its own (runs/top-route-04), and its architecture for the
-  three structural misses of the first pass (doc/design_review.rst, rows A1 to A3).
+  the ECO round's extraction in a session of its own (runs/top-route-04), the clock window balanced on the
+  routed parasitics in the ECO stage (runs/top-clock-05), and the architecture for the three structural
+  misses of the first pass (doc/design_review.rst, rows A1 to A3).
 - The tiles' scan inputs as synthesized, the top's gate-level runs with the tile RTL's transition-metric
   assertion held off until the first window start, the top grid's VSS drop, and the mutants that survived
   signoff-01.
-- The project's own checks by their make targets on the release's databases (runs/signoff-09): flat
-  timing in both modes (func +8.3 ps setup at SS and +8.5 ps hold at FF, shift +2.9 ps hold at FF, 0
-  failing endpoints), the clock report, scan flush, the four-state reset run, the workload figures, loop
-  slack and idle power pass; cell mix fails on the tile's utilization alone (Open). The hand-off, written
-  from these databases, passes `make handoff-check`: every view read back, and the top on the tile's
-  Liberty within 12.4 ps of flat timing on every boundary class.
-- The clock report's window on the boundary registers (`make clock-report`) passes: -31.0 to +30.3 ps of
-  the mean at SS and -31.0 to +31.7 ps at FF, against 44.5 ps (signoff-08: -61.7 to +58.3 and -66.6 to
-  +26.3). The clock stage balances on placement parasitics, which read the long tile clock paths up to 78 ps
-  slower than routed (runs/top-clock-04); the ECO stage reads the same window on the routed parasitics
-  (`flow/mlse_top/clock_window.tcl`), with each tile's boundary registers as its pin's arrival plus the
-  tile's boundary insertion (`make tile-boundary`), puts 8 BUFx4 stages ahead of the bank rows' roots, and
-  swaps clock cells' threshold flavour (56 swaps) while the worse of this window and the port registers'
-  gets smaller (runs/top-clock-05).
-- Why the tile's views read the bank copies' paths into g_tile[0] about 20 ps better than flat timing
-  (runs/top-views-01): the timing model's check arcs are scalars measured with ideal inputs, and the tile's
-  first buffer behind a pin takes 42.9 ps on the top's 67 ps edge where the model's measure gives it 21.0.
-  The ECO stage's late swaps at a 25 ps margin (13feeb3) cover the gap in the release's top, and flat
-  timing, which has no such gap, passes on it.
 
 Open:
 - Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger and
@@ -125,41 +116,36 @@ Open:
   and the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power
   recovery, 0.14 points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%. It stands
   in signoff/pending as a project row (`project:`) with its figure; no sign-off row is pending.
-- The mend of the views' gap is on branch `top-views-01` and not in the release: check arcs as tables on
-  the data pin's transition (0 to 320 ps), which read the same path 3.2 ps worse than flat timing, in
-  place of 19.5 ps better (runs/top-views-01). The views are an input of every top stage, so it rebuilds
-  the top from its floorplan. Rebuilt so on the branch, the top missed: its ECO stage read -21.6 ps and flat
-  timing -18.2 ps at SS on the row reset into g_tile[3] (76 endpoints), the views now within 3.4 ps of
-  flat timing on that path, and the ECO round ended with 843 router markers beside the spine's clock
-  stages (runs/top-views-01, failed). A second build on the branch moved each row's tile reset register
-  half way along its row, beside the bank copy and on its clock branch behind delay stages to the spine's
-  mean; its final stage's hold repair could not move one endpoint in the spine's full south-west corner
-  (hold -39.8 ps), and its ECO stage stopped in legalisation. With the fill cleared wider around the ECO's
-  hold buffers, the ECO stage ended with the row reset into g_tile[3] at +14.9 ps (from -21.6) and hold
-  at +4.3 ps, but with -89.7 ps on the spine's reset into the bank copies and 835 router markers
-  (runs/top-views-02, failed; flat timing not run). In both top rounds that ended with markers
-  (runs/top-views-01 and -02), and in the tile's of runs/tile-eco-01, the router had stopped once on
-  DRT-1231 and run again; the top's rounds recorded in runs/ without that retry ended with none. Routing the nets that the markers name once more took the 835 to 0 in an experiment session
-  (runs/top-views-02); the step is on the branch and has not run inside the flow.
-- The tile's ECO stage reads its SPEF without `-corner`, so only the slow corner gets the routed wires and
-  its hold swaps at FF were judged without them; sign-off reads the tile right (hold +6.3 ps). The mend is
-  on branch `top-views-01` (43f87d9): 21 hold swaps in place of 32, and the tile's sign-off run on it
-  gave SIGNOFF PASS with the release tile's figures to the digit (runs/top-views-01).
+- The top's release run (`signoff run --release`) has not run on the release's top, and no `make signoff`
+  from a clean checkout has run for its flow. One ran for the flow of 1f82489 (runs/signoff-08: every stage
+  of both levels gave the figures of tile-route-05 and top-route-05 to the last digit, both recorded
+  sign-off runs SIGNOFF PASS). A clean rebuild of the earlier release's flow was started in this release's
+  session and stopped in the tile's detailed route, when it and the top's final stage left 6 GB of the
+  machine's 47; its tile stages up to the clock tree had given the release tile's databases byte for byte
+  (runs/top-views-03). The tile's final stage ran before the ECO round's marker step (35a84de) was added to
+  `flow/eco/reroute.tcl`, which it reads; that step acts only when markers remain, and the tile's final
+  route ended with none, but the tile has not been built again with the new file.
+- The top's hold margin is thin: +1.7 ps at FF, in the ECO stage, flat timing and sign-off alike, on
+  `write_data[60]_reg/QN` to `header_opcode[5]_reg/SI`, a scan link from a configuration port register to
+  a spine register beside it in the spine's full south-west corner, across 63 to 71 ps of skew between the
+  port registers' tree and the spine's. The final stage's hold repair never moves it (RSZ-0064); the ECO
+  stage's hold buffers, with the fill cleared around them, do. A scan order that puts the spine's port
+  registers at the end of their chain behind a lockup latch would take the link away; it has not been
+  built.
+- The ECO round's marker step (routing once more the nets that the router's markers name) has not acted
+  inside the flow: the release's round ended with 0 markers and no DRT-1231 retry. In an experiment on the
+  failed database of runs/top-views-02 it took 835 markers to 0.
 - Found and not mended: the top's ECO stage's set of the top's boundary registers (690) is larger than
   the clock report's (282), since the top alone cannot see which tile register each path ends at; it is
-  the stricter. The timing model keeps the tile's clock pin ideal, which
-  puts its registers about 3 ps early against the top's 20 to 30 ps edge. OpenROAD reads a stage's script
-  as it runs, so an edit during a run breaks it (one ECO run was lost so). In the ECO stage's scripts,
-  `window_bank_stages` repeats `stages_ahead` with another measure, `window_cells_to_round` reaches into
-  the round's record in `reroute.tcl`, and `tile_boundary` and `window_arrival` repeat `clock.tcl`'s
-  readers; each edit there reruns the stage, so they wait for the next top run.
-- One `make signoff` from a clean checkout has run for the flow of 1f82489 (runs/signoff-08: every stage of
-  both levels gave the figures of tile-route-05 and top-route-05 to the last digit, both recorded sign-off
-  runs SIGNOFF PASS), not for 13feeb3's, whose top ECO stage ran on that run's routed top in the build.
-  In that clone sign-off found no lock to compare (`N/A lock`); `signoff lock` in the working tree passed
-  on the same limits files.
-- CI (`.ci/run`) passed in a clean clone of 5a83413 with an empty HOME: 9 passed, 0 failed, 614 s
-  (runs/signoff-09); the commits after it change documents and records only.
+  the stricter. The timing model keeps the tile's clock pin ideal, which puts its registers about 3 ps
+  early against the top's 20 to 30 ps edge. OpenROAD reads a stage's script as it runs, so an edit during
+  a run breaks it (one ECO run was lost so). In the ECO stage's scripts, `window_bank_stages` repeats
+  `stages_ahead` with another measure, `window_cells_to_round` reaches into the round's record in
+  `reroute.tcl`, and `tile_boundary` and `window_arrival` repeat `clock.tcl`'s readers; the clock stage's
+  loop for the reset registers' stages repeats the shape of `add_head_stages`, which works ahead of a
+  buffer's input and not a register's clock pin; `marker_nets` reads the router's report as
+  `route_markers` does. Each edit there reruns the stage, so they wait for the next top run.
+- CI (`.ci/run`) last passed in a clean clone of 6834789 with an empty HOME (9 passed, 0 failed, 565 s), on the earlier release; the commits since change the top flow, records and documents.
 
 ## Building and testing
 
@@ -187,7 +173,7 @@ It builds both levels to GDS, writes the tile's views, runs `signoff run` on `ml
 and lists every result in `build/signoff_all/summary.txt` (`SIGNOFF_RECORD=1` records the sign-off
 figures in runs/signoff.csv).
 It ran end to end once, in a clean clone of 1f82489 (runs/signoff-08); the
-release's top ECO stage of 13feeb3 has run on that build's routed top, not in a whole run. The flow, stage
+release's flow (8efbace) has not run in a whole run. The flow, stage
 by stage (see [doc/flow.rst](doc/flow.rst)):
 
     make eco LEVEL=mlse_tile THREADS=8       # synthesis to the routed, filled tile and its ECO stage
