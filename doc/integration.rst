@@ -295,7 +295,8 @@ boundary paths through the tile's Liberty against flat timing of the same netlis
 (17.8 ps), setup at SS and hold at FF. ``make handoff-check-bad`` puts a truncated Liberty file in a copy of
 the hand-off, and the check must fail it.
 
-The hand-off of this release and its check are recorded in runs/signoff-10.
+The release's hand-off was written from its databases at 0ec1384, and ``make handoff-check`` passed every
+step on it, the agreement within 10.2 ps on every boundary class (runs/signoff-10).
 
 What was not checked
 --------------------

@@ -36,11 +36,11 @@ applies the release bars and compares its figures with the record in runs/signof
   (tile-rel-03, runs/signoff-10).
 * ``mlse_top``: ``signoff run signoff/mlse_top.toml --record -j 6`` on the release's database: SIGNOFF
   PASS, 29 checks, setup +5.4 ps, hold +1.7 ps, DRC in 6,172 s (runs/signoff-10). Then
-  ``signoff run signoff/mlse_top.toml --release -j 10`` (top-rel-03), against that record: see runs/signoff-10
-  (runs/signoff-10).
+  ``signoff run signoff/mlse_top.toml --release -j 10`` (top-rel-03), against that record: SIGNOFF PASS,
+  30 checks, 17 of 17 recorded figures matched, DRC in 3,454 s (runs/signoff-10).
 
-Both levels have a recorded sign-off run with SIGNOFF PASS on the release's databases; the block is not
-signed off as a whole while the tile's utilization stays open (below).
+Both levels are signed off by the ``signoff`` command, with the release bars, on the release's databases;
+the block is not signed off as a whole while the tile's utilization stays open (below).
 
 The project's own checks
 ------------------------
@@ -86,7 +86,11 @@ Liberty, which must agree within 2% of the period on setup at SS and hold at FF.
 committed. To rebuild them, build both levels (``make signoff`` or the stage targets in the README) and run
 the two targets.
 
-The hand-off of this release and its check are recorded in runs/signoff-10.
+The release's views were written by ``make handoff HANDOFF_RUN=top-views-03`` from the release's databases
+(manifest: commit 0ec1384, tree clean, 23 files; the top's timing in it: func setup +5.4 ps at SS).
+``make handoff-check`` passed every step on them: each view read back, and the top timed on the tile's
+Liberty agrees with flat timing within 10.2 ps on every boundary class (top-to-tile setup -3.2 ps at SS,
+tile-to-top -0.1, hold -10.2 and +7.2 at FF), against 17.8 ps allowed (runs/signoff-10).
 
 Open items
 ----------

@@ -900,3 +900,25 @@ first column.
      - 0
      -
      - 3,523
+   * - signoff-10, tile-rel-03
+     - mlse_tile
+     - 4189aab (database of top-views-01's tile ECO mend)
+     - signoff run --release: SIGNOFF PASS, 28 checks, 16 of 16 recorded figures matched
+     - +3.3
+     - 0
+     - +6.3
+     -
+     - 0
+     - 75,577
+     - 9,010
+   * - signoff-10, top-rel-03
+     - mlse_top
+     - 0ec1384
+     - signoff run --release: SIGNOFF PASS, 30 checks, 17 of 17 recorded figures matched (DRC 3,454 s); hand-off written at 0ec1384, make handoff-check PASS (views within 10.2 ps of flat timing)
+     - +5.4
+     - 0
+     - +1.7
+     -
+     - 0
+     -
+     - 3,523

@@ -70,7 +70,7 @@ The tile's release run
 ----------------------
 
 ``signoff run signoff/mlse_tile.toml --release -j 4 --out build/signoff/tile-rel-03`` on the release's
-tile (tile-rel-03), 24 min (12:45 to 13:10 UTC), beside the top's recorded run and hand-off; its last
+tile (tile-rel-03) at 4189aab, 24 min (12:45 to 13:10 UTC), beside the top's recorded run and hand-off; its last
 lines::
 
     PASS  routing      6 of 6 items passed, 1377 s
@@ -85,6 +85,46 @@ lines::
     SIGNOFF PASS mlse_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The tile's figures are those of its record (runs/signoff.csv, from signoff-05) to the digit.
+
+The top's release run
+---------------------
+
+``signoff run signoff/mlse_top.toml --release -j 10 --out build/signoff/top-rel-03`` (top-rel-03) at
+0ec1384, whose runs/signoff.csv holds the recorded run's figures, 62 min (12:50 to 13:52 UTC), beside the
+tile's release run and the hand-off; some of its lines::
+
+    PASS  electrical   13 of 13 items passed, 73 s
+    PASS  slack        36 of 36 items passed, 74 s
+    PASS  clocks       10 of 10 items passed, 263 s
+    PASS  mutants      2 of 2 items passed, 831 s
+    PASS  ir           2 of 2 items passed, 1077 s
+    PASS  drc          3 of 3 items passed, 3454 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_latency_cycles=75 bench_pairs_per_cycle=9.882 synth_cells=10615 die_area_um2=2.8102e+05 core_area_um2=2.7855e+05 cell_area_um2=3522.9 wire_length_um=4.518e+05 power_mw=436.96 period_ns=0.889 setup_slack_ns=0.005419 hold_slack_ns=0.001732 timed_endpoints=14370 exceptions=10 excepted_endpoints=32 max_delays_ns=10.835
+    SIGNOFF PASS mlse_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Hand-off
+--------
+
+main was fast-forwarded to 0ec1384 and its ``build/`` linked to this build's folder. Then, in main's
+clean tree, ``make handoff HANDOFF_RUN=top-views-03 HANDOFF_THREADS=2`` and ``make handoff-check
+HANDOFF_THREADS=4`` (12:50 to 13:52 UTC)::
+
+    handoff: commit 0ec1384a43e16debd6690ed3cd6e8f35dea2db62, tree clean, run top-views-03
+    handoff: 23 files in build/handoff/manifest.txt
+    handoff-check: gds mlse_top: 12 instances of mlse_tile
+    handoff-check: timing mlse_tile func slow: setup_wns_ps 3.4      func fast: hold_wns_ps 6.4
+    handoff-check: timing mlse_top func slow: setup_wns_ps 5.4
+    handoff-check: agreement: top_to_tile setup at SS: flat 17.1 ps, tile Liberty 13.9 ps (flat's path 13.9 ps), difference -3.2 ps
+    handoff-check: agreement: tile_to_top setup at SS: flat 144.9 ps, tile Liberty 144.8 ps (flat's path 144.8 ps), difference -0.1 ps
+    handoff-check: agreement: top_to_tile hold at FF: flat 46.0 ps, tile Liberty 35.8 ps (flat's path 50.1 ps), difference -10.2 ps
+    handoff-check: agreement: tile_to_top hold at FF: flat 42.8 ps, tile Liberty 50.0 ps (flat's path 50.0 ps), difference +7.2 ps
+    handoff-check: PASS (manifest lef top_flow gds liberty timing agreement)
+
+Against the earlier release's hand-off (runs/signoff-09: +5.6, -0.4, -12.4, +6.6 ps) the top-to-tile setup
+now reads worse on the tile's Liberty than flat (-3.2 ps), as the table arcs intend, where the scalar arcs
+read it better.
 
 Flat timing
 -----------

@@ -23,16 +23,16 @@ are the tile of run tile-route-05 with its ECO stage's swaps judged on the route
 built on that tile's views with their check arcs as tables on the data pin's transition, so that the top's
 timing on the views stays within a few picoseconds of flat timing. On these databases (runs/signoff-10,
 commits 93263ba to 0ec1384) the top's recorded sign-off run gave SIGNOFF PASS, every project check
-passes but cell mix, which misses on the tile's utilization alone, and the hand-off was written from them
-(the hand-off: below). On the tile's database its recorded figures matched (runs/top-views-01) and its release run
-(`--release`) gave SIGNOFF PASS, 28 checks, 16 of 16 recorded figures matched (runs/signoff-10). The top's release run (`--release`) has not run on its
-database yet. The block is not signed off as a whole: the tile's
-utilization stays open (Status).
+passes but cell mix, which misses on the tile's utilization alone, the top's release run (`--release`) gave
+SIGNOFF PASS with 30 checks and 17 of 17 recorded figures matched, and the hand-off was written from them
+and passes its check. On the tile's database its release run gave SIGNOFF PASS, 28 checks, 16 of 16 recorded
+figures matched (runs/signoff-10). The block is not signed off as a whole: the tile's utilization stays open
+(Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`) on the database of signoff-07 and that of signoff-08; on the release's tile (ECO swaps judged at both corners) 28 checks with its figures equal to the record, and SIGNOFF PASS, 28 checks, 16 of 16 recorded figures matched with the release bars | signoff-07, top-clock-04, top-views-01, signoff-10 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the release's database (DRC in 6,172 s); the release run (`--release`) not yet made on it | signoff-10 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the release's database (DRC in 6,172 s); 30 checks with the release bars (`--release`, 17 of 17 recorded figures matched, DRC in 3,454 s) | signoff-10 |
 | setup at SS, tile, routed | no negative slack | +3.3 ps (was -165.8 in signoff-01) | signoff-05, signoff-07 |
 | hold at FF, tile, routed | no negative slack | +6.3 ps | signoff-05, signoff-07 |
 | transition, tile | 320 ps | every pin within the limit (was 19 pins up to 339.5 ps), after 53 nets were split ahead of the final route | signoff-05, tile-route-05 |
@@ -45,7 +45,7 @@ utilization stays open (Status).
 | port registers' clock arrival | within 44.5 ps of their mean | 29.2 ps at SS, 27.0 at TT, 27.0 at FF (sign-off clocks check, 10 of 10) | signoff-10 |
 | scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14 | signoff-10 (make scan-flush) |
 | flat timing of the whole block | no negative slack | func: setup +5.4 ps at SS (inside the energy unit; top-to-tile +17.1, tile-to-top +144.9), hold +1.7 ps at FF (a scan link in the spine); shift: setup +4,536.4 ps at SS, hold +1.7 ps at FF; 0 failing endpoints | signoff-10 (make flat-timing) |
-| tile's views against flat timing | within 2% of the period (17.8 ps) | the hand-off check on these databases: see runs/signoff-10; the bank bus into g_tile[11], the worst top-to-tile path, reads +13.9 ps on the table views and +17.1 ps flat (top-views-03). The scalar views of the earlier release read the bank bus into g_tile[0] 19.5 ps better than flat timing (top-views-01) | signoff-10 (make handoff-check), top-views-03, top-views-01 |
+| tile's views against flat timing | within 2% of the period (17.8 ps) | top-to-tile setup -3.2 ps at SS, tile-to-top setup -0.1, top-to-tile hold -10.2 at FF, tile-to-top hold +7.2; the hand-off check passes every step; the bank bus into g_tile[11], the worst top-to-tile path, reads +13.9 ps on the table views and +17.1 ps flat (top-views-03). The scalar views of the earlier release read the bank bus into g_tile[0] 19.5 ps better than flat timing (top-views-01) | signoff-10 (make handoff-check), top-views-03, top-views-01 |
 | DRC, top | sign-off's deck passes | passes, 6,172 s | signoff-10 |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.40%, top 1.54% (VSS at g_tile[8]; VDD 1.26%) (sign-off ir check) | signoff-05, signoff-10 |
 | throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-10 (make workload-figures) |
@@ -94,14 +94,16 @@ Closed:
   across a tile, move to a row channel, since no top wire can cross a tile east-west. Its ECO stage's own
   timing: setup +5.4 ps, hold +1.7 ps, the window on the boundary registers within 30.7 ps and the port
   registers within 29.2 ps, no pin over the slew limit, 0 router markers.
-- The top's ECO database of top-views-03 is signed off: its recorded sign-off run gave SIGNOFF PASS, 29 checks, setup +5.4 ps, hold +1.7 ps, DRC in 6,172 s
-  (runs/signoff-10). The earlier release's top (top-clock-05) passed both its recorded and its release run
+- The top's ECO database of top-views-03 is signed off: its recorded sign-off run gave SIGNOFF PASS, 29 checks, setup +5.4 ps, hold +1.7 ps, DRC in 6,172 s,
+  and its release run SIGNOFF PASS, 30 checks, 17 of 17 recorded figures matched (runs/signoff-10). The earlier release's top (top-clock-05) passed both its recorded and its release run
   (runs/signoff-09).
 - The project's own checks by their make targets on the release's databases (runs/top-views-03 and
   signoff-10): flat timing in both modes (func +5.4 ps setup at SS and +1.7 ps hold at FF, shift +1.7 ps
   hold at FF, 0 failing endpoints), the clock report (the window -31.0 to +27.9 ps of the mean at SS and
   -31.8 to +24.9 ps at FF, against 44.5 ps), scan flush, the four-state reset run, the workload figures,
-  loop slack and idle power pass; cell mix fails on the tile's utilization alone (Open).
+  loop slack and idle power pass; cell mix fails on the tile's utilization alone (Open). The hand-off,
+  written from these databases at 0ec1384, passes `make handoff-check`: every view read back, and the top
+  on the tile's Liberty within 10.2 ps of flat timing on every boundary class.
 - The top's bank bus copies in the row channels on a branch of their own, its hold and port-register window,
   the ECO round's extraction in a session of its own (runs/top-route-04), the clock window balanced on the
   routed parasitics in the ECO stage (runs/top-clock-05), and the architecture for the three structural
@@ -116,8 +118,7 @@ Open:
   and the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power
   recovery, 0.14 points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%. It stands
   in signoff/pending as a project row (`project:`) with its figure; no sign-off row is pending.
-- The top's release run (`signoff run --release`) has not run on the release's top, and no `make signoff`
-  from a clean checkout has run for its flow. One ran for the flow of 1f82489 (runs/signoff-08: every stage
+- No `make signoff` from a clean checkout has run for the release's flow. One ran for the flow of 1f82489 (runs/signoff-08: every stage
   of both levels gave the figures of tile-route-05 and top-route-05 to the last digit, both recorded
   sign-off runs SIGNOFF PASS). A clean rebuild of the earlier release's flow was started in this release's
   session and stopped in the tile's detailed route, when it and the top's final stage left 6 GB of the
