@@ -111,4 +111,4 @@ Known and not in this release:
   against the top's 20 to 30 ps clock edge (runs/top-views-01).
 - No ``make signoff`` from a clean checkout has run for this release's flow (above).
 
-CI passed in a clean clone of 6834789 with an empty HOME, on the earlier release.
+CI passed in a clean clone of a8eb8d9 with an empty HOME: 9 passed, 0 failed, 596 s (runs/signoff-10).

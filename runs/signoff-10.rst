@@ -164,3 +164,25 @@ By their make targets on the release's databases, one after another at 4 threads
     cell-mix: FAIL tile: utilization 53.13% of the core, above 52% (SLVT tile 11.30%, top 1.02%)
     reset-x: PASS good RTL, mlse_top 398 cycles, mlse_tile 277 cycles, 0 unknown control outputs
     workload-figures: PASS pairs_per_cycle 9.882, latency_cycles 75
+
+CI
+--
+
+``.ci/run`` in a clean clone of a8eb8d9 (``/work`` beside the project, so that sign-off's lock check has
+its lock), with ``HOME`` set to an empty folder and only ``PATH`` kept, 596 s (13:53 to 14:03 UTC)::
+
+    pass model_tests (16 s)
+    pass vectors_current (9 s)
+    pass tile_flow (479 s)
+    pass check_cases (21 s)
+    pass top_synth (8 s)
+    pass early_tile (41 s)
+    pass early_top (22 s)
+    pass signoff_function (386 s)
+    pass tile_coverage (58 s)
+    ci: 9 passed, 0 failed
+
+A first start, in a clone under /var/cache, was stopped after a few seconds and its clone removed so that
+the run would stand beside the project; its shell went on long enough to append eight FAIL lines (no
+build folder) to the same log file, which the run above then followed. The lines above are the second
+run's.

@@ -146,7 +146,8 @@ Open:
   loop for the reset registers' stages repeats the shape of `add_head_stages`, which works ahead of a
   buffer's input and not a register's clock pin; `marker_nets` reads the router's report as
   `route_markers` does. Each edit there reruns the stage, so they wait for the next top run.
-- CI (`.ci/run`) last passed in a clean clone of 6834789 with an empty HOME (9 passed, 0 failed, 565 s), on the earlier release; the commits since change the top flow, records and documents.
+- CI (`.ci/run`) passed in a clean clone of a8eb8d9 with an empty HOME: 9 passed, 0 failed, 596 s
+  (runs/signoff-10); the commits after it change documents and records only.
 
 ## Building and testing
 
