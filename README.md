@@ -75,18 +75,18 @@ and tile-route-03).
 Closed:
 - The tile is signed off: SIGNOFF PASS with the release bars (`signoff run --release`, runs/signoff-07, 28
   checks), its figures within 2% of the record of runs/signoff-05 (setup +3.3 ps, hold +6.3 ps, every pin
-  within the slew limit). Transition closed once the final stage split, ahead of its detailed route, every
-  net over 220 ps on the global route (53 nets) (runs/tile-route-05). The release's tile is that database
-  with its ECO stage's SPEF read into both corners, where the slow corner alone had the routed wires: 21 hold
-  swaps in place of 32, the same sign-off figures to the digit (runs/top-views-01), and SIGNOFF PASS, 28 checks, 16 of 16 recorded figures matched with the
-  release bars (runs/signoff-10).
+  within the slew limit). Transition closed once the final stage split, ahead of its detailed route, every net
+  over 220 ps on the global route (53 nets) (runs/tile-route-05). The release's tile is that database with its
+  ECO stage's SPEF read into both corners, where the slow corner alone had the routed wires: 21 hold swaps in
+  place of 32, the same sign-off figures to the digit (runs/top-views-01), and SIGNOFF PASS, 28 checks, 16 of
+  16 recorded figures matched with the release bars (runs/signoff-10).
 - The tile's views match flat timing. Their setup and hold arcs hold the constraints' derates, which
-  `write_timing_model` moves aside while it measures (runs/signoff-06), and they are tables on the data
-  pin's transition (0 to 320 ps), since the scalar arcs, measured with ideal inputs, read the bank bus into
+  `write_timing_model` moves aside while it measures (runs/signoff-06), and they are tables on the data pin's
+  transition (0 to 320 ps), since the scalar arcs, measured with ideal inputs, read the bank bus into
   g_tile[0] 19.5 ps better than flat timing: the tile's first buffer takes 42.9 ps on the top's 67 ps edge
   where the ideal input gives it 21.0 (runs/top-views-01). On the release's top the views read the worst
-  top-to-tile path 3.2 ps worse than flat timing (runs/top-views-03), so the ECO stage's late swaps keep a
-  3 ps margin where the earlier release needed 25.
+  top-to-tile path 3.2 ps worse than flat timing (runs/top-views-03), so the ECO stage's late swaps keep a 3
+  ps margin where the earlier release needed 25.
 - The top, rebuilt from its floorplan on those views (runs/top-views-03), after two builds that missed
   (runs/top-views-01 and -02): each row's tile reset register stands beside the row's bank copy, half way
   along its row, on the copy's clock ahead of its root buffer and behind delay stages to 30 ps before the
@@ -94,58 +94,58 @@ Closed:
   across a tile, move to a row channel, since no top wire can cross a tile east-west. Its ECO stage's own
   timing: setup +5.4 ps, hold +1.7 ps, the window on the boundary registers within 30.7 ps and the port
   registers within 29.2 ps, no pin over the slew limit, 0 router markers.
-- The top's ECO database of top-views-03 is signed off: its recorded sign-off run gave SIGNOFF PASS, 29 checks, setup +5.4 ps, hold +1.7 ps, DRC in 6,172 s,
-  and its release run SIGNOFF PASS, 30 checks, 17 of 17 recorded figures matched (runs/signoff-10). The earlier release's top (top-clock-05) passed both its recorded and its release run
-  (runs/signoff-09).
-- The project's own checks by their make targets on the release's databases (runs/top-views-03 and
-  signoff-10): flat timing in both modes (func +5.4 ps setup at SS and +1.7 ps hold at FF, shift +1.7 ps
-  hold at FF, 0 failing endpoints), the clock report (the window -31.0 to +27.9 ps of the mean at SS and
-  -31.8 to +24.9 ps at FF, against 44.5 ps), scan flush, the four-state reset run, the workload figures,
-  loop slack and idle power pass; cell mix fails on the tile's utilization alone (Open). The hand-off,
-  written from these databases at 0ec1384, passes `make handoff-check`: every view read back, and the top
-  on the tile's Liberty within 10.2 ps of flat timing on every boundary class.
+- The top's ECO database of top-views-03 is signed off: its recorded sign-off run gave SIGNOFF PASS, 29
+  checks, setup +5.4 ps, hold +1.7 ps, DRC in 6,172 s, and its release run SIGNOFF PASS, 30 checks, 17 of 17
+  recorded figures matched (runs/signoff-10). The earlier release's top (top-clock-05) passed both its
+  recorded and its release run (runs/signoff-09).
+- The project's own checks by their make targets on the release's databases (runs/signoff-10): flat timing in
+  both modes (func +5.4 ps setup at SS and +1.7 ps hold at FF, shift +1.7 ps hold at FF, 0 failing endpoints),
+  the clock report (the window -31.0 to +27.9 ps of the mean at SS and -31.8 to +24.9 ps at FF, against 44.5
+  ps), scan flush, the four-state reset run, the workload figures, loop slack and idle power pass; cell mix
+  fails on the tile's utilization alone (Open). The hand-off, written from these databases at 0ec1384, passes
+  `make handoff-check`: every view read back, and the top on the tile's Liberty within 10.2 ps of flat timing
+  on every boundary class.
 - The top's bank bus copies in the row channels on a branch of their own, its hold and port-register window,
   the ECO round's extraction in a session of its own (runs/top-route-04), the clock window balanced on the
-  routed parasitics in the ECO stage (runs/top-clock-05), and the architecture for the three structural
-  misses of the first pass (doc/design_review.rst, rows A1 to A3).
+  routed parasitics in the ECO stage (runs/top-clock-05), and the architecture for the three structural misses
+  of the first pass (doc/design_review.rst, rows A1 to A3).
 - The tiles' scan inputs as synthesized, the top's gate-level runs with the tile RTL's transition-metric
   assertion held off until the first window start, the top grid's VSS drop, and the mutants that survived
   signoff-01.
 
 Open:
 - Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger and
-  timing-driven placement's buffering adds 8.7% of area that the timing needs. Three attempts at placement
-  and the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power
-  recovery, 0.14 points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%. It stands
-  in signoff/pending as a project row (`project:`) with its figure; no sign-off row is pending.
-- No `make signoff` from a clean checkout has run for the release's flow. One ran for the flow of 1f82489 (runs/signoff-08: every stage
-  of both levels gave the figures of tile-route-05 and top-route-05 to the last digit, both recorded
-  sign-off runs SIGNOFF PASS). A clean rebuild of the earlier release's flow was started in this release's
-  session and stopped in the tile's detailed route, when it and the top's final stage left 6 GB of the
-  machine's 47; its tile stages up to the clock tree had given the release tile's databases byte for byte
-  (runs/top-views-03). The tile's final stage ran before the ECO round's marker step (35a84de) was added to
-  `flow/eco/reroute.tcl`, which it reads; that step acts only when markers remain, and the tile's final
+  timing-driven placement's buffering adds 8.7% of area that the timing needs. Three attempts at placement and
+  the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power recovery, 0.14
+  points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%. It stands in signoff/pending
+  as a project row (`project:`) with its figure; no sign-off row is pending.
+- No `make signoff` from a clean checkout has run for the release's flow. One ran for the flow of 1f82489
+  (runs/signoff-08: every stage of both levels gave the figures of tile-route-05 and top-route-05 to the last
+  digit, both recorded sign-off runs SIGNOFF PASS). A clean rebuild of the earlier release's flow was started
+  in this release's session and stopped in the tile's detailed route, when it and the top's final stage left 6
+  GB of the machine's 47; its tile stages up to the clock tree had given the release tile's databases byte for
+  byte (runs/top-views-03). The tile's final stage ran before the ECO round's marker step (35a84de) was added
+  to `flow/eco/reroute.tcl`, which it reads; that step acts only when markers remain, and the tile's final
   route ended with none, but the tile has not been built again with the new file.
 - The top's hold margin is thin: +1.7 ps at FF, in the ECO stage, flat timing and sign-off alike, on
-  `write_data[60]_reg/QN` to `header_opcode[5]_reg/SI`, a scan link from a configuration port register to
-  a spine register beside it in the spine's full south-west corner, across 63 to 71 ps of skew between the
-  port registers' tree and the spine's. The final stage's hold repair never moves it (RSZ-0064); the ECO
-  stage's hold buffers, with the fill cleared around them, do. A scan order that puts the spine's port
-  registers at the end of their chain behind a lockup latch would take the link away; it has not been
-  built.
-- The ECO round's marker step (routing once more the nets that the router's markers name) has not acted
-  inside the flow: the release's round ended with 0 markers and no DRT-1231 retry. In an experiment on the
-  failed database of runs/top-views-02 it took 835 markers to 0.
-- Found and not mended: the top's ECO stage's set of the top's boundary registers (690) is larger than
-  the clock report's (282), since the top alone cannot see which tile register each path ends at; it is
-  the stricter. The timing model keeps the tile's clock pin ideal, which puts its registers about 3 ps
-  early against the top's 20 to 30 ps edge. OpenROAD reads a stage's script as it runs, so an edit during
-  a run breaks it (one ECO run was lost so). In the ECO stage's scripts, `window_bank_stages` repeats
-  `stages_ahead` with another measure, `window_cells_to_round` reaches into the round's record in
-  `reroute.tcl`, and `tile_boundary` and `window_arrival` repeat `clock.tcl`'s readers; the clock stage's
-  loop for the reset registers' stages repeats the shape of `add_head_stages`, which works ahead of a
-  buffer's input and not a register's clock pin; `marker_nets` reads the router's report as
-  `route_markers` does. Each edit there reruns the stage, so they wait for the next top run.
+  `write_data[60]_reg/QN` to `header_opcode[5]_reg/SI`, a scan link from a configuration port register to a
+  spine register beside it in the spine's full south-west corner, across 63 to 71 ps of skew between the port
+  registers' tree and the spine's. The final stage's hold repair never moves it (RSZ-0064); the ECO stage's
+  hold buffers, with the fill cleared around them, do. A scan order that puts the spine's port registers at
+  the end of their chain behind a lockup latch would take the link away; it has not been built.
+- The ECO round's marker step (routing once more the nets that the router's markers name) has not acted inside
+  the flow: the release's round ended with 0 markers and no DRT-1231 retry. In an experiment on the failed
+  database of runs/top-views-02 it took 835 markers to 0.
+- Found and not mended: the top's ECO stage's set of the top's boundary registers (690) is larger than the
+  clock report's (282), since the top alone cannot see which tile register each path ends at; it is the
+  stricter. The timing model keeps the tile's clock pin ideal, which puts its registers about 3 ps early
+  against the top's 20 to 30 ps edge. OpenROAD reads a stage's script as it runs, so an edit during a run
+  breaks it (one ECO run was lost so). In the ECO stage's scripts, `window_bank_stages` repeats `stages_ahead`
+  with another measure, `window_cells_to_round` reaches into the round's record in `reroute.tcl`, and
+  `tile_boundary` and `window_arrival` repeat `clock.tcl`'s readers; the clock stage's loop for the reset
+  registers' stages repeats the shape of `add_head_stages`, which works ahead of a buffer's input and not a
+  register's clock pin; `marker_nets` reads the router's report as `route_markers` does. Each edit there
+  reruns the stage, so they wait for the next top run.
 - CI (`.ci/run`) passed in a clean clone of a8eb8d9 with an empty HOME: 9 passed, 0 failed, 596 s
   (runs/signoff-10); the commits after it change documents and records only.
 
