@@ -114,7 +114,8 @@ HANDOFF_THREADS=4`` (12:50 to 13:52 UTC)::
     handoff: commit 0ec1384a43e16debd6690ed3cd6e8f35dea2db62, tree clean, run top-views-03
     handoff: 23 files in build/handoff/manifest.txt
     handoff-check: gds mlse_top: 12 instances of mlse_tile
-    handoff-check: timing mlse_tile func slow: setup_wns_ps 3.4      func fast: hold_wns_ps 6.4
+    handoff-check: timing mlse_tile func slow: setup_wns_ps 3.4
+    handoff-check: timing mlse_tile func fast: hold_wns_ps 6.4
     handoff-check: timing mlse_top func slow: setup_wns_ps 5.4
     handoff-check: agreement: top_to_tile setup at SS: flat 17.1 ps, tile Liberty 13.9 ps (flat's path 13.9 ps), difference -3.2 ps
     handoff-check: agreement: tile_to_top setup at SS: flat 144.9 ps, tile Liberty 144.8 ps (flat's path 144.8 ps), difference -0.1 ps

@@ -51,7 +51,7 @@ Changes
   copy's root buffer, before its delay stages go in, and the stages now aim at the spine's mean less
   ``reset_lead_ps`` (30 ps, ``flow/mlse_top/setup.tcl``), at most 12 of them.
 
-The ECO round's marker step (35a84de) runs inside the flow for the first time here.
+The ECO round's marker step (35a84de) is part of the flow for the first time here.
 
 Stages
 ------
@@ -59,7 +59,7 @@ Stages
 The setup and hold figures are each stage's own, at SS and FF, on the tile's slow and fast views. The final
 stage was started twice: the first start was stopped by hand in its repair, after 15 minutes, because a
 clean rebuild of the release's tile in another folder was in its detailed route beside it and the two left
-6 GB of the machine's 47 (runs/README.rst lists the sessions). The second start ran from the same route
+6 GB of the machine's 47 (runs/README.rst has a row for that rebuild). The second start ran from the same route
 database.
 
 ================= ======= ============ ======================= =======================================
@@ -78,8 +78,8 @@ ECO                 3,197      -       +5.4                    +1.7
   repair; the clock stage moved 1, the final stage none. Its worst path is now the synchronizer's run to the
   strip's reset register (-27.2 ps): both ends stand at mid-height (spine and strip), so the run goes
   through a row channel whichever way, and with its repeaters moved there the estimate now counts that.
-- The clock stage put the reset registers -18.9, +20.3 and +19.0 ps from their aim (23 stages in all; a
-  stage moves one by about 40 ps). Its worst setup is the configuration port registers into the spine's
+- The clock stage put the reset registers -18.9, +20.3 and +19.0 ps from their aim (23 stages in all; the
+  loop stops within half a stage of its aim, so a stage moves one by about 40 ps). Its worst setup is the configuration port registers into the spine's
   clock gates (-31.7 ps), its worst hold the scan link of top-views-02 (below).
 - Final stage: 0 markers. Setup -26.2 ps against top-views-02's -239.6: its worst paths are
   ``write_data[61]_reg`` into the energy unit's and the coefficient bank's clock gates (-26.2 and

@@ -31,7 +31,7 @@ figures matched (runs/signoff-10). The block is not signed off as a whole: the t
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`) on the database of signoff-07 and that of signoff-08; on the release's tile (ECO swaps judged at both corners) 28 checks with its figures equal to the record, and SIGNOFF PASS, 28 checks, 16 of 16 recorded figures matched with the release bars | signoff-07, top-clock-04, top-views-01, signoff-10 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`) on the database of signoff-07 and that of signoff-08; on the release's tile (ECO swaps judged at both corners) 28 checks in a run that matched the record, and 28 checks with the release bars (16 of 16 recorded figures matched) | signoff-07, top-clock-04, top-views-01, signoff-10 |
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the release's database (DRC in 6,172 s); 30 checks with the release bars (`--release`, 17 of 17 recorded figures matched, DRC in 3,454 s) | signoff-10 |
 | setup at SS, tile, routed | no negative slack | +3.3 ps (was -165.8 in signoff-01) | signoff-05, signoff-07 |
 | hold at FF, tile, routed | no negative slack | +6.3 ps | signoff-05, signoff-07 |
@@ -85,8 +85,8 @@ Closed:
   transition (0 to 320 ps), since the scalar arcs, measured with ideal inputs, read the bank bus into
   g_tile[0] 19.5 ps better than flat timing: the tile's first buffer takes 42.9 ps on the top's 67 ps edge
   where the ideal input gives it 21.0 (runs/top-views-01). On the release's top the views read the worst
-  top-to-tile path 3.2 ps worse than flat timing (runs/top-views-03), so the ECO stage's late swaps keep a 3
-  ps margin where the earlier release needed 25.
+  top-to-tile path 3.2 ps worse than flat timing (runs/top-views-03), so the ECO stage's late swaps keep a
+  3 ps margin where the earlier release needed 25.
 - The top, rebuilt from its floorplan on those views (runs/top-views-03), after two builds that missed
   (runs/top-views-01 and -02): each row's tile reset register stands beside the row's bank copy, half way
   along its row, on the copy's clock ahead of its root buffer and behind delay stages to 30 ps before the
@@ -122,8 +122,8 @@ Open:
 - No `make signoff` from a clean checkout has run for the release's flow. One ran for the flow of 1f82489
   (runs/signoff-08: every stage of both levels gave the figures of tile-route-05 and top-route-05 to the last
   digit, both recorded sign-off runs SIGNOFF PASS). A clean rebuild of the earlier release's flow was started
-  in this release's session and stopped in the tile's detailed route, when it and the top's final stage left 6
-  GB of the machine's 47; its tile stages up to the clock tree had given the release tile's databases byte for
+  in this release's session and stopped in the tile's detailed route, when it and the top's final stage left 6 GB
+  of the machine's 47; its tile stages up to the clock tree had given the release tile's databases byte for
   byte (runs/top-views-03). The tile's final stage ran before the ECO round's marker step (35a84de) was added
   to `flow/eco/reroute.tcl`, which it reads; that step acts only when markers remain, and the tile's final
   route ended with none, but the tile has not been built again with the new file.
@@ -144,8 +144,11 @@ Open:
   with another measure, `window_cells_to_round` reaches into the round's record in `reroute.tcl`, and
   `tile_boundary` and `window_arrival` repeat `clock.tcl`'s readers; the clock stage's loop for the reset
   registers' stages repeats the shape of `add_head_stages`, which works ahead of a buffer's input and not a
-  register's clock pin; `marker_nets` reads the router's report as `route_markers` does. Each edit there
-  reruns the stage, so they wait for the next top run.
+  register's clock pin; `marker_nets` reads the router's report as `route_markers` does. In
+  `move_cells_to_row_channels` a tile pin's box is read though only its average position is used, and one
+  comment line in `flow/mlse_top/top.tcl` runs to 118 columns; when a row reset register leaves a clock leaf
+  buffer with no load, only that buffer is removed, not a chain above it (the log does not say whether it
+  happened). Each edit there reruns the stage, so they wait for the next top run.
 - CI (`.ci/run`) passed in a clean clone of a8eb8d9 with an empty HOME: 9 passed, 0 failed, 596 s
   (runs/signoff-10); the commits after it change documents and records only.
 
