@@ -12,12 +12,18 @@ Commit and runs
 The release's databases are the tile of run tile-route-05 with its ECO stage's SPEF read into both
 corners (runs/top-views-01, flow of 43f87d9; database sha256 f87d6ac98692), and the top's ECO database of
 run top-views-03 (flow of 8efbace; sha256 3d9947d5f89d), built on that tile's views, whose check arcs are
-tables on the data pin's transition. The flow files they build with are those of 8efbace. The tile's
-final stage ran before 35a84de added the ECO round's marker step to ``flow/eco/reroute.tcl``, which that
-stage reads; the step acts only when markers remain, and the tile's final route ended with none. No clean
-``make signoff`` has run for this flow; one ran for 1f82489 (runs/signoff-08). runs/signoff-10 gives the
-sign-off, release and hand-off runs on these databases; the commits between 8efbace and the hand-off's
-0ec1384 change records and documents, none of them an input of a stage.
+tables on the data pin's transition. The flow files they build with are those of 8efbace. The
+release's tile was built before 35a84de added the ECO round's marker step to ``flow/eco/reroute.tcl``, and
+a build with that step gives the same database (below). runs/signoff-10 gives the sign-off,
+release and hand-off runs on these databases; the commits between 8efbace and the hand-off's 0ec1384
+change records and documents, none of them an input of a stage.
+
+The release's commit is aeea72b. One ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`` from a
+clean checkout of it (runs/signoff-11) built both levels again from the committed files, every stage's
+database byte for byte the release's (tile f87d6ac98692, top 3d9947d5f89d); the GDS differ only in the
+dates of their records. The tile's final stage there read the marker step, which had nothing to do (0
+markers). Its tile sign-off run with ``--record`` gave SIGNOFF PASS, 27 checks; its top sign-off run and
+the checks on both levels were still running at this document's commit.
 
 The earlier release of this document (the tile of tile-route-05 and the top of top-clock-05, runs/signoff-09)
 had both release runs; its views' scalar check arcs read the top's slow pin edges 19.5 ps too well, which
@@ -109,6 +115,5 @@ Known and not in this release:
   (runs/top-views-03).
 - The timing model keeps the tile's clock pin ideal, which puts the tile's registers about 3 ps early
   against the top's 20 to 30 ps clock edge (runs/top-views-01).
-- No ``make signoff`` from a clean checkout has run for this release's flow (above).
 
-CI passed in a clean clone of a8eb8d9 with an empty HOME: 9 passed, 0 failed, 596 s (runs/signoff-10).
+CI passed in a clean clone of aeea72b with an empty HOME: 9 passed, 0 failed, 613 s (runs/signoff-11).

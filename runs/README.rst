@@ -922,3 +922,25 @@ first column.
      - 0
      -
      - 3,523
+   * - signoff-11, tile
+     - mlse_tile
+     - aeea72b
+     - make signoff from a clean checkout: every stage's database byte for byte the release's (ECO f87d6ac98692); views the same; signoff run --record, SIGNOFF PASS (27 checks, lock compared)
+     - +3.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 75,577
+     - 9,010
+   * - signoff-11, top layout
+     - mlse_top
+     - aeea72b
+     - make signoff from a clean checkout: every stage's database byte for byte the release's (ECO 3d9947d5f89d); ECO stage's own timing
+     - +5.4
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 25,022
+     - 3,523

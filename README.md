@@ -26,12 +26,14 @@ commits 93263ba to 0ec1384) the top's recorded sign-off run gave SIGNOFF PASS, e
 passes but cell mix, which misses on the tile's utilization alone, the top's release run (`--release`) gave
 SIGNOFF PASS with 30 checks and 17 of 17 recorded figures matched, and the hand-off was written from them
 and passes its check. On the tile's database its release run gave SIGNOFF PASS, 28 checks, 16 of 16 recorded
-figures matched (runs/signoff-10). The block is not signed off as a whole: the tile's utilization stays open
-(Status).
+figures matched (runs/signoff-10). One `make signoff` from a clean checkout of aeea72b (runs/signoff-11)
+built both levels again, every stage's database byte for byte the release's, and its tile sign-off run gave
+SIGNOFF PASS; its top sign-off run and the checks on both levels were still running at this commit. The
+block is not signed off as a whole: the tile's utilization stays open (Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`) on the database of signoff-07 and that of signoff-08; on the release's tile (ECO swaps judged at both corners) 28 checks in a run that matched the record, and 28 checks with the release bars (16 of 16 recorded figures matched) | signoff-07, top-clock-04, top-views-01, signoff-10 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`) on the database of signoff-07 and that of signoff-08; on the release's tile (ECO swaps judged at both corners) 28 checks in a run that matched the record, and 28 checks with the release bars (16 of 16 recorded figures matched); 27 checks with `--record` in one `make signoff` from a clean checkout of aeea72b, on the same database rebuilt byte for byte | signoff-07, top-clock-04, top-views-01, signoff-10, signoff-11 |
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the release's database (DRC in 6,172 s); 30 checks with the release bars (`--release`, 17 of 17 recorded figures matched, DRC in 3,454 s) | signoff-10 |
 | setup at SS, tile, routed | no negative slack | +3.3 ps (was -165.8 in signoff-01) | signoff-05, signoff-07 |
 | hold at FF, tile, routed | no negative slack | +6.3 ps | signoff-05, signoff-07 |
@@ -105,6 +107,11 @@ Closed:
   fails on the tile's utilization alone (Open). The hand-off, written from these databases at 0ec1384, passes
   `make handoff-check`: every view read back, and the top on the tile's Liberty within 10.2 ps of flat timing
   on every boundary class.
+- One `make signoff` from a clean checkout of the release's commit aeea72b (runs/signoff-11) built the
+  tile and the top again, every stage's database byte for byte the release's (tile f87d6ac98692, top
+  3d9947d5f89d; the GDS differ only in their dates), with the marker step of `flow/eco/reroute.tcl` in the
+  tile's final stage (0 markers, so nothing to do). The tile's recorded sign-off run gave SIGNOFF PASS, 27
+  checks, the lock compared; reset-x, the workload figures, loop slack and scan flush passed.
 - The top's bank bus copies in the row channels on a branch of their own, its hold and port-register window,
   the ECO round's extraction in a session of its own (runs/top-route-04), the clock window balanced on the
   routed parasitics in the ECO stage (runs/top-clock-05), and the architecture for the three structural misses
@@ -117,16 +124,12 @@ Open:
 - Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger and
   timing-driven placement's buffering adds 8.7% of area that the timing needs. Three attempts at placement and
   the clock stage missed (runs/tile-util-01): without that buffering, 48.93% at -76.6 ps; power recovery, 0.14
-  points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%. It stands in signoff/pending
-  as a project row (`project:`) with its figure; no sign-off row is pending.
-- No `make signoff` from a clean checkout has run for the release's flow. One ran for the flow of 1f82489
-  (runs/signoff-08: every stage of both levels gave the figures of tile-route-05 and top-route-05 to the last
-  digit, both recorded sign-off runs SIGNOFF PASS). A clean rebuild of the earlier release's flow was started
-  in this release's session and stopped in the tile's detailed route, when it and the top's final stage left 6 GB
-  of the machine's 47; its tile stages up to the clock tree had given the release tile's databases byte for
-  byte (runs/top-views-03). The tile's final stage ran before the ECO round's marker step (35a84de) was added
-  to `flow/eco/reroute.tcl`, which it reads; that step acts only when markers remain, and the tile's final
-  route ended with none, but the tile has not been built again with the new file.
+  points saved for 20 ns more TNS; the second iteration's buffering only, 52.81%. A fourth idea, mapping for
+  area where the timing allows, was judged at synthesis and dropped: only the survivor unit has the slack, and
+  it gives 65 of the 194 um^2 needed (runs/signoff-11). It stands in signoff/pending as a project row
+  (`project:`) with its figure; no sign-off row is pending.
+- `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1` from a clean checkout of aeea72b (runs/signoff-11):
+  the top's recorded sign-off run and the project's checks on both levels were still running at this commit.
 - The top's hold margin is thin: +1.7 ps at FF, in the ECO stage, flat timing and sign-off alike, on
   `write_data[60]_reg/QN` to `header_opcode[5]_reg/SI`, a scan link from a configuration port register to a
   spine register beside it in the spine's full south-west corner, across 63 to 71 ps of skew between the port
@@ -149,8 +152,8 @@ Open:
   comment line in `flow/mlse_top/top.tcl` runs to 118 columns; when a row reset register leaves a clock leaf
   buffer with no load, only that buffer is removed, not a chain above it (the log does not say whether it
   happened). Each edit there reruns the stage, so they wait for the next top run.
-- CI (`.ci/run`) passed in a clean clone of a8eb8d9 with an empty HOME: 9 passed, 0 failed, 596 s
-  (runs/signoff-10); the commits after it change documents and records only.
+- CI (`.ci/run`) passed in a clean clone of aeea72b with an empty HOME: 9 passed, 0 failed, 613 s
+  (runs/signoff-11); the commits after it change documents and records only.
 
 ## Building and testing
 
@@ -177,9 +180,9 @@ It builds both levels to GDS, writes the tile's views, runs `signoff run` on `ml
 (the tile's run beside the top's layout, the checks beside the top's run, at most about 30 GB together),
 and lists every result in `build/signoff_all/summary.txt` (`SIGNOFF_RECORD=1` records the sign-off
 figures in runs/signoff.csv).
-It ran end to end once, in a clean clone of 1f82489 (runs/signoff-08); the
-release's flow (8efbace) has not run in a whole run. The flow, stage
-by stage (see [doc/flow.rst](doc/flow.rst)):
+It ran end to end in a clean clone of 1f82489 (runs/signoff-08), and its layouts were built again in a
+clean clone of the release's commit aeea72b, each stage's database byte for byte the release's
+(runs/signoff-11). The flow, stage by stage (see [doc/flow.rst](doc/flow.rst)):
 
     make eco LEVEL=mlse_tile THREADS=8       # synthesis to the routed, filled tile and its ECO stage
     make gds                                 # the tile's GDS
