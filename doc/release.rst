@@ -22,8 +22,10 @@ The release's commit is aeea72b. One ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIG
 clean checkout of it (runs/signoff-11) built both levels again from the committed files, every stage's
 database byte for byte the release's (tile f87d6ac98692, top 3d9947d5f89d); the GDS differ only in the
 dates of their records. The tile's final stage there read the marker step, which had nothing to do (0
-markers). Its tile sign-off run with ``--record`` gave SIGNOFF PASS, 27 checks; its top sign-off run and
-the checks on both levels were still running at this document's commit.
+markers). Its tile sign-off run with ``--record`` gave SIGNOFF PASS, 27 checks; flat timing, the clock
+report, scan flush, the four-state reset run, the workload figures and loop slack passed, and cell mix
+failed, each with the figures of runs/signoff-10; its top sign-off run and idle power were still running at
+this document's commit.
 
 The earlier release of this document (the tile of tile-route-05 and the top of top-clock-05, runs/signoff-09)
 had both release runs; its views' scalar check arcs read the top's slow pin edges 19.5 ps too well, which

@@ -98,8 +98,24 @@ the checks that read both levels, one at a time. Scan flush passed::
 
     scan-flush: PASS mlse_tile 1 chain of 5236 in 49 s, mlse_top 14 chains of 1219/1231/5271 in 16 s, 69 s
 
-Flat timing, the clock report, cell mix and idle power follow it; they and the sign-off run were still
-running at this record's commit.
+Flat timing, the clock report and cell mix followed, each with the figures of runs/signoff-10::
+
+    PASS flat-timing (1,980 s)    func SS setup +5.4 ps, func FF hold +1.7 ps, shift SS setup +4,536.4 ps,
+                                  shift FF hold +1.7 ps, 0 failing endpoints in each session
+    PASS clock-report (853 s)     window: boundary registers from -31.0 to +27.9 ps of their mean 713.1 ps
+                                  at SS, -31.8 to +24.9 ps of 457.6 ps at FF, limit 44.5 ps; root gates'
+                                  enable setup +198.2 ps, hold +500.1 ps at SS and +280.1 ps at FF
+    FAIL cell-mix (5 s)           tile utilization 53.13% of the core, above 52%; SLVT tile 11.30%,
+                                  top 1.02% (limit 28%)
+
+Flat timing's worst paths::
+
+    flat-timing: func_SS: top_to_tile 17.1 failing 0 from u_bank_broadcast.row_data[154]_reg/QN to g_tile[11].u_tile/u_bank_copy.g_beat[3].beat_data[26]_reg/D
+    flat-timing: func_SS: tile_to_top 144.9 failing 0 from g_tile[0].u_tile/u_output.decision_valid_reg/QN to g_tile[0].u_decision_port.pin_valid_reg/D
+    flat-timing: func_SS: worst_path 5.4 from top u_energy_unit.vector_b[2]_reg/QN to top u_energy_unit.partial_im_low[15]_reg/D
+    flat-timing: func_FF: worst_path 1.7 from top u_config_decoder.write_data[60]_reg/QN to top u_config_decoder.header_opcode[5]_reg/SI
+
+Idle power and the sign-off run were still running at this record's commit.
 
 A probe of the cell mix
 -----------------------

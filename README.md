@@ -28,8 +28,9 @@ SIGNOFF PASS with 30 checks and 17 of 17 recorded figures matched, and the hand-
 and passes its check. On the tile's database its release run gave SIGNOFF PASS, 28 checks, 16 of 16 recorded
 figures matched (runs/signoff-10). One `make signoff` from a clean checkout of aeea72b (runs/signoff-11)
 built both levels again, every stage's database byte for byte the release's, and its tile sign-off run gave
-SIGNOFF PASS; its top sign-off run and the checks on both levels were still running at this commit. The
-block is not signed off as a whole: the tile's utilization stays open (Status).
+SIGNOFF PASS; flat timing, the clock report and scan flush passed and cell mix failed as before, with the
+figures of signoff-10, and its top sign-off run and idle power were still running at this commit. The block
+is not signed off as a whole: the tile's utilization stays open (Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -111,7 +112,8 @@ Closed:
   tile and the top again, every stage's database byte for byte the release's (tile f87d6ac98692, top
   3d9947d5f89d; the GDS differ only in their dates), with the marker step of `flow/eco/reroute.tcl` in the
   tile's final stage (0 markers, so nothing to do). The tile's recorded sign-off run gave SIGNOFF PASS, 27
-  checks, the lock compared; reset-x, the workload figures, loop slack and scan flush passed.
+  checks, the lock compared; reset-x, the workload figures, loop slack, scan flush, flat timing and the
+  clock report passed with the figures of signoff-10, and cell mix failed as there.
 - The top's bank bus copies in the row channels on a branch of their own, its hold and port-register window,
   the ECO round's extraction in a session of its own (runs/top-route-04), the clock window balanced on the
   routed parasitics in the ECO stage (runs/top-clock-05), and the architecture for the three structural misses
@@ -129,7 +131,7 @@ Open:
   it gives 65 of the 194 um^2 needed (runs/signoff-11). It stands in signoff/pending as a project row
   (`project:`) with its figure; no sign-off row is pending.
 - `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1` from a clean checkout of aeea72b (runs/signoff-11):
-  the top's recorded sign-off run and the project's checks on both levels were still running at this commit.
+  the top's recorded sign-off run and idle power were still running at this commit.
 - The top's hold margin is thin: +1.7 ps at FF, in the ECO stage, flat timing and sign-off alike, on
   `write_data[60]_reg/QN` to `header_opcode[5]_reg/SI`, a scan link from a configuration port register to a
   spine register beside it in the spine's full south-west corner, across 63 to 71 ps of skew between the port
