@@ -22,10 +22,11 @@ The release's commit is aeea72b. One ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIG
 clean checkout of it (runs/signoff-11) built both levels again from the committed files, every stage's
 database byte for byte the release's (tile f87d6ac98692, top 3d9947d5f89d); the GDS differ only in the
 dates of their records. The tile's final stage there read the marker step, which had nothing to do (0
-markers). Its tile sign-off run with ``--record`` gave SIGNOFF PASS, 27 checks; flat timing, the clock
-report, scan flush, the four-state reset run, the workload figures and loop slack passed, and cell mix
-failed, each with the figures of runs/signoff-10; its top sign-off run and idle power were still running at
-this document's commit.
+markers). Its sign-off runs with ``--record`` gave SIGNOFF PASS on ``mlse_tile`` (27 checks) and on
+``mlse_top`` (29 checks, DRC in 4,482 s), with the figures already in runs/signoff.csv; flat timing, the
+clock report, scan flush, the four-state reset run, the workload figures, loop slack and idle power passed,
+and cell mix failed, each with the figures of runs/signoff-10. The release runs and the hand-off of
+runs/signoff-10 were made on these same databases and were not run again.
 
 The earlier release of this document (the tile of tile-route-05 and the top of top-clock-05, runs/signoff-09)
 had both release runs; its views' scalar check arcs read the top's slow pin edges 19.5 ps too well, which

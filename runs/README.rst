@@ -944,3 +944,14 @@ first column.
      - 0
      - 25,022
      - 3,523
+   * - signoff-11, top
+     - mlse_top
+     - aeea72b
+     - make signoff from a clean checkout: signoff run --record, SIGNOFF PASS (29 checks, lock compared, DRC 4,482 s); own checks pass but cell mix (make signoff 1 failed); 5 h 45 min in all
+     - +5.4
+     - 0
+     - +1.7
+     -
+     - 0
+     - 25,022
+     - 3,523

@@ -93,7 +93,7 @@ top-rel-03) stand for this build's databases. Neither was run again here.
 Top sign-off and the checks on both levels
 ------------------------------------------
 
-``signoff run signoff/mlse_top.toml -j 6 --record`` started at 18:56 UTC, once the top had its GDS, beside
+``signoff run signoff/mlse_top.toml -j 6 --record`` started at 18:49 UTC, once the top had its GDS, beside
 the checks that read both levels, one at a time. Scan flush passed::
 
     scan-flush: PASS mlse_tile 1 chain of 5236 in 49 s, mlse_top 14 chains of 1219/1231/5271 in 16 s, 69 s
@@ -115,7 +115,52 @@ Flat timing's worst paths::
     flat-timing: func_SS: worst_path 5.4 from top u_energy_unit.vector_b[2]_reg/QN to top u_energy_unit.partial_im_low[15]_reg/D
     flat-timing: func_FF: worst_path 1.7 from top u_config_decoder.write_data[60]_reg/QN to top u_config_decoder.header_opcode[5]_reg/SI
 
-Idle power and the sign-off run were still running at this record's commit.
+Idle power followed::
+
+    PASS idle-power (833 s)       idle-power: PASS limit 15% at TT, tiles 3.034 / 457.386 mW = 0.66%, block 6.112 / 475.178 mW = 1.29%
+
+``signoff run signoff/mlse_top.toml -j 6 --record``, 4,486 s (18:49 to 20:03 UTC), the DRC most of it::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  electrical   13 of 13 items passed, 78 s
+    PASS  slack        36 of 36 items passed, 78 s
+    PASS  clocks       10 of 10 items passed, 323 s
+    PASS  gatesim      24 of 24 items passed, 498 s
+    PASS  lvs          7 of 7 items passed, 706 s
+    PASS  routing      6 of 6 items passed, 750 s
+    PASS  ir           2 of 2 items passed, 844 s
+    PASS  mutants      2 of 2 items passed, 1565 s
+    PASS  drc          3 of 3 items passed, 4482 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: bench_latency_cycles=75 bench_pairs_per_cycle=9.882 synth_cells=10615 die_area_um2=2.8102e+05 core_area_um2=2.7855e+05 cell_area_um2=3522.9 wire_length_um=4.518e+05 power_mw=436.96 period_ns=0.889 setup_slack_ns=0.005419 hold_slack_ns=0.001732 timed_endpoints=14370 exceptions=10 excepted_endpoints=32 max_delays_ns=10.835
+    SIGNOFF PASS mlse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are those of signoff-10's recorded run, and runs/signoff.csv did not change. The run's
+summary (``build/signoff_all/summary.txt``)::
+
+    PASS reset-x (49 s)
+    PASS workload-figures (35 s)
+    PASS tile_gds (9028 s)
+    PASS tile_views (539 s)
+    PASS signoff_mlse_tile (991 s)
+    PASS loop-slack (61 s)
+    PASS top_gds (6626 s)
+    PASS scan-flush (69 s)
+    PASS flat-timing (1980 s)
+    PASS clock-report (853 s)
+    FAIL cell-mix (5 s), see build/signoff_all/cell-mix.log
+    PASS idle-power (833 s)
+    PASS signoff_mlse_top (4486 s)
+    SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mlse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff_all: 1 failed
+
+So one ``make signoff`` from a clean checkout of the release's commit, with ``--record``, gave SIGNOFF PASS
+on both levels, and every project check passed but cell mix, which stands in signoff/pending. The whole
+run took 5 h 45 min (14:19 to 20:03 UTC); ``make`` exits 1 on the failed check. ``signoff run --release`` was not run again on these
+databases: they are those of signoff-10's release runs (tile-rel-03, top-rel-03), byte for byte.
 
 A probe of the cell mix
 -----------------------

@@ -26,41 +26,42 @@ commits 93263ba to 0ec1384) the top's recorded sign-off run gave SIGNOFF PASS, e
 passes but cell mix, which misses on the tile's utilization alone, the top's release run (`--release`) gave
 SIGNOFF PASS with 30 checks and 17 of 17 recorded figures matched, and the hand-off was written from them
 and passes its check. On the tile's database its release run gave SIGNOFF PASS, 28 checks, 16 of 16 recorded
-figures matched (runs/signoff-10). One `make signoff` from a clean checkout of aeea72b (runs/signoff-11)
-built both levels again, every stage's database byte for byte the release's, and its tile sign-off run gave
-SIGNOFF PASS; flat timing, the clock report and scan flush passed and cell mix failed as before, with the
-figures of signoff-10, and its top sign-off run and idle power were still running at this commit. The block
-is not signed off as a whole: the tile's utilization stays open (Status).
+figures matched (runs/signoff-10). One `make signoff` from a clean checkout of the release's commit aeea72b
+(runs/signoff-11, with `--record`) built both levels again, every stage's database byte for byte the
+release's, and gave SIGNOFF PASS on both levels, each sign-off report's figures those of signoff-10's runs
+but for the RTL simulation's run time; every project check passed with signoff-10's figures but cell mix,
+which failed as there. The block is not signed off as a whole: the tile's utilization
+stays open (Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`) on the database of signoff-07 and that of signoff-08; on the release's tile (ECO swaps judged at both corners) 28 checks in a run that matched the record, and 28 checks with the release bars (16 of 16 recorded figures matched); 27 checks with `--record` in one `make signoff` from a clean checkout of aeea72b, on the same database rebuilt byte for byte | signoff-07, top-clock-04, top-views-01, signoff-10, signoff-11 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the release's database (DRC in 6,172 s); 30 checks with the release bars (`--release`, 17 of 17 recorded figures matched, DRC in 3,454 s) | signoff-10 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the release's database (DRC in 6,172 s); 30 checks with the release bars (`--release`, 17 of 17 recorded figures matched, DRC in 3,454 s); 29 checks with `--record` in one `make signoff` from a clean checkout of aeea72b, on the same database rebuilt byte for byte (DRC in 4,482 s) | signoff-10, signoff-11 |
 | setup at SS, tile, routed | no negative slack | +3.3 ps (was -165.8 in signoff-01) | signoff-05, signoff-07 |
 | hold at FF, tile, routed | no negative slack | +6.3 ps | signoff-05, signoff-07 |
 | transition, tile | 320 ps | every pin within the limit (was 19 pins up to 339.5 ps), after 53 nets were split ahead of the final route | signoff-05, tile-route-05 |
 | clock slew at TT, tile | 60 ps | every clock pin within 60 ps | signoff-05 |
-| setup at SS, top, routed | no negative slack | +5.4 ps, met at every corner and mode (sign-off slack check, 36 of 36), on the tile's table views; +5.4 ps in the ECO stage's own timing | signoff-10, top-views-03 |
-| hold at FF, top, routed | no negative slack | +1.7 ps (sign-off slack check); +1.7 ps in the ECO stage's own timing, on a scan link in the spine's south-west corner | signoff-10, top-views-03 |
-| transition, top | 320 ps | every pin within the limit in every mode (sign-off electrical check, 13 of 13) | signoff-10 |
-| root gates' gating checks | met | +198.2 ps setup and +500.1 ps hold at SS, +280.1 ps hold at FF, at the worst root gate | signoff-10 (make clock-report) |
-| boundary registers' clock arrival | within 44.5 ps of their mean | -31.0 to +27.9 ps at SS, -31.8 to +24.9 ps at FF (was -61.7 to +58.3 and -66.6 to +26.3 in signoff-08) | signoff-10 (make clock-report) |
-| port registers' clock arrival | within 44.5 ps of their mean | 29.2 ps at SS, 27.0 at TT, 27.0 at FF (sign-off clocks check, 10 of 10) | signoff-10 |
-| scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14 | signoff-10 (make scan-flush) |
-| flat timing of the whole block | no negative slack | func: setup +5.4 ps at SS (inside the energy unit; top-to-tile +17.1, tile-to-top +144.9), hold +1.7 ps at FF (a scan link in the spine); shift: setup +4,536.4 ps at SS, hold +1.7 ps at FF; 0 failing endpoints | signoff-10 (make flat-timing) |
+| setup at SS, top, routed | no negative slack | +5.4 ps, met at every corner and mode (sign-off slack check, 36 of 36), on the tile's table views; +5.4 ps in the ECO stage's own timing | signoff-10, top-views-03, signoff-11 |
+| hold at FF, top, routed | no negative slack | +1.7 ps (sign-off slack check); +1.7 ps in the ECO stage's own timing, on a scan link in the spine's south-west corner | signoff-10, top-views-03, signoff-11 |
+| transition, top | 320 ps | every pin within the limit in every mode (sign-off electrical check, 13 of 13) | signoff-10, signoff-11 |
+| root gates' gating checks | met | +198.2 ps setup and +500.1 ps hold at SS, +280.1 ps hold at FF, at the worst root gate | signoff-10 (make clock-report), signoff-11 |
+| boundary registers' clock arrival | within 44.5 ps of their mean | -31.0 to +27.9 ps at SS, -31.8 to +24.9 ps at FF (was -61.7 to +58.3 and -66.6 to +26.3 in signoff-08) | signoff-10 (make clock-report), signoff-11 |
+| port registers' clock arrival | within 44.5 ps of their mean | 29.2 ps at SS, 27.0 at TT, 27.0 at FF (sign-off clocks check, 10 of 10) | signoff-10, signoff-11 |
+| scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14 | signoff-10 (make scan-flush), signoff-11 |
+| flat timing of the whole block | no negative slack | func: setup +5.4 ps at SS (inside the energy unit; top-to-tile +17.1, tile-to-top +144.9), hold +1.7 ps at FF (a scan link in the spine); shift: setup +4,536.4 ps at SS, hold +1.7 ps at FF; 0 failing endpoints | signoff-10 (make flat-timing), signoff-11 |
 | tile's views against flat timing | within 2% of the period (17.8 ps) | top-to-tile setup -3.2 ps at SS, tile-to-top setup -0.1, top-to-tile hold -10.2 at FF, tile-to-top hold +7.2; the hand-off check passes every step; the bank bus into g_tile[11], the worst top-to-tile path, reads +13.9 ps on the table views and +17.1 ps flat (top-views-03). The scalar views of the earlier release read the bank bus into g_tile[0] 19.5 ps better than flat timing (top-views-01) | signoff-10 (make handoff-check), top-views-03, top-views-01 |
 | DRC, top | sign-off's deck passes | passes, 6,172 s | signoff-10 |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.40%, top 1.54% (VSS at g_tile[8]; VDD 1.26%) (sign-off ir check) | signoff-05, signoff-10 |
-| throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-10 (make workload-figures) |
-| latency, pins to pins at full rate | at most 80 cycles | 75 | signoff-10 (make workload-figures) |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.40%, top 1.54% (VSS at g_tile[8]; VDD 1.26%) (sign-off ir check) | signoff-05, signoff-10, signoff-11 |
+| throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-10 (make workload-figures), signoff-11 |
+| latency, pins to pins at full rate | at most 80 cycles | 75 | signoff-10 (make workload-figures), signoff-11 |
 | die area | tile 17,640 to 17,650 um^2, top 281,000 to 281,050 um^2 | tile 17,646.5 um^2 (132.84 um square), top 281,021.8 um^2 (629.36 x 446.52 um) | signoff-05, top-route-05 |
 | tile size | 48,000 cells (the size check allows 1.5 times when synthesized) | 64,000 synthesized, 75,577 placed and routed | tile-route-05 |
-| tile utilization | 52% at the frozen outline | 53.1% (130.68 um core): **open** | tile-route-05 |
-| SLVT share | at most 28% of cells at each level | tile 11.3%, top 1.02% | tile-route-05, signoff-10 (make cell-mix) |
+| tile utilization | 52% at the frozen outline | 53.1% (130.68 um core): **open** | tile-route-05, signoff-11 (make cell-mix) |
+| SLVT share | at most 28% of cells at each level | tile 11.3%, top 1.02% | tile-route-05, signoff-10 (make cell-mix), signoff-11 |
 | router markers after detailed route | none | tile 0, top 0 (final and ECO round) | tile-route-05, top-views-03 |
-| idle power | at most 15% of full load | block 1.29% at TT (6.112 against 475.178 mW), 12 tiles 0.66% (6.33% at SS) | signoff-10 (make idle-power) |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 (survivors 11, 14, 90, 91, 99, 100, 103, doc/verification.rst); the check passes at both levels | signoff-05, signoff-10 |
-| coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-05, signoff-10 |
+| idle power | at most 15% of full load | block 1.29% at TT (6.112 against 475.178 mW), 12 tiles 0.66% (6.33% at SS) | signoff-10 (make idle-power), signoff-11 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 (survivors 11, 14, 90, 91, 99, 100, 103, doc/verification.rst); the check passes at both levels | signoff-05, signoff-10, signoff-11 |
+| coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-05, signoff-10, signoff-11 |
 
 ## Size
 
@@ -112,8 +113,10 @@ Closed:
   tile and the top again, every stage's database byte for byte the release's (tile f87d6ac98692, top
   3d9947d5f89d; the GDS differ only in their dates), with the marker step of `flow/eco/reroute.tcl` in the
   tile's final stage (0 markers, so nothing to do). The tile's recorded sign-off run gave SIGNOFF PASS, 27
-  checks, the lock compared; reset-x, the workload figures, loop slack, scan flush, flat timing and the
-  clock report passed with the figures of signoff-10, and cell mix failed as there.
+  checks, the lock compared, and the top's SIGNOFF PASS, 29 checks, DRC in 4,482 s, their figures those of
+  runs/signoff.csv to the digit; reset-x, the workload figures, loop slack, scan flush, flat timing, the
+  clock report and idle power passed with the figures of signoff-10, and cell mix failed as there. The whole
+  run took 5 h 45 min.
 - The top's bank bus copies in the row channels on a branch of their own, its hold and port-register window,
   the ECO round's extraction in a session of its own (runs/top-route-04), the clock window balanced on the
   routed parasitics in the ECO stage (runs/top-clock-05), and the architecture for the three structural misses
@@ -130,8 +133,6 @@ Open:
   area where the timing allows, was judged at synthesis and dropped: only the survivor unit has the slack, and
   it gives 65 of the 194 um^2 needed (runs/signoff-11). It stands in signoff/pending as a project row
   (`project:`) with its figure; no sign-off row is pending.
-- `make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1` from a clean checkout of aeea72b (runs/signoff-11):
-  the top's recorded sign-off run and idle power were still running at this commit.
 - The top's hold margin is thin: +1.7 ps at FF, in the ECO stage, flat timing and sign-off alike, on
   `write_data[60]_reg/QN` to `header_opcode[5]_reg/SI`, a scan link from a configuration port register to a
   spine register beside it in the spine's full south-west corner, across 63 to 71 ps of skew between the port
@@ -182,9 +183,9 @@ It builds both levels to GDS, writes the tile's views, runs `signoff run` on `ml
 (the tile's run beside the top's layout, the checks beside the top's run, at most about 30 GB together),
 and lists every result in `build/signoff_all/summary.txt` (`SIGNOFF_RECORD=1` records the sign-off
 figures in runs/signoff.csv).
-It ran end to end in a clean clone of 1f82489 (runs/signoff-08), and its layouts were built again in a
-clean clone of the release's commit aeea72b, each stage's database byte for byte the release's
-(runs/signoff-11). The flow, stage by stage (see [doc/flow.rst](doc/flow.rst)):
+It ran end to end in a clean clone of 1f82489 (runs/signoff-08) and in a clean clone of the release's
+commit aeea72b (runs/signoff-11, 5 h 45 min: both levels SIGNOFF PASS, every stage's database byte for
+byte the release's, every own check but cell mix passed). The flow, stage by stage (see [doc/flow.rst](doc/flow.rst)):
 
     make eco LEVEL=mlse_tile THREADS=8       # synthesis to the routed, filled tile and its ECO stage
     make gds                                 # the tile's GDS
