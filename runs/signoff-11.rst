@@ -10,8 +10,10 @@ Tile
 ----
 
 Every stage's database came out byte for byte as the release's (the build of runs/top-views-01 and
-runs/top-views-03), checked by sha256 after each stage, so the stages' figures are those of runs/signoff-08's
-table::
+runs/top-views-03), checked by sha256 after each stage. The stages' reports give the figures of runs/signoff-08's table up
+to the final stage (final: setup -40.0 ps in 220 endpoints, hold -1.0 ps in 1); the ECO stage, which reads
+its SPEF into both corners since 43f87d9, ends at setup +6.0 ps and hold +3.7 ps in its own timing, where
+signoff-08's gave +6.0 and +3.4::
 
     stage            seconds   sha256 (first 12), the same in both builds
     synthesis             54   442901678c28 (netlist)

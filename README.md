@@ -37,10 +37,10 @@ stays open (Status).
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`) on the database of signoff-07 and that of signoff-08; on the release's tile (ECO swaps judged at both corners) 28 checks in a run that matched the record, and 28 checks with the release bars (16 of 16 recorded figures matched); 27 checks with `--record` in one `make signoff` from a clean checkout of aeea72b, on the same database rebuilt byte for byte | signoff-07, top-clock-04, top-views-01, signoff-10, signoff-11 |
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the release's database (DRC in 6,172 s); 30 checks with the release bars (`--release`, 17 of 17 recorded figures matched, DRC in 3,454 s); 29 checks with `--record` in one `make signoff` from a clean checkout of aeea72b, on the same database rebuilt byte for byte (DRC in 4,482 s) | signoff-10, signoff-11 |
-| setup at SS, tile, routed | no negative slack | +3.3 ps (was -165.8 in signoff-01) | signoff-05, signoff-07 |
-| hold at FF, tile, routed | no negative slack | +6.3 ps | signoff-05, signoff-07 |
-| transition, tile | 320 ps | every pin within the limit (was 19 pins up to 339.5 ps), after 53 nets were split ahead of the final route | signoff-05, tile-route-05 |
-| clock slew at TT, tile | 60 ps | every clock pin within 60 ps | signoff-05 |
+| setup at SS, tile, routed | no negative slack | +3.3 ps (was -165.8 in signoff-01) | signoff-05, signoff-07, signoff-11 |
+| hold at FF, tile, routed | no negative slack | +6.3 ps | signoff-05, signoff-07, signoff-11 |
+| transition, tile | 320 ps | every pin within the limit (was 19 pins up to 339.5 ps), after 53 nets were split ahead of the final route | signoff-05, tile-route-05, signoff-11 |
+| clock slew at TT, tile | 60 ps | every clock pin within 60 ps | signoff-05, signoff-11 |
 | setup at SS, top, routed | no negative slack | +5.4 ps, met at every corner and mode (sign-off slack check, 36 of 36), on the tile's table views; +5.4 ps in the ECO stage's own timing | signoff-10, top-views-03, signoff-11 |
 | hold at FF, top, routed | no negative slack | +1.7 ps (sign-off slack check); +1.7 ps in the ECO stage's own timing, on a scan link in the spine's south-west corner | signoff-10, top-views-03, signoff-11 |
 | transition, top | 320 ps | every pin within the limit in every mode (sign-off electrical check, 13 of 13) | signoff-10, signoff-11 |
@@ -50,15 +50,15 @@ stays open (Status).
 | scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14 | signoff-10 (make scan-flush), signoff-11 |
 | flat timing of the whole block | no negative slack | func: setup +5.4 ps at SS (inside the energy unit; top-to-tile +17.1, tile-to-top +144.9), hold +1.7 ps at FF (a scan link in the spine); shift: setup +4,536.4 ps at SS, hold +1.7 ps at FF; 0 failing endpoints | signoff-10 (make flat-timing), signoff-11 |
 | tile's views against flat timing | within 2% of the period (17.8 ps) | top-to-tile setup -3.2 ps at SS, tile-to-top setup -0.1, top-to-tile hold -10.2 at FF, tile-to-top hold +7.2; the hand-off check passes every step; the bank bus into g_tile[11], the worst top-to-tile path, reads +13.9 ps on the table views and +17.1 ps flat (top-views-03). The scalar views of the earlier release read the bank bus into g_tile[0] 19.5 ps better than flat timing (top-views-01) | signoff-10 (make handoff-check), top-views-03, top-views-01 |
-| DRC, top | sign-off's deck passes | passes, 6,172 s | signoff-10 |
+| DRC, top | sign-off's deck passes | passes, 6,172 s; 4,482 s in the clean run | signoff-10, signoff-11 |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.40%, top 1.54% (VSS at g_tile[8]; VDD 1.26%) (sign-off ir check) | signoff-05, signoff-10, signoff-11 |
 | throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-10 (make workload-figures), signoff-11 |
 | latency, pins to pins at full rate | at most 80 cycles | 75 | signoff-10 (make workload-figures), signoff-11 |
-| die area | tile 17,640 to 17,650 um^2, top 281,000 to 281,050 um^2 | tile 17,646.5 um^2 (132.84 um square), top 281,021.8 um^2 (629.36 x 446.52 um) | signoff-05, top-route-05 |
+| die area | tile 17,640 to 17,650 um^2, top 281,000 to 281,050 um^2 | tile 17,646.5 um^2 (132.84 um square), top 281,021.8 um^2 (629.36 x 446.52 um) | signoff-05, top-route-05, signoff-11 |
 | tile size | 48,000 cells (the size check allows 1.5 times when synthesized) | 64,000 synthesized, 75,577 placed and routed | tile-route-05 |
 | tile utilization | 52% at the frozen outline | 53.1% (130.68 um core): **open** | tile-route-05, signoff-11 (make cell-mix) |
 | SLVT share | at most 28% of cells at each level | tile 11.3%, top 1.02% | tile-route-05, signoff-10 (make cell-mix), signoff-11 |
-| router markers after detailed route | none | tile 0, top 0 (final and ECO round) | tile-route-05, top-views-03 |
+| router markers after detailed route | none | tile 0, top 0 (final and ECO round) | tile-route-05, top-views-03, signoff-11 |
 | idle power | at most 15% of full load | block 1.29% at TT (6.112 against 475.178 mW), 12 tiles 0.66% (6.33% at SS) | signoff-10 (make idle-power), signoff-11 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 (survivors 11, 14, 90, 91, 99, 100, 103, doc/verification.rst); the check passes at both levels | signoff-05, signoff-10, signoff-11 |
 | coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-05, signoff-10, signoff-11 |
