@@ -13,20 +13,20 @@ The release's databases are the tile of run tile-route-05 with its ECO stage's S
 corners (runs/top-views-01, flow of 43f87d9; database sha256 f87d6ac98692), and the top's ECO database of
 run top-views-03 (flow of 8efbace; sha256 3d9947d5f89d), built on that tile's views, whose check arcs are
 tables on the data pin's transition. The flow files they build with are those of 8efbace. The
-release's tile was built before 35a84de added the ECO round's marker step to ``flow/eco/reroute.tcl``, and
-a build with that step gives the same database (below). runs/signoff-10 gives the sign-off,
+release's tile was built before 35a84de added the ECO round's marker step to ``flow/eco/reroute.tcl``; a
+build with that step gives the same database, since the step acts only on markers and the route left
+none (below). runs/signoff-10 gives the sign-off,
 release and hand-off runs on these databases; the commits between 8efbace and the hand-off's 0ec1384
 change records and documents, none of them an input of a stage.
 
-The release's commit is aeea72b. One ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`` from a
-clean checkout of it (runs/signoff-11) built both levels again from the committed files, every stage's
-database byte for byte the release's (tile f87d6ac98692, top 3d9947d5f89d); the GDS differ only in the
-dates of their records. The tile's final stage there read the marker step, which had nothing to do (0
-markers). Its sign-off runs with ``--record`` gave SIGNOFF PASS on ``mlse_tile`` (27 checks) and on
-``mlse_top`` (29 checks, DRC in 4,482 s), with the figures already in runs/signoff.csv; flat timing, the
-clock report, scan flush, the four-state reset run, the workload figures, loop slack and idle power passed,
-and cell mix failed, each with the figures of runs/signoff-10. The release runs and the hand-off of
-runs/signoff-10 were made on these same databases and were not run again.
+The release's commit is aeea72b. One ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`` from a clean
+checkout of it (runs/signoff-11) built both levels again from the committed files, every stage's database byte
+for byte the release's (tile f87d6ac98692, top 3d9947d5f89d); the GDS differ only in the dates of their
+records. Its sign-off runs with ``--record`` gave SIGNOFF PASS on ``mlse_tile`` (27 checks) and on
+``mlse_top`` (29 checks, DRC in 4,482 s), with the figures already in runs/signoff.csv; flat timing, the clock
+report, scan flush, the four-state reset run, the workload figures, loop slack and idle power passed, and cell
+mix failed, each with the figures of runs/signoff-10. The release runs and the hand-off of runs/signoff-10
+were made on these same databases and were not run again.
 
 The earlier release of this document (the tile of tile-route-05 and the top of top-clock-05, runs/signoff-09)
 had both release runs; its views' scalar check arcs read the top's slow pin edges 19.5 ps too well, which
@@ -41,8 +41,8 @@ applies the release bars and compares its figures with the record in runs/signof
 
 * ``mlse_tile``: ``signoff run signoff/mlse_tile.toml --release`` against the record of signoff-05:
   SIGNOFF PASS, 28 checks, setup +3.3 ps, hold +6.3 ps (tile-rel-01, runs/signoff-07), and again on the
-  rebuilt database of signoff-08 (tile-rel-02, runs/top-clock-04). On the release's tile: SIGNOFF PASS, 28 checks, 16 of 16 recorded figures matched
-  (tile-rel-03, runs/signoff-10).
+  rebuilt database of signoff-08 (tile-rel-02, runs/top-clock-04). On the release's tile: SIGNOFF PASS,
+  28 checks, 16 of 16 recorded figures matched (tile-rel-03, runs/signoff-10).
 * ``mlse_top``: ``signoff run signoff/mlse_top.toml --record -j 6`` on the release's database: SIGNOFF
   PASS, 29 checks, setup +5.4 ps, hold +1.7 ps, DRC in 6,172 s (runs/signoff-10). Then
   ``signoff run signoff/mlse_top.toml --release -j 10`` (top-rel-03), against that record: SIGNOFF PASS,

@@ -955,3 +955,14 @@ first column.
      - 0
      - 25,022
      - 3,523
+   * - signoff-11, cell-mix probe
+     - mlse_tile
+     - aeea72b (scripts outside the repository)
+     - synthesis by module with the delay script and with area mapping, and the release tile's slack by module: area mapping saves 233 um^2 in all, but only the survivor unit (+125.3 ps) has room, 65 of the 194 um^2 needed; dropped
+     -
+     -
+     -
+     -
+     -
+     -
+     - 7,573 (delay), 7,340 (area)

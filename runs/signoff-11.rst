@@ -10,10 +10,10 @@ Tile
 ----
 
 Every stage's database came out byte for byte as the release's (the build of runs/top-views-01 and
-runs/top-views-03), checked by sha256 after each stage. The stages' reports give the figures of runs/signoff-08's table up
-to the final stage (final: setup -40.0 ps in 220 endpoints, hold -1.0 ps in 1); the ECO stage, which reads
-its SPEF into both corners since 43f87d9, ends at setup +6.0 ps and hold +3.7 ps in its own timing, where
-signoff-08's gave +6.0 and +3.4::
+runs/top-views-03), checked by sha256 after each stage. The stages' reports give the figures of
+runs/signoff-08's table up to the final stage (final: setup -40.0 ps in 220 endpoints, hold -1.0 ps in 1); the
+ECO stage, which reads its SPEF into both corners since 43f87d9, ends at setup +6.0 ps and hold +3.7 ps in its
+own timing, where signoff-08's gave +6.0 and +3.4::
 
     stage            seconds   sha256 (first 12), the same in both builds
     synthesis             54   442901678c28 (netlist)
@@ -121,7 +121,7 @@ Idle power followed::
 
     PASS idle-power (833 s)       idle-power: PASS limit 15% at TT, tiles 3.034 / 457.386 mW = 0.66%, block 6.112 / 475.178 mW = 1.29%
 
-``signoff run signoff/mlse_top.toml -j 6 --record``, 4,486 s (18:49 to 20:03 UTC), the DRC most of it::
+The top's sign-off run ended at 20:03 UTC, after 4,486 s, the DRC most of it::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  electrical   13 of 13 items passed, 78 s
@@ -161,8 +161,9 @@ summary (``build/signoff_all/summary.txt``)::
 
 So one ``make signoff`` from a clean checkout of the release's commit, with ``--record``, gave SIGNOFF PASS
 on both levels, and every project check passed but cell mix, which stands in signoff/pending. The whole
-run took 5 h 45 min (14:19 to 20:03 UTC); ``make`` exits 1 on the failed check. ``signoff run --release`` was not run again on these
-databases: they are those of signoff-10's release runs (tile-rel-03, top-rel-03), byte for byte.
+run took 5 h 45 min (14:19 to 20:03 UTC); ``make`` exits 1 on the failed check. ``signoff run
+--release`` was not run again on these databases: they are those of signoff-10's release runs
+(tile-rel-03, top-rel-03), byte for byte.
 
 A probe of the cell mix
 -----------------------
@@ -182,11 +183,11 @@ session timed the release tile's registers by module at SS on the SPEF that its 
     4 x u_acs                  319.4 each         323.6      +4.2 each      +10.5 at worst
     whole tile               7,573.4            7,340.4    -233.0
 
-Area mapping everywhere saves 233 um^2 before placement, about what the utilization needs, but the two
-modules that give most of it, the metric array (loop 1) and the projection, have +6.0 and +9.2 ps of slack
-routed. Only the survivor unit has room, and it gives 65 um^2 of the 194. The idea was dropped. The probe's session read the bank copy's
-input paths at -8.7 ps, where sign-off reads the tile at +3.3 ps at worst; it used the views session's SPEF
-and not sign-off's extraction, and the difference was not looked into.
+Area mapping everywhere saves 233 um^2 before placement, about what the utilization needs, but the two modules
+that give most of it, the metric array (loop 1) and the projection, have +6.0 and +9.2 ps of slack routed.
+Only the survivor unit has room, and it gives 65 um^2 of the 194. The idea was dropped. The probe's session
+read the bank copy's input paths at -8.7 ps, where sign-off reads the tile at +3.3 ps at worst; it used the
+views session's SPEF and not sign-off's extraction, and the difference was not looked into.
 
 CI
 --

@@ -30,8 +30,7 @@ figures matched (runs/signoff-10). One `make signoff` from a clean checkout of t
 (runs/signoff-11, with `--record`) built both levels again, every stage's database byte for byte the
 release's, and gave SIGNOFF PASS on both levels, each sign-off report's figures those of signoff-10's runs
 but for the RTL simulation's run time; every project check passed with signoff-10's figures but cell mix,
-which failed as there. The block is not signed off as a whole: the tile's utilization
-stays open (Status).
+which failed as there. The block is not signed off as a whole: the tile's utilization stays open (Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -183,9 +182,8 @@ It builds both levels to GDS, writes the tile's views, runs `signoff run` on `ml
 (the tile's run beside the top's layout, the checks beside the top's run, at most about 30 GB together),
 and lists every result in `build/signoff_all/summary.txt` (`SIGNOFF_RECORD=1` records the sign-off
 figures in runs/signoff.csv).
-It ran end to end in a clean clone of 1f82489 (runs/signoff-08) and in a clean clone of the release's
-commit aeea72b (runs/signoff-11, 5 h 45 min: both levels SIGNOFF PASS, every stage's database byte for
-byte the release's, every own check but cell mix passed). The flow, stage by stage (see [doc/flow.rst](doc/flow.rst)):
+It ran end to end in clean clones of 1f82489 (runs/signoff-08) and of the release's commit aeea72b
+(runs/signoff-11, 5 h 45 min). The flow, stage by stage (see [doc/flow.rst](doc/flow.rst)):
 
     make eco LEVEL=mlse_tile THREADS=8       # synthesis to the routed, filled tile and its ECO stage
     make gds                                 # the tile's GDS
