@@ -7,6 +7,7 @@ module mlse_metric_array
   import mlse_pkg::*;
 (
   input  logic                                           clk,
+  input  logic                                           rst_n,
   input  logic                                           test_mode,
   input  logic                                           enable,
   input  logic                                           window,
@@ -73,6 +74,52 @@ module mlse_metric_array
   logic [STATES-1:0][PREVIOUS_TERM_WIDTH-1:0]     previous_selected;
   logic [STATES-1:0][PAIRS-1:0][METRIC_WIDTH-1:0] metric_next;
   logic [STATES-1:0][PATH_WIDTH-1:0]              path_metric_next;
+
+`ifndef SYNTHESIS
+  // hold-off of the checks
+  // A scan shift leaves every register with shifted data, and the block is reset in functional mode after it.
+  // The checks stop while test_mode is 1 and stay off until the reset has reached this tile, so that they
+  // start again from the first window start after the reset, as at power-up.
+  logic shifted = 1'b0;
+  logic checks_held;
+
+  always @(posedge clk) begin
+    if (test_mode) shifted <= 1'b1;
+    else if (!rst_n) shifted <= 1'b0;
+  end
+
+  assign checks_held = test_mode || !rst_n || shifted;
+
+  // path metrics of one window lie within 4,095 of each other
+  // The stored path metrics have no reset, so a window is checked only from its first start on. Gate-level
+  // runs of the top begin from random register states, in which the check would otherwise fire.
+  logic defined_a = 1'b0;
+  logic defined_b = 1'b0;
+
+  always @(posedge clk) begin
+    if (checks_held) begin
+      defined_a <= 1'b0;
+      defined_b <= 1'b0;
+    end else if (enable && start) begin
+      if (window) defined_b <= 1'b1;
+      else defined_a <= 1'b1;
+    end
+  end
+
+  for (genvar p = 0; p < STATES; p++) begin : g_first
+    for (genvar q = p + 1; q < STATES; q++) begin : g_second
+      logic [PATH_WIDTH-1:0] offset_difference;
+
+      assign offset_difference = path_metric_next[p] - path_metric_next[q] + PATH_WIDTH'(METRIC_MAX);
+
+      always @(posedge clk) begin
+        if (!checks_held && enable && (start || (window ? defined_b : defined_a))) begin
+          assert (offset_difference <= PATH_WIDTH'(2 * METRIC_MAX));
+        end
+      end
+    end
+  end
+`endif
 
   // variant of a predecessor, from the select copy of state p and pair group g
   function automatic logic [VARIANTS-1:0] variant_of(input int p, input int g,
@@ -172,10 +219,15 @@ module mlse_metric_array
       assign distance = sum_vector + carry_vector;
 
       always @(posedge clk) begin
-        settled <= {settled[0], 1'b1};
-        if (settled[1] && enable && start) terms_defined <= 1'b1;
-        if (enable && terms_defined) begin
-          assert (!distance[DISTANCE_WIDTH-1]);
+        if (checks_held) begin
+          settled <= 2'b00;
+          terms_defined <= 1'b0;
+        end else begin
+          settled <= {settled[0], 1'b1};
+          if (settled[1] && enable && start) terms_defined <= 1'b1;
+          if (enable && terms_defined) begin
+            assert (!distance[DISTANCE_WIDTH-1]);
+          end
         end
       end
 `endif
@@ -191,35 +243,6 @@ module mlse_metric_array
     assign stored = window ? path_metric_b[p] : path_metric_a[p];
     assign path_metric_next[p] = start ? '0 : (follows ? new_path_metric[p] : stored);
   end
-
-`ifndef SYNTHESIS
-  // path metrics of one window lie within 4,095 of each other
-  // The stored path metrics have no reset, so a window is checked only from its first start on. Gate-level
-  // runs of the top begin from random register states, in which the check would otherwise fire.
-  logic defined_a = 1'b0;
-  logic defined_b = 1'b0;
-
-  always @(posedge clk) begin
-    if (enable && start) begin
-      if (window) defined_b <= 1'b1;
-      else defined_a <= 1'b1;
-    end
-  end
-
-  for (genvar p = 0; p < STATES; p++) begin : g_first
-    for (genvar q = p + 1; q < STATES; q++) begin : g_second
-      logic [PATH_WIDTH-1:0] offset_difference;
-
-      assign offset_difference = path_metric_next[p] - path_metric_next[q] + PATH_WIDTH'(METRIC_MAX);
-
-      always @(posedge clk) begin
-        if (enable && (start || (window ? defined_b : defined_a))) begin
-          assert (offset_difference <= PATH_WIDTH'(2 * METRIC_MAX));
-        end
-      end
-    end
-  end
-`endif
 
   // loop 1 registers
   mlse_clock_gate u_gate (

@@ -162,6 +162,7 @@ module mlse_tile
 
   mlse_metric_array u_metric_array (
     .clk              (clk),
+    .rst_n            (rst_n),
     .test_mode        (test_mode),
     .enable           (terms_valid),
     .window           (terms_window),
