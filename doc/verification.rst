@@ -58,6 +58,8 @@ The tests use unittest, since pytest is not installed, and take about 16 s::
        start rules, response statuses and their order, a write after a commit. Reset with responses
        and decisions due in a to a + 3, of which a + 3 is lost, and with a DONE due in a + 1 or
        a + 2 (sent), in a + 3 (lost) and pushed from a + 2 to a + 3 by a packet response (lost).
+       A scan shift in mid-traffic with a commit in progress, after which no output is defined until
+       three cycles into the next reset, and the outputs from there equal those of a plain reset.
        The interface's delays are written out in the test rather than taken from the model.
      - R4, R5, R9, A1, A2
    * - test_vectors
@@ -75,23 +77,23 @@ The tests use unittest, since pytest is not installed, and take about 16 s::
        files are those that tb/idle_vectors.py writes.
      - R9, R12, S3, S4
 
-Every test was seen to fail once against a copy of the model with one rule broken on purpose (for
-example ties to the highest candidate, a survivor depth of 33, DONE one cycle late, the error checks
-in another order) or, for the file tests, with a broken encoder, a broken freshness check or one
-decision bit flipped in a copy of the vectors. At 12 lanes the file tests were seen to fail again with
-two fields swapped or one widened in the encoder and with a decision flipped in the vectors, the pin
-tests with a block of 11 lanes, and the generator on a lane count of 14. The layout tests of low_snr
-and pause_resume were seen to fail with samples up to 40 on the zero bank, with the workload's bank in
-place of the unit and small taps, with H1 turned by a quarter on the Y polarization of the differential
-channel and with random in-phase bits in its periods. The energy corner test failed with a corner value
-of 128. test_idle_edges was seen to fail against copies of its generator with resume gaps of 4 to 15
-slots, the reset 6 cycles after the last pairs, the idle commit 10 cycles after them, the second period
-one cycle late, reads of words 1 to 8 after the reset, and ignored beats in r - 3, r - 2 and r + 1. A
-commit armed after every lane was idle stopped the generator itself, which holds the same rule. The pin
-tests were seen to fail against copies of the model that settle DONE two cycles ahead in every cycle
-(the READ and the COMMIT in d - 2), that settle it only one cycle ahead in the cycle in which rst_n falls
-(the DONE in a + 2), or that drop outputs from a + 2, and against a decision delay of 10, a DONE delay
-of 6 and a reset output delay of 2. Those copies are not kept.
+Every test was seen to fail once against a copy of the model with one rule broken on purpose (for example
+ties to the highest candidate, a survivor depth of 33, DONE one cycle late, the error checks in another
+order, outputs left undefined after the reset that follows a shift) or, for the file tests, with a broken
+encoder, a broken freshness check or one decision bit flipped in a copy of the vectors. At 12 lanes the
+file tests were seen to fail again with two fields swapped or one widened in the encoder and with a
+decision flipped in the vectors, the pin tests with a block of 11 lanes, and the generator on a lane
+count of 14. The layout tests of low_snr and pause_resume were seen to fail with samples up to 40 on the
+zero bank, with the workload's bank in place of the unit and small taps, with H1 turned by a quarter on
+the Y polarization of the differential channel and with random in-phase bits in its periods. The energy
+corner test failed with a corner value of 128. test_idle_edges was seen to fail against copies of its
+generator with resume gaps of 4 to 15 slots, the reset 6 cycles after the last pairs, the idle commit 10
+cycles after them, the second period one cycle late, reads of words 1 to 8 after the reset, and ignored
+beats in r - 3, r - 2 and r + 1. A commit armed after every lane was idle stopped the generator itself,
+which holds the same rule. The pin tests were seen to fail against copies of the model that settle DONE
+two cycles ahead in every cycle (the READ and the COMMIT in d - 2), that settle it only one cycle ahead
+in the cycle in which rst_n falls (the DONE in a + 2), or that drop outputs from a + 2, and against a
+decision delay of 10, a DONE delay of 6 and a reset output delay of 2. Those copies are not kept.
 
 Vector runs
 -----------
@@ -130,13 +132,17 @@ with any other number of digits, so files of another lane count never run. It ca
 of ``mlse_top``, and Verilator only warns when the port widths differ, so the bench, the model and the
 RTL must change their lane count together.
 
-The stimulus ends with one further line whose rst_n field is F. It marks the end and is not applied.
-Scan inputs are 0 in every run. check is 0 only in cycles 0 to 2, before the first reset has cleared
-the outputs. Every run holds rst_n low in cycles 0 to 4 and sends the NOP in cycle 8, the first
-accepting cycle, which is answered with RESYNC in cycle 11. The testbench starts ``rst_n`` high and lowers
-it 1 ps later, so that the synchronizer's asynchronous clear sees a falling edge. Gate-level simulation
-starts every register and variable at random, and with ``rst_n`` already 0 at time 0 there was no edge, the
-clear waited for the first clock and the decision pins were still set two cycles into reset.
+The stimulus ends with one further line whose rst_n field is F. It marks the end and is not applied. An
+rst_n field of 2 marks a scan shift cycle. There the testbench keeps ``rst_n`` high, sets ``scan_enable``
+and ``test_mode`` to 1, gives every ``scan_in`` bit a random value and runs ``clk`` at 10 ns, and the
+functional inputs are those of the word. In every other cycle the scan inputs are 0. check is 0 in cycles
+0 to 2, before the first reset has cleared the outputs, and from the first cycle of a shift to cycle a +
+2 of the reset that follows it (rst_n low from cycle a), since the outputs carry shifted data until that
+reset has cleared them. Every run holds rst_n low in cycles 0 to 4 and sends the NOP in cycle 8, the
+first accepting cycle, which is answered with RESYNC in cycle 11. The testbench starts ``rst_n`` high and
+lowers it 1 ps later, so that the synchronizer's asynchronous clear sees a falling edge. Gate-level
+simulation starts every register and variable at random, and with ``rst_n`` already 0 at time 0 there was
+no edge, the clear waited for the first clock and the decision pins were still set two cycles into reset.
 
 .. list-table::
    :header-rows: 1
@@ -164,16 +170,22 @@ clear waited for the first clock and the decision pins were still set two cycles
        power.
      -
    * - reset
-     - 1,813
-     - 2,340
-     - 50
-     - Seven resets after the first. One in mid-traffic during a commit, with packets ending in
+     - 3,037
+     - 3,216
+     - 67
+     - Nine resets after the first. One in mid-traffic during a commit, with packets ending in
        a - 3 to a, so that responses and decisions are due in a to a + 3 and those of a + 3 are lost.
        One two cycles before a DONE, which is still sent, one three cycles before a DONE, which is
        lost, and one two cycles before a DONE that a packet response in a + 2 pushes to a + 3, where
        it is lost. After each of the first five a pair and a beat in cycle r + 2 (ignored) and in
        r + 3 (taken). Release with a WRITE cut before its data beat, with its header in r + 3, with
-       its header in r + 2 and with both beats in the ignored cycles.
+       its header in r + 2 and with both beats in the ignored cycles. Then two scan shifts, each from
+       the cycle after the last pairs of periods on all 12 lanes, so that pairs are still in the tiles,
+       and each followed at once by a reset in functional mode. The first comes after a commit and 130
+       pairs a lane, shifts 400 cycles with every functional input at 0 and is followed by a reset of 4
+       cycles, reads of the banks and the status word (all 0), a commit and 150 pairs a lane on the new
+       bank. The second shifts 150 cycles with random functional inputs while decisions and a READ
+       response are due, and is followed by a reset of 2 cycles and pairs from r + 3 on the zero bank.
      - R9, S4, A1, A2
    * - swap_lanes
      - 1,276
@@ -255,7 +267,7 @@ clear waited for the first clock and the decision pins were still set two cycles
        of 33 to 60, which use the top Booth digit of the projection.
      - R7, R9, R12, S3, S4
 
-The eleven runs of the model's generator take 14,949 cycles, and idle_edges 3,168 more. The generators
+The eleven runs of the model's generator take 16,173 cycles, and idle_edges 3,168 more. The generators
 lay each run out from the model's own lane trackers and commit log, and stop when a period starts
 anywhere other than where it was placed or is decoded with a different bank from the one its data was
 made for. pause_resume also stops when a stray pair comes before its lane is idle or a lane swaps outside
@@ -273,8 +285,10 @@ Testbench
 its own, written from the interface, that check the same pins by rule: a decision in every cycle in which
 one is due and in no other, exactly 224 decisions for every whole window, the response due for each
 packet and for each completed commit, and every output 0 from three cycles into a reset. A vector file
-that disagrees with the interface therefore fails the run even where the RTL matches it. The trackers
-take each delay from one localparam, and the model uses the same names and values:
+that disagrees with the interface therefore fails the run even where the RTL matches it. A shift cycle
+drops everything that is due and clears the trackers, which then take no input and judge no pin until
+three cycles into the next reset. The trackers take each delay from one localparam, and the model uses
+the same names and values:
 
 ===================== ====== ==========================================================================
 constant              cycles from
@@ -360,6 +374,11 @@ are the runs that hold each case:
    * - first pair after 200 idle cycles
      - wake_gaps
      - every decision of lanes 0 and 11
+   * - scan shift behind traffic, with the functional inputs at 0 and at random, then a reset in
+       functional mode of 4 and of 2 cycles
+     - reset
+     - no RTL assertion fires during the shift or the reset, every output is 0 from a + 3, the bank and
+       status words read 0, and the decisions of a new commit and of the zero bank follow
 
 The testbench checks every decision and response. So a pair that is lost, taken twice or decoded with the
 wrong bank across an idle stretch shows as a missing, extra or wrong decision, and each whole window
@@ -551,3 +570,5 @@ Where the specification and the interface leave a choice, the model takes the fo
 - Every packet response carries the address field of its header, for NOP, COMMIT and BAD_OPCODE too.
 - A packet that starts in the first accepting cycle after reset is taken by the port and answered with
   RESYNC, since the decoder discards beats up to the first ``config_last``.
+- A scan shift cancels a commit in progress and loses every decision and response due from its first
+  cycle on. The outputs of that first cycle still come from functional edges, but they are not judged.

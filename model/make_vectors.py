@@ -40,6 +40,9 @@ LOW_SNR_UNIT = 1.5
 # sample limit that keeps |y|^2 below 4,096
 SMALL_SAMPLE = 24
 
+# The rst_n field of a scan shift cycle, with rst_n high. 0 and 1 are rst_n itself, and F ends a file.
+SHIFT_FIELD = 2
+
 # Every field of a vector word is whole hex digits, so the lane count must be a multiple of 4.
 if TILES % 4:
     raise ValueError(f"TILES = {TILES} is not a multiple of 4")
@@ -142,7 +145,8 @@ def idle():
 
 def reset():
     run = Run("reset", "resets in mid-traffic and mid-packet, transfers at r + 2 and r + 3, "
-                       "release at each beat position of a WRITE, resets two and three cycles ahead of a DONE", 103)
+                       "release at each beat position of a WRITE, resets two and three cycles ahead of a DONE, "
+                       "scan shifts behind traffic with a reset in functional mode after each", 103)
     s = run.stimulus
     header = packet_header
     cycle = s.start()
@@ -258,7 +262,40 @@ def reset():
         entry = commit_at(block, cycle)
         expect(max(entry.swap_cycles) + model.DONE_DELAY == due and entry.done_cycle is None,
                f"reset: commit of cycle {cycle} swaps in {entry.swap_cycles}, DONE in {entry.done_cycle}")
-    s.extend(max(end, release + 11) + 15)
+
+    # A scan shift with every functional input 0, right behind the last pairs of periods on every lane, then
+    # a reset in functional mode
+    commit = s.write_bank(max(end, release + 11) + 1, bits(MAIN), tag=0x90)
+    s.commit(commit, tag=0x92)
+    start = commit + model.ARM_DELAY
+    for lane in range(TILES):
+        quiet = run.full_rate(lane, start, MAIN, count=130)
+    expect(commit_at(plan(s), commit).done_cycle is not None, "reset: no DONE ahead of the first shift")
+    release = s.reset(s.shift(quiet, 400), 4)
+    s.nop(release + 3, tag=0x93)
+    for index, address in enumerate((0, 4, 8)):
+        s.read(release + 7 + index, address, tag=0x94 + index)
+
+    # decisions on a new commit after it
+    commit = s.write_bank(release + 10, bits(ALTERNATE), tag=0xA0)
+    s.commit(commit, tag=0xA2)
+    start = commit + model.ARM_DELAY
+    for lane in range(TILES):
+        shift = run.full_rate(lane, start, ALTERNATE, count=150)
+    done = commit_at(plan(s), commit).done_cycle
+    s.read(done + 1, 4, tag=0xA3)
+    s.read(done + 2, 8, tag=0xA4)
+
+    # A shift with random inputs right behind that traffic, while decisions and a response are due, and the
+    # shortest reset. Pairs from the first accepting cycle on are decoded on the zero bank.
+    s.read(shift - 1, 8, tag=0xA5)
+    release = s.reset(s.shift(shift, 150, run.rng), 2)
+    s.nop(release + 3, tag=0xB0)
+    for lane in range(0, TILES, 2):
+        end = run.full_rate(lane, release + 3, ZERO, count=110, source=MAIN)
+    s.read(release + 7, 8, tag=0xB1)
+    s.read(release + 8, 4, tag=0xB2)
+    s.extend(end + 15)
     s.scramble_idle(run.rng)
     return run
 
@@ -646,9 +683,12 @@ RUNS = [workload, idle, reset, swap_lanes, commit_race, config_errors, metric_co
 # Files
 
 def stimulus_line(pins):
+    if pins.scan_shift and not pins.rst_n:
+        raise ValueError("a shift cycle with rst_n low has no code")
+    mode = SHIFT_FIELD if pins.scan_shift else pins.rst_n
     data = sum(word << (32 * lane) for lane, word in enumerate(pins.sample_data))
     flags = pins.config_valid << 1 | pins.config_last
-    return (f"{pins.rst_n:01X}{pins.sample_valid:0{LANE_DIGITS}X}{pins.sample_window_start:0{LANE_DIGITS}X}"
+    return (f"{mode:01X}{pins.sample_valid:0{LANE_DIGITS}X}{pins.sample_window_start:0{LANE_DIGITS}X}"
             f"{data:0{8 * TILES}X}{flags:01X}{pins.config_data:016X}")
 
 

@@ -362,6 +362,7 @@ class PinInputs:
     config_valid: int = 0
     config_last: int = 0
     config_data: int = 0
+    scan_shift: int = 0
 
 
 @dataclasses.dataclass
@@ -408,8 +409,9 @@ class MlseBlock:
     """The pins of mlse_top, cycle by cycle.
 
     run() takes one PinInputs a cycle and returns one PinOutputs a cycle. Outputs are unknown until
-    the first reset has cleared them, and those cycles carry check 0. The logs of commits, periods
-    and resets are kept for the vector generator and the tests.
+    the first reset has cleared them, and from a scan shift until the next reset has cleared them, and
+    those cycles carry check 0. The logs of commits, periods and resets are kept for the vector
+    generator and the tests.
     """
 
     def __init__(self, tiles=TILES, decode=True, width=None):
@@ -417,6 +419,8 @@ class MlseBlock:
         self.decode = decode
         self.width = width
         self.first_reset = None
+        self.shifted_from = None
+        self.unknown = []
         self.in_reset = False
         self.accept_from = None
         self.decisions = {}
@@ -449,6 +453,10 @@ class MlseBlock:
     def outputs(self, cycle):
         if self.first_reset is None or cycle < self.first_reset + RESET_OUTPUT_DELAY:
             return PinOutputs(check=0)
+        if self.shifted_from is not None and cycle >= self.shifted_from:
+            return PinOutputs(check=0)
+        if any(start <= cycle < end for start, end in self.unknown):
+            return PinOutputs(check=0)
         pins = PinOutputs()
         for lane, pair in self.decisions.get(cycle, {}).items():
             pins.decision_valid |= 1 << lane
@@ -464,6 +472,20 @@ class MlseBlock:
             if pins.rst_n:
                 return
             self.first_reset = cycle
+
+        # A shift leaves shifted data in every register, so no output is defined from its first cycle until
+        # the next reset has cleared them, and the commit in progress never completes.
+        if pins.scan_shift:
+            if self.shifted_from is None:
+                self.shifted_from = cycle
+                self.pending = None
+                self.in_reset = False
+            return
+        if self.shifted_from is not None:
+            if pins.rst_n:
+                return
+            self.unknown.append((self.shifted_from, cycle + RESET_OUTPUT_DELAY))
+            self.shifted_from = None
 
         # DONE for the next cycle is settled ahead of this cycle's packets, so that a READ or COMMIT
         # sees the state of the cycle after it.

@@ -39,6 +39,23 @@ class Stimulus:
         self.nop(release + FIRST_TRANSFER_DELAY, tag)
         return release + FIRST_TRANSFER_DELAY + RESPONSE_DELAY + 1
 
+    def shift(self, cycle, length, rng=None):
+        """Scan shift for length cycles from cycle, with every functional input 0 or, given rng, random.
+
+        Returns the first cycle after the shift.
+        """
+        for shifting in range(cycle, cycle + length):
+            pins = self.at(shifting)
+            pins.scan_shift = 1
+            if rng is not None:
+                pins.sample_valid = int(rng.integers(0, 1 << self.tiles))
+                pins.sample_window_start = int(rng.integers(0, 1 << self.tiles))
+                pins.sample_data = [int(value) for value in rng.integers(0, 1 << 32, self.tiles)]
+                pins.config_valid = int(rng.integers(0, 2))
+                pins.config_last = int(rng.integers(0, 2))
+                pins.config_data = int(rng.integers(0, 1 << 63)) << 1 | int(rng.integers(0, 2))
+        return cycle + length
+
     # Configuration
 
     def beat(self, cycle, data, last):
@@ -101,9 +118,11 @@ class Stimulus:
         return self.pairs(lane, range(cycle, cycle + len(samples)), samples, window_start)
 
     def scramble_idle(self, rng, lanes=None, config=True):
-        """Random data on empty lane slots and on configuration cycles without a beat."""
+        """Random data on empty lane slots and on configuration cycles without a beat, outside shifts."""
         lanes = range(self.tiles) if lanes is None else lanes
         for pins in self.pins:
+            if pins.scan_shift:
+                continue
             for lane in lanes:
                 if not pins.sample_valid >> lane & 1:
                     pins.sample_data[lane] = int(rng.integers(0, 1 << 32))

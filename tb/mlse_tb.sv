@@ -18,6 +18,10 @@ module mlse_tb;
   localparam int CHECK_LSB = DECISION_VALID_LSB + TILES;
   localparam int EXPECTATION_BITS = CHECK_LSB + 4;
   localparam logic [3:0] END_MARKER = 4'hf;
+  localparam logic [3:0] SHIFT_MARKER = 4'h2;
+
+  // scan shift clock
+  localparam int SHIFT_PERIOD_PS = 10000;
 
   // windows and decisions
   localparam int WINDOW_PAIRS = 272;
@@ -105,7 +109,8 @@ module mlse_tb;
 
   // reset state as the pins show it
   bit reset_seen = 1'b0;
-  int first_reset_cycle = 0;
+  bit shifted = 1'b0;
+  int judged_from = 0;
   int high_cycles = 0;
 
   // lane trackers
@@ -128,7 +133,7 @@ module mlse_tb;
   int delivered[int];
   int window_last_due[int];
   int lane0_period_starts[$];
-  int decisions_in_cycle[$];
+  int decisions_in_cycle[int];
   bit gapped = 1'b0;
   int largest_latency = -1;
   int decisions_seen = 0;
@@ -250,7 +255,7 @@ module mlse_tb;
     if (loaded.size() == 0)
       fail_now({stimulus_path, " holds no cycles before its end marker"});
     foreach (loaded[cycle]) begin
-      if (loaded[cycle][RST_N_LSB+:4] > 4'd1)
+      if (loaded[cycle][RST_N_LSB+:4] > 4'd1 && loaded[cycle][RST_N_LSB+:4] != SHIFT_MARKER)
         fail_now($sformatf("%s cycle %0d: rst_n field %h", stimulus_path, cycle, loaded[cycle][RST_N_LSB+:4]));
       if (loaded[cycle][67:66] != 2'b00)
         fail_now($sformatf("%s cycle %0d: config flags %h", stimulus_path, cycle, loaded[cycle][67:64]));
@@ -272,8 +277,19 @@ module mlse_tb;
     cycles = stimulus.size();
   endtask
 
+  function automatic bit is_shift(logic [STIMULUS_BITS-1:0] word);
+    return word[RST_N_LSB+:4] == SHIFT_MARKER;
+  endfunction
+
+  function automatic bit rst_n_of(logic [STIMULUS_BITS-1:0] word);
+    return word[RST_N_LSB+:4] != 4'h0;
+  endfunction
+
   function automatic void apply(logic [STIMULUS_BITS-1:0] word);
-    rst_n = word[RST_N_LSB];
+    rst_n = rst_n_of(word);
+    scan_enable = is_shift(word);
+    test_mode = is_shift(word);
+    scan_in = is_shift(word) ? SCAN_CHAINS'({$urandom, $urandom}) : '0;
     sample_valid = word[SAMPLE_VALID_LSB+:TILES];
     sample_window_start = word[WINDOW_START_LSB+:TILES];
     sample_data = word[SAMPLE_DATA_LSB+:32*TILES];
@@ -311,7 +327,7 @@ module mlse_tb;
     if (cycle < RESET_OUTPUT_DELAY)
       return 1'b0;
     for (int back = 0; back <= RESET_OUTPUT_DELAY; back++)
-      if (stimulus[cycle-back][RST_N_LSB])
+      if (rst_n_of(stimulus[cycle-back]))
         return 1'b0;
     return 1'b1;
   endfunction
@@ -357,7 +373,7 @@ module mlse_tb;
         broken_rule(cycle, $sformatf("decision_valid[%0d] set, but no pair of lane %0d is due", lane, lane));
       end
     end
-    decisions_in_cycle.push_back(count);
+    decisions_in_cycle[cycle] = count;
 
     // responses against the configuration decoder
     if (response_due.exists(cycle)) begin
@@ -549,9 +565,28 @@ module mlse_tb;
     response_due[cycle+RESPONSE_DELAY] = {opcode, header[55:48], status, address, read_data};
   endfunction
 
+  // The pins are judged from three cycles into the first reset, and again from three cycles into the first
+  // reset after a shift.
+  function automatic bit judged(int cycle);
+    return reset_seen && !shifted && cycle >= judged_from && !is_shift(stimulus[cycle]);
+  endfunction
+
   // Takes the inputs of one cycle into the trackers and the decoder.
   function automatic void model_step(int cycle);
     logic [STIMULUS_BITS-1:0] word = stimulus[cycle];
+
+    // A shift leaves shifted data in every register, so everything due is lost and the inputs are ignored
+    // until a reset.
+    if (is_shift(word)) begin
+      if (!shifted) begin
+        drop_from(cycle);
+        clear_state();
+      end
+      shifted = 1'b1;
+      return;
+    end
+    if (shifted && word[RST_N_LSB])
+      return;
 
     schedule_done(cycle + 1);
 
@@ -559,8 +594,9 @@ module mlse_tb;
     // there is scheduled before the clear, and nothing due later ever leaves. Scheduling DONE that early in
     // other cycles would show its status a cycle too soon.
     if (!word[RST_N_LSB]) begin
-      if (!reset_seen)
-        first_reset_cycle = cycle;
+      if (!reset_seen || shifted)
+        judged_from = cycle + RESET_OUTPUT_DELAY;
+      shifted = 1'b0;
       if (high_cycles > 0)
         for (int next = cycle + 1; next < cycle + RESET_OUTPUT_DELAY; next++)
           schedule_done(next);
@@ -604,8 +640,8 @@ module mlse_tb;
       int count = 0;
       bit clean = start + MEASURED_CYCLES <= cycles;
       for (int cycle = start; clean && cycle < start + MEASURED_CYCLES; cycle++) begin
-        count += decisions_in_cycle[cycle - first_reset_cycle - RESET_OUTPUT_DELAY];
-        if (!stimulus[cycle][RST_N_LSB])
+        count += decisions_in_cycle.exists(cycle) ? decisions_in_cycle[cycle] : 0;
+        if (stimulus[cycle][RST_N_LSB+:4] != 4'h1)
           clean = 1'b0;
       end
       if (clean) begin
@@ -631,8 +667,12 @@ module mlse_tb;
     string folder;
     real period_ns;
     int period_ps;
+    real run_ns;
     real high_ns;
     real low_ns;
+    real shift_high_ns;
+    real shift_low_ns;
+    bit shift;
 
     scan_enable = 1'b0;
     test_mode = 1'b0;
@@ -657,24 +697,30 @@ module mlse_tb;
       fail_now($sformatf("period of %0d ps", period_ps));
     high_ns = (period_ps / 2) / 1000.0;
     low_ns = (period_ps - period_ps / 2) / 1000.0;
+    shift_high_ns = (SHIFT_PERIOD_PS / 2) / 1000.0;
+    shift_low_ns = (SHIFT_PERIOD_PS - SHIFT_PERIOD_PS / 2) / 1000.0;
+    run_ns = 16 * period_ps / 1000.0;
+    foreach (stimulus[cycle])
+      run_ns += (is_shift(stimulus[cycle]) ? SHIFT_PERIOD_PS : period_ps) / 1000.0;
 
     fork
       begin
-        #((cycles + 16) * period_ps / 1000.0);
+        #(run_ns);
         fail_now($sformatf("watchdog: the stimulus of %0d cycles has not finished", cycles));
       end
     join_none
 
     for (int cycle = 0; cycle < cycles; cycle++) begin
       if (cycle > 0) begin
-        #(high_ns);
+        #(shift ? shift_high_ns : high_ns);
         clk = 1'b0;
       end
+      shift = is_shift(stimulus[cycle]);
       apply(stimulus[cycle]);
-      #(low_ns - 0.001);
+      #((shift ? shift_low_ns : low_ns) - 0.001);
       if (expectation[cycle][CHECK_LSB])
         compare_vector(cycle);
-      if (reset_seen && cycle >= first_reset_cycle + RESET_OUTPUT_DELAY)
+      if (judged(cycle))
         check_rules(cycle);
       if (failures >= REPORT_LIMIT)
         fail_now($sformatf("stopped after %0d failures", failures));

@@ -376,5 +376,59 @@ class ResetAroundDone(unittest.TestCase):
         self.check_cleared(a, release, outputs)
 
 
+class ScanShift(unittest.TestCase):
+    """A shift in mid-traffic with a commit in progress, then the shortest reset in functional mode."""
+
+    def traffic(self, shifted):
+        stimulus = Stimulus()
+        cycle = stimulus.start()
+        stimulus.write_bank(cycle, bits(BANK))
+        stimulus.commit(cycle + 4, tag=1)
+        start = cycle + 4 + model.ARM_DELAY
+        rng = np.random.default_rng(96)
+        stimulus.full_rate(0, start, channel.period_samples(BANK, rng, 5.0)[0][:200])
+        stimulus.write_bank(start + 150, bits(OTHER_BANK))
+        stimulus.commit(start + 196, tag=2)
+        shift = start + 200
+        stimulus.read(shift - 2, 8, tag=3)
+        if shifted:
+            stimulus.shift(shift, 100, rng)
+        a = shift + 100
+        release = stimulus.reset(a, 2)
+        stimulus.nop(release + 3)
+        for address in (0, 4, 8):
+            stimulus.read(release + 7 + address, address, tag=address)
+        stimulus.full_rate(0, release + 3, [QUIET] * 120)
+        stimulus.extend(release + 300)
+        return stimulus, shift, a, release
+
+    def test_outputs_unknown_until_the_reset_clears_them(self):
+        stimulus, shift, a, release = self.traffic(shifted=True)
+        block, outputs = run(stimulus, decode=True)
+        self.assertTrue(outputs[shift - 1].check and outputs[shift - 1].decision_valid)
+        for cycle in range(shift, a + RESET_OUTPUT_DELAY):
+            self.assertEqual(outputs[cycle].check, 0, cycle)
+        for cycle in range(a + RESET_OUTPUT_DELAY, release + 6):
+            self.assertEqual(outputs[cycle], model.PinOutputs(), cycle)
+        seen = responses(outputs)
+        self.assertEqual(seen[release + 6], model.response_word(NOP, 0, RESYNC, 0, 0))
+        for address in (0, 4, 8):
+            self.assertEqual(seen[release + 10 + address], model.response_word(READ, address, OK, address, 0))
+        self.assertIsNone(block.commits[1].done_cycle)
+        self.assertEqual([p.cycle for p in block.periods if p.cycle > shift], [release + 3])
+        first = min(decisions(outputs, 0).keys() - set(range(a)))
+        self.assertEqual(first, release + 3 + 2 * 48 + DECISION_DELAY)
+
+    def test_no_trace_after_the_reset(self):
+        stimulus, _, a, _ = self.traffic(shifted=True)
+        plain, _, _, _ = self.traffic(shifted=False)
+        _, outputs = run(stimulus, decode=True)
+        _, reference = run(plain, decode=True)
+        self.assertEqual(len(outputs), len(reference))
+        for cycle in range(a + RESET_OUTPUT_DELAY, len(outputs)):
+            self.assertEqual(outputs[cycle], reference[cycle], cycle)
+        self.assertTrue(any(pins.decision_valid for pins in outputs[a + RESET_OUTPUT_DELAY:]))
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -27,8 +27,10 @@ EXPECTATION_BITS = DECISION_VALID_LSB + TILES + 4
 
 def parse_stimulus(line):
     word = int(line, 16)
+    mode = word >> RST_N_LSB & 0xF
     return model.PinInputs(
-        rst_n=word >> RST_N_LSB & 0xF,
+        rst_n=1 if mode == make_vectors.SHIFT_FIELD else mode,
+        scan_shift=int(mode == make_vectors.SHIFT_FIELD),
         sample_valid=word >> SAMPLE_VALID_LSB & LANE_MASK,
         sample_window_start=word >> WINDOW_START_LSB & LANE_MASK,
         sample_data=[word >> (SAMPLE_DATA_LSB + 32 * lane) & model.MASK32 for lane in range(TILES)],
@@ -56,6 +58,13 @@ class Encoding(unittest.TestCase):
         self.assertEqual(line[-25:-17], "01020304")
         self.assertEqual(line[-17:], "3FEDCBA9876543210")
         self.assertEqual(parse_stimulus(line), pins)
+
+        shift = model.PinInputs(scan_shift=1, sample_valid=1, config_valid=1)
+        line = make_vectors.stimulus_line(shift)
+        self.assertEqual(line[:1 + digits], "2" + "0" * (digits - 1) + "1")
+        self.assertEqual(parse_stimulus(line), shift)
+        with self.assertRaises(ValueError):
+            make_vectors.stimulus_line(model.PinInputs(rst_n=0, scan_shift=1))
 
         outputs = model.PinOutputs(check=1, decision_valid=0x3, decision_data=0xF << (4 * last) | 0x21,
                                    response_valid=1, response_last=1, response_data=0x0203000500000000)
