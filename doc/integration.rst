@@ -169,8 +169,8 @@ edge r:
 ============== ===================================================================================
 cycle          what the block does
 ============== ===================================================================================
-a, a + 1       outputs of normal operation, transfers presented from cycle a are ignored
-a + 2 on       every functional output 0 while ``rst_n`` stays low
+a to a + 2     outputs of normal operation, transfers presented from cycle a are ignored
+a + 3 on       every functional output 0 while ``rst_n`` stays low
 r to r + 2     still ignores every pair and beat
 r + 3          first cycle in which a pair or a beat is taken
 ============== ===================================================================================
@@ -194,20 +194,24 @@ chain shifts whatever the lane enables are. In functional mode both must be 0, a
 the last flop of each chain and has no defined value. The only flop off the chains is the synchronizer's
 first stage.
 
-Each link of a chain inverts, because the kit's scan flop has only an inverted output. The table gives each
-chain's length and polarity from ``scan_in`` to ``scan_out``, as traced and then shifted through the netlists
-of the ``10_final`` databases by ``make scan-flush`` in run checks-01. The inversion at every flop is in the
-netlist, which the test pattern tools read.
+Each link of a chain inverts, because the kit's scan flop has only an inverted output. The inversion at
+every flop is in the netlist, which the test pattern tools read. The table gives each chain's length as
+``make scan-flush`` traced and then shifted it through the netlists of the release's databases (run
+signoff-11).
 
-=========== ============================================ ========= ======================
-chains      path                                         flops     ``scan_out``
-=========== ============================================ ========= ======================
-0 to 11     through tile 0 to tile 11                    5,191     inverted
-12          spine                                        1,005     inverted
-13          decision strip and the east of the spine     1,006     not inverted
-=========== ============================================ ========= ======================
+=========== ================================================ ===================
+chains      path                                             flops
+=========== ================================================ ===================
+0 to 11     tile k, then lane k's stage                      5,271
+12 and 13   the spine, the decision strip and the east of    1,219 and 1,231
+            the spine
+=========== ================================================ ===================
 
-A full load of the longest chain takes 5,191 shifts, 51.9 us at 100 MHz.
+Chain k holds the tile's 5,236 flops and the lane stage's 35, and its ``scan_out`` port is driven by the
+stage's last flop. The flow splits the spine's and the strip's flops equally between chains 12 and 13 and
+puts the 12 enable registers, with their lockup latch, into the one that passes nearest them, so that chain
+holds 1,231 flops and the other 1,219. A full load of the longest chain takes 5,271 shifts, 52.7 us at
+100 MHz.
 
 Supplies and power grid
 -----------------------
