@@ -28,6 +28,15 @@ report, scan flush, the four-state reset run, the workload figures, loop slack a
 mix failed, each with the figures of runs/signoff-10. The release runs and the hand-off of runs/signoff-10
 were made on these same databases and were not run again.
 
+The RTL after the release changes only simulation code of the tile: loop 1's checks in the metric array hold
+off while ``test_mode`` is 1 and until the functional reset after a shift has reached the tile (4c6410a), and
+the testbench's reset run shifts with the assertions on before its resets in functional mode (a4ba738). Both
+levels' synthesized netlists are byte for byte the release's (tile 442901678c28, top 8582faa8ca21), so a
+build of a4ba738 gives the release's databases, views and hand-off, as the tile's rebuild has done stage by
+stage as far as it has run. At a4ba738 sign-off's lock, design, bench,
+coverage and mutant checks pass on both levels and CI passes; the whole sign-off runs of both levels have not
+been run there (runs/signoff-12).
+
 The earlier release of this document (the tile of tile-route-05 and the top of top-clock-05, runs/signoff-09)
 had both release runs; its views' scalar check arcs read the top's slow pin edges 19.5 ps too well, which
 this release mends.
@@ -119,4 +128,5 @@ Known and not in this release:
 - The timing model keeps the tile's clock pin ideal, which puts the tile's registers about 3 ps early
   against the top's 20 to 30 ps clock edge (runs/top-views-01).
 
-CI passed in a clean clone of aeea72b with an empty HOME: 9 passed, 0 failed, 613 s (runs/signoff-11).
+CI passed in a clean clone of aeea72b with an empty HOME: 9 passed, 0 failed, 613 s (runs/signoff-11), and
+in one of a4ba738: 9 passed, 0 failed (runs/signoff-12).

@@ -966,3 +966,25 @@ first column.
      -
      -
      - 7,573 (delay), 7,340 (area)
+   * - signoff-12, function
+     - both
+     - a4ba738
+     - loop 1's checks held off through a scan shift and its reset; the reset run shifts with assertions on (fails on the RTL before, in all 12 tiles); netlists byte for byte the release's; design, bench, coverage and mutants pass at both levels; CI passes
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-12, tile rebuild
+     - mlse_tile
+     - 5b486c2 (the netlist of a4ba738)
+     - every stage byte for byte the release's up to the clock stage; stages 2 to 3 times slower than signoff-11's
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -30,7 +30,12 @@ figures matched (runs/signoff-10). One `make signoff` from a clean checkout of t
 (runs/signoff-11, with `--record`) built both levels again, every stage's database byte for byte the
 release's, and gave SIGNOFF PASS on both levels, each sign-off report's figures those of signoff-10's runs
 but for the RTL simulation's run time; every project check passed with signoff-10's figures but cell mix,
-which failed as there. The block is not signed off as a whole: the tile's utilization stays open (Status).
+which failed as there. The RTL after the release changes only simulation code of the tile: loop 1's checks
+hold off during a scan shift and until the functional reset after it (4c6410a), and the testbench's reset run
+now shifts with the assertions on (a4ba738). Both levels' synthesized netlists are byte for byte the
+release's, so the databases and views above are those of the current RTL; sign-off's function checks pass
+on it, but neither level's whole sign-off run has been run on it yet (runs/signoff-12). The block is not
+signed off as a whole: the tile's utilization stays open (Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -51,16 +56,16 @@ which failed as there. The block is not signed off as a whole: the tile's utiliz
 | tile's views against flat timing | within 2% of the period (17.8 ps) | top-to-tile setup -3.2 ps at SS, tile-to-top setup -0.1, top-to-tile hold -10.2 at FF, tile-to-top hold +7.2; the hand-off check passes every step; the bank bus into g_tile[11], the worst top-to-tile path, reads +13.9 ps on the table views and +17.1 ps flat (top-views-03). The scalar views of the earlier release read the bank bus into g_tile[0] 19.5 ps better than flat timing (top-views-01) | signoff-10 (make handoff-check), top-views-03, top-views-01 |
 | DRC, top | sign-off's deck passes | passes, 6,172 s; 4,482 s in the clean run | signoff-10, signoff-11 |
 | static IR drop | tile 1.0%, top 2.0% | tile 0.40%, top 1.54% (VSS at g_tile[8]; VDD 1.26%) (sign-off ir check) | signoff-05, signoff-10, signoff-11 |
-| throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-10 (make workload-figures), signoff-11 |
-| latency, pins to pins at full rate | at most 80 cycles | 75 | signoff-10 (make workload-figures), signoff-11 |
+| throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-10 (make workload-figures), signoff-11, signoff-12 |
+| latency, pins to pins at full rate | at most 80 cycles | 75 | signoff-10 (make workload-figures), signoff-11, signoff-12 |
 | die area | tile 17,640 to 17,650 um^2, top 281,000 to 281,050 um^2 | tile 17,646.5 um^2 (132.84 um square), top 281,021.8 um^2 (629.36 x 446.52 um) | signoff-05, top-route-05, signoff-11 |
 | tile size | 48,000 cells (the size check allows 1.5 times when synthesized) | 64,000 synthesized, 75,577 placed and routed | tile-route-05 |
 | tile utilization | 52% at the frozen outline | 53.1% (130.68 um core): **open** | tile-route-05, signoff-11 (make cell-mix) |
 | SLVT share | at most 28% of cells at each level | tile 11.3%, top 1.02% | tile-route-05, signoff-10 (make cell-mix), signoff-11 |
 | router markers after detailed route | none | tile 0, top 0 (final and ECO round) | tile-route-05, top-views-03, signoff-11 |
 | idle power | at most 15% of full load | block 1.29% at TT (6.112 against 475.178 mW), 12 tiles 0.66% (6.33% at SS) | signoff-10 (make idle-power), signoff-11 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 (survivors 11, 14, 90, 91, 99, 100, 103, doc/verification.rst); the check passes at both levels | signoff-05, signoff-10, signoff-11 |
-| coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-05, signoff-10, signoff-11 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 (survivors 11, 14, 90, 91, 99, 100, 103, doc/verification.rst); the check passes at both levels | signoff-05, signoff-10, signoff-11, signoff-12 |
+| coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-05, signoff-10, signoff-11, signoff-12 |
 
 ## Size
 
@@ -120,6 +125,15 @@ Closed:
   the ECO round's extraction in a session of its own (runs/top-route-04), the clock window balanced on the
   routed parasitics in the ECO stage (runs/top-clock-05), and the architecture for the three structural misses
   of the first pass (doc/design_review.rst, rows A1 to A3).
+- Loop 1's checks through a scan shift (4c6410a, a4ba738): the distance and path-metric checks of the
+  metric array hold off while `test_mode` is 1 and until the functional reset after a shift has reached the
+  tile, then start again from the first window start, as at power-up. The testbench's reset run shifts twice
+  behind traffic on every lane (400 cycles with the functional inputs at 0, then 150 with them at random),
+  each followed by a reset in functional mode and checked traffic. On the RTL before the change that run
+  fails on the distance assertion in all 12 tiles; after it sign-off's design, bench, coverage and mutant
+  checks pass at both levels with the earlier figures, as do the four-state reset run, the workload figures
+  and CI. The synthesized netlists are byte for byte the release's (tile 442901678c28, top 8582faa8ca21)
+  (runs/signoff-12).
 - The tiles' scan inputs as synthesized, the top's gate-level runs with the tile RTL's transition-metric
   assertion held off until the first window start, the top grid's VSS drop, and the mutants that survived
   signoff-01.
@@ -153,9 +167,18 @@ Open:
   `move_cells_to_row_channels` a tile pin's box is read though only its average position is used, and one
   comment line in `flow/mlse_top/top.tcl` runs to 118 columns; when a row reset register leaves a clock leaf
   buffer with no load, only that buffer is removed, not a chain above it (the log does not say whether it
-  happened). Each edit there reruns the stage, so they wait for the next top run.
-- CI (`.ci/run`) passed in a clean clone of aeea72b with an empty HOME: 9 passed, 0 failed, 613 s
-  (runs/signoff-11); the commits after it change documents and records only.
+  happened). Each edit there reruns the stage, so they wait for the next top run. doc/checks.rst says that the
+  scan flush reads the `10_final` databases, where its make target reads `11_eco`.
+- Neither level's whole sign-off run has been run at the current RTL (a4ba738): gate-level simulation,
+  equivalence and the layout checks have not read it. Its netlists are the release's byte for byte, and its
+  rebuild gave the release's tile databases stage by stage as far as it had run (runs/signoff-12). On this
+  machine the stages ran 2 to 3 times slower than in runs/signoff-11, so one `make signoff` would take
+  some 11 to 17 hours here.
+- The integration notes (Scan) give each chain's length but not its polarity, nor which of chains 12 and 13
+  holds the enable registers: no record gives them for the release's databases. The scan flush prints both
+  for each chain, so its next run on the rebuilt top gives them.
+- CI (`.ci/run`) passed in a clean clone of a4ba738 with an empty HOME: 9 passed, 0 failed, about 30 min
+  (runs/signoff-12); the commits after it change documents and records only.
 
 ## Building and testing
 
