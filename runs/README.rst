@@ -980,11 +980,11 @@ first column.
    * - signoff-12, tile rebuild
      - mlse_tile
      - 5b486c2 (the netlist of a4ba738)
-     - every stage byte for byte the release's up to the clock stage; stages 2 to 3 times slower than signoff-11's
+     - every stage byte for byte the release's up to the route (0 violations); the route took 7,743 s, 2.9 times signoff-11's; the final stage was not seen to end
      -
      -
      -
      -
-     -
+     - 0
      -
      -

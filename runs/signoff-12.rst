@@ -46,7 +46,9 @@ Netlists
 --------
 
 Everything added is inside ```ifndef SYNTHESIS``. ``make synth`` at 4c6410a gave both netlists byte for byte
-the release's (sha256, first 12)::
+the release's (sha256, first 12), so the change is carried as a new run of the flow on the changed RTL and
+not as a patch in eco/: the same netlist gives the same databases, as the tile's rebuild below shows
+for the stages it has run::
 
     level       netlist at 4c6410a   release (runs/signoff-11)
     mlse_tile   442901678c28         442901678c28
@@ -99,9 +101,12 @@ the floorplan on are those of a4ba738. Each stage's database so far is byte for 
     resize                    771             401   6c6f32195987
     detail place              200              87   d27435f3912c
     clock                   2,761             890   061702ee4b2d
+    route                   7,743           2,707   5f65c92f7baf
 
-This machine ran the stages 2 to 3 times slower than the one of runs/signoff-11, partly because the first
-stages shared it with the testbench work and CI.
+The route ended with 0 violations after its 6th iteration, as in signoff-11. The final stage started at
+09:57 UTC; at the rate of the route it needs about 3.5 hours, and it was not seen to end. This machine ran
+the stages 2 to 3 times slower than the one of runs/signoff-11: the stages up to the clock stage shared it
+with the testbench work and CI, but the route ran alone and still took 2.9 times as long.
 
 Not run
 -------

@@ -171,7 +171,7 @@ Open:
   scan flush reads the `10_final` databases, where its make target reads `11_eco`.
 - Neither level's whole sign-off run has been run at the current RTL (a4ba738): gate-level simulation,
   equivalence and the layout checks have not read it. Its netlists are the release's byte for byte, and its
-  rebuild gave the release's tile databases stage by stage as far as it had run (runs/signoff-12). On this
+  rebuild gave the release's tile databases stage by stage up to the route (runs/signoff-12). On this
   machine the stages ran 2 to 3 times slower than in runs/signoff-11, so one `make signoff` would take
   some 11 to 17 hours here.
 - The integration notes (Scan) give each chain's length but not its polarity, nor which of chains 12 and 13
