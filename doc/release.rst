@@ -31,10 +31,11 @@ were made on these same databases and were not run again.
 The RTL after the release changes only simulation code of the tile: loop 1's checks in the metric array hold
 off while ``test_mode`` is 1 and until the functional reset after a shift has reached the tile (4c6410a), and
 the testbench's reset run shifts with the assertions on before its resets in functional mode (a4ba738). Both
-levels' synthesized netlists are byte for byte the release's (tile 442901678c28, top 8582faa8ca21), so a
-build of a4ba738 gives the release's databases, views and hand-off. Its tile's rebuild did so stage by stage
-up to the route. At a4ba738 sign-off's lock, design, bench, coverage and mutant checks pass on both levels and
-CI passes, but the whole sign-off runs of both levels have not been run there (runs/signoff-12).
+levels' synthesized netlists are byte for byte the release's (tile 442901678c28, top 8582faa8ca21), and the
+flow repeats its databases byte for byte from one netlist (runs/signoff-11). The tile's rebuild from that
+netlist gave the release's databases stage by stage up to the route. At a4ba738 sign-off's lock, design,
+bench, coverage and mutant checks pass on both levels and CI passes, but the whole sign-off runs of both
+levels have not been run there (runs/signoff-12).
 
 The earlier release of this document (the tile of tile-route-05 and the top of top-clock-05, runs/signoff-09)
 had both release runs; its views' scalar check arcs read the top's slow pin edges 19.5 ps too well, which

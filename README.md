@@ -33,7 +33,7 @@ but for the RTL simulation's run time; every project check passed with signoff-1
 which failed as there. The RTL after the release changes only simulation code of the tile: loop 1's checks
 hold off during a scan shift and until the functional reset after it (4c6410a), and the testbench's reset run
 now shifts with the assertions on (a4ba738). Both levels' synthesized netlists are byte for byte the
-release's, so the databases and views above are those of the current RTL; sign-off's function checks pass
+release's, so the databases and views above are built from the current RTL's netlists; sign-off's function checks pass
 on it, but neither level's whole sign-off run has been run on it yet (runs/signoff-12). The block is not
 signed off as a whole: the tile's utilization stays open (Status).
 
