@@ -103,10 +103,10 @@ the floorplan on are those of a4ba738. Each stage's database so far is byte for 
     clock                   2,761             890   061702ee4b2d
     route                   7,743           2,707   5f65c92f7baf
 
-The route ended with 0 violations after its 6th iteration, as in signoff-11. The final stage started at
-09:57 UTC; at the rate of the route it needs about 3.5 hours, and it was not seen to end. This machine ran
-the stages 2 to 3 times slower than the one of runs/signoff-11: the stages up to the clock stage shared it
-with the testbench work and CI, but the route ran alone and still took 2.9 times as long.
+The route ended with 0 violations. The final stage started at 09:57 UTC; at the rate of the route it needs
+about 3.5 hours, and it was not seen to end. This machine ran the stages 2 to 3 times slower than the one of
+runs/signoff-11. The stages up to the clock stage shared it with the testbench work and CI, but the route
+shared it only with about 15 minutes of simulation and still took 2.9 times as long.
 
 Not run
 -------

@@ -17,25 +17,25 @@ bank bus copies in the row channels below them, and the decision port registers 
 
 ## Targets and results
 
-Each figure names the run that made it; [runs/](runs/README.rst) has the records. The release's databases
-are the tile of run tile-route-05 with its ECO stage's swaps judged on the routed wires at both corners
-(runs/top-views-01, flow of 43f87d9), and the top's ECO database of run top-views-03 (flow of 8efbace),
-built on that tile's views with their check arcs as tables on the data pin's transition, so that the top's
-timing on the views stays within a few picoseconds of flat timing. On these databases (runs/signoff-10,
-commits 93263ba to 0ec1384) the top's recorded sign-off run gave SIGNOFF PASS, every project check
-passes but cell mix, which misses on the tile's utilization alone, the top's release run (`--release`) gave
-SIGNOFF PASS with 30 checks and 17 of 17 recorded figures matched, and the hand-off was written from them
-and passes its check. On the tile's database its release run gave SIGNOFF PASS, 28 checks, 16 of 16 recorded
-figures matched (runs/signoff-10). One `make signoff` from a clean checkout of the release's commit aeea72b
-(runs/signoff-11, with `--record`) built both levels again, every stage's database byte for byte the
-release's, and gave SIGNOFF PASS on both levels, each sign-off report's figures those of signoff-10's runs
-but for the RTL simulation's run time; every project check passed with signoff-10's figures but cell mix,
-which failed as there. The RTL after the release changes only simulation code of the tile: loop 1's checks
-hold off during a scan shift and until the functional reset after it (4c6410a), and the testbench's reset run
-now shifts with the assertions on (a4ba738). Both levels' synthesized netlists are byte for byte the
-release's, so the databases and views above are built from the current RTL's netlists; sign-off's function checks pass
-on it, but neither level's whole sign-off run has been run on it yet (runs/signoff-12). The block is not
-signed off as a whole: the tile's utilization stays open (Status).
+Each figure names the run that made it; [runs/](runs/README.rst) has the records. The release's databases are
+the tile of run tile-route-05 with its ECO stage's swaps judged on the routed wires at both corners
+(runs/top-views-01, flow of 43f87d9), and the top's ECO database of run top-views-03 (flow of 8efbace), built
+on that tile's views with their check arcs as tables on the data pin's transition, so that the top's timing on
+the views stays within a few picoseconds of flat timing. On these databases (runs/signoff-10, commits 93263ba
+to 0ec1384) the top's recorded sign-off run gave SIGNOFF PASS, every project check passes but cell mix, which
+misses on the tile's utilization alone, the top's release run (`--release`) gave SIGNOFF PASS with 30 checks
+and 17 of 17 recorded figures matched, and the hand-off was written from them and passes its check. On the
+tile's database its release run gave SIGNOFF PASS, 28 checks, 16 of 16 recorded figures matched
+(runs/signoff-10). One `make signoff` from a clean checkout of the release's commit aeea72b (runs/signoff-11,
+with `--record`) built both levels again, every stage's database byte for byte the release's, and gave SIGNOFF
+PASS on both levels, each sign-off report's figures those of signoff-10's runs but for the RTL simulation's
+run time; every project check passed with signoff-10's figures but cell mix, which failed as there. The RTL
+after the release changes only simulation code of the tile: loop 1's checks hold off during a scan shift and
+until the functional reset after it (4c6410a), and the testbench's reset run now shifts with the assertions on
+(a4ba738). Both levels' synthesized netlists are byte for byte the release's, so the databases and views above
+are built from the current RTL's netlists; sign-off's function checks pass on it, but neither level's whole
+sign-off run has been run on it yet (runs/signoff-12). The block is not signed off as a whole: the tile's
+utilization stays open (Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
