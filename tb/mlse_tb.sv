@@ -585,7 +585,7 @@ module mlse_tb;
       shifted = 1'b1;
       return;
     end
-    if (shifted && word[RST_N_LSB])
+    if (shifted && rst_n_of(word))
       return;
 
     schedule_done(cycle + 1);
@@ -593,7 +593,7 @@ module mlse_tb;
     // Outputs stay normal up to cycle a + RESET_OUTPUT_DELAY - 1 after rst_n falls in cycle a, so a DONE due
     // there is scheduled before the clear, and nothing due later ever leaves. Scheduling DONE that early in
     // other cycles would show its status a cycle too soon.
-    if (!word[RST_N_LSB]) begin
+    if (!rst_n_of(word)) begin
       if (!reset_seen || shifted)
         judged_from = cycle + RESET_OUTPUT_DELAY;
       shifted = 1'b0;
