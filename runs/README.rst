@@ -968,7 +968,7 @@ first column.
      - 7,573 (delay), 7,340 (area)
    * - signoff-12, first fix
      - mlse_top
-     - 4c6410a before amending (not kept)
+     - c709abe (amended into 4c6410a, not kept)
      - the checks' hold-off in a simulation-only block of its own: signoff run --only design,bench, design 13 of 14 (rtl/tool_switches); the hold-off moved into the path-metric check's block
      -
      -
