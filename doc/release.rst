@@ -34,8 +34,12 @@ the testbench's reset run shifts with the assertions on before its resets in fun
 levels' synthesized netlists are byte for byte the release's (tile 442901678c28, top 8582faa8ca21), and the
 flow repeats its databases byte for byte from one netlist (runs/signoff-11). The tile's rebuild from that
 netlist gave the release's databases stage by stage up to the route. At a4ba738 sign-off's lock, design,
-bench, coverage and mutant checks pass on both levels and CI passes, but the whole sign-off runs of both
-levels have not been run there (runs/signoff-12).
+bench, coverage and mutant checks pass on both levels and CI passes (runs/signoff-12). At dddc463, which has
+the same RTL, the tile's rebuild went on to its final and ECO stages and its views, every one byte for byte
+the release's, and the tile's whole sign-off run with ``--record`` gave SIGNOFF PASS, 27 checks, with the
+figures already in runs/signoff.csv; its gate-level simulation ran the new reset run on the synthesized and
+the final netlist (runs/signoff-13). The top's whole sign-off run, the release runs and the hand-off have not
+been run at the current RTL.
 
 The earlier release of this document (the tile of tile-route-05 and the top of top-clock-05, runs/signoff-09)
 had both release runs; its views' scalar check arcs read the top's slow pin edges 19.5 ps too well, which

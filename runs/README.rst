@@ -999,3 +999,14 @@ first column.
      - 0
      -
      -
+   * - signoff-13, tile
+     - mlse_tile
+     - dddc463 (the RTL of a4ba738)
+     - the rebuild of signoff-12 on from the final stage (10,274 s): final, ECO and views byte for byte the release's; recorded sign-off run SIGNOFF PASS, 27 checks, gate-level simulation of the new reset run included; scan flush of the tile, 5,236 flops, not inverting
+     - +3.3
+     -
+     - +6.3
+     -
+     - 0
+     - 75,577
+     - 9,010.3

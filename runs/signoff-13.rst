@@ -1,0 +1,88 @@
+Sign-off 13: the tile's whole sign-off run at the current RTL
+=============================================================
+
+``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`` in a clean clone of dddc463 under /work, started
+at 10:35 UTC, with ``build/`` linked to the folder of runs/signoff-12's tile rebuild, which held the tile's
+stages up to the route. dddc463 has the RTL and testbench of a4ba738 (loop 1's checks through a scan shift,
+runs/signoff-12) and changes only records after it. The tile's synthesis ran again on the changed RTL and
+gave the same netlist (442901678c28), so the stages' content stamps were unchanged up to the route and the
+flow went on from the final stage. The machine is the one of signoff-12.
+
+Tile
+----
+
+The final and ECO stages gave the release's databases byte for byte (sha256, first 12), with the figures of
+runs/signoff-11 (final: setup -40.0 ps in 220 endpoints, hold -1.0 ps in 1, 0 route markers; ECO: setup +6.0
+ps and hold +3.7 ps in its own timing, 991 setup and 21 hold swaps)::
+
+    stage            seconds here   in signoff-11   sha256 (first 12), the same in both
+    final                  10,274           4,390   508cbf11fb58
+    ECO                       158              90   f87d6ac98692
+
+With the stages up to the route in signoff-12 (same hashes), every stage of the tile from the netlist of the
+current RTL is the release's. ``make tile-views`` took 884 s (539 s in signoff-11) and wrote the release's
+views: LEF ba9943c7a404, Liberty slow a2217d6c0ea2, typical 11e5b9aaf6fe, fast 15affc96e690. The GDS was
+not compared with the release's.
+
+``signoff run signoff/mlse_tile.toml -j 6 --record``, 1,994 s, beside the tile's views and the top's
+layout::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  placement    4 of 4 items passed, 63 s
+    PASS  size         2 of 2 items passed, 70 s
+    PASS  structure    6 of 6 items passed, 88 s
+    PASS  design       14 of 14 items passed, 88 s
+    PASS  lvs          7 of 7 items passed, 343 s
+    PASS  electrical   13 of 13 items passed, 383 s
+    PASS  parasitics   3 of 3 items passed, 385 s
+    PASS  slack        30 of 30 items passed, 387 s
+    PASS  corners      11 of 11 items passed, 388 s
+    PASS  grid         7 of 7 items passed, 394 s
+    PASS  exceptions   3 of 3 items passed, 805 s
+    PASS  constrained  19 of 19 items passed, 805 s
+    PASS  clocks       10 of 10 items passed, 805 s
+    PASS  sdc          20 of 20 items passed, 805 s
+    PASS  crossings    2 of 2 items passed, 829 s
+    PASS  bench        15 of 15 items passed, 1060 s
+    PASS  coverage     3 of 3 items passed, 1332 s
+    PASS  equiv        5 of 5 items passed, 1419 s
+    PASS  power        3 of 3 items passed, 1614 s
+    PASS  routing      6 of 6 items passed, 1830 s
+    PASS  ir           2 of 2 items passed, 1911 s
+    PASS  rtl          5 of 5 items passed, 1924 s
+    PASS  gatesim      24 of 24 items passed, 1936 s
+    PASS  drc          3 of 3 items passed, 1942 s
+    PASS  mutants      2 of 2 items passed, 1982 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_latency_cycles=75 bench_pairs_per_cycle=9.882 synth_cells=64000 die_area_um2=17646 core_area_um2=17077 cell_area_um2=9010.3 wire_length_um=3.774e+05 power_mw=34.968 period_ns=0.889 setup_slack_ns=0.003293 hold_slack_ns=0.006332 timed_endpoints=21034 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS mlse_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The figures are those already in runs/signoff.csv, so the file did not change. Gate-level simulation ran
+the new reset run, with its two shifts, on the synthesized and the final netlist from three random starts
+and from all ones (items ``synth/test=reset`` and ``final/test=reset``: "passes from seed1, seed2, seed3,
+ones"); mutants 30 of 30 and 20 of 20 in control logic. Own checks that read no database or only the
+tile's::
+
+    PASS reset-x (148 s)            mlse_top 398 cycles, mlse_tile 277 cycles, 0 unknown control outputs
+    PASS workload-figures (76 s)   latency 75 cycles (at most 80)
+    PASS loop-slack (121 s)         loop 1 +6.0 ps (824 registers), loop 2 +10.5 ps (160 registers)
+
+Before the final stage ended, two scratch runs outside the repository looked at the routed database: the
+final stage's two netlist clean-ups (``remove_orphan_port_nets`` and ``rename_clashing_instances``) applied
+to a copy of 9_route, then ``signoff run --only gatesim`` with a configuration that named that copy (24 of 24
+passed, 583 s). Without the clean-ups the final netlist did not build (a cell and a net both named
+``scan_enable_root``). These runs decided nothing that the sign-off run above does not show.
+
+Scan chain of the tile
+----------------------
+
+``python3 scripts/scan_flush.py --levels tile`` on the tile's ECO database (f87d6ac98692), 125 s::
+
+    mlse_tile: build/mlse_tile/11_eco.odb
+      75577 instances, 7443 simulated in the shift cone, 5236 scan flops, 0 tiles, other sequential cells: 0
+      chain  0      scan_in -> scan_out      traced  5236 direct    measured  5236 first known  5236 unknown 0 wrong 0 lockups 0
+    scan-flush: PASS mlse_tile 1 chain of 5236 in 114 s, 125 s
+
+So the tile's chain does not invert: a pattern shifted in at ``scan_in`` leaves ``scan_out`` as it went in,
+5,236 shifts later.
