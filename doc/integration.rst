@@ -195,23 +195,30 @@ the last flop of each chain and has no defined value. The only flop off the chai
 first stage.
 
 Each link of a chain inverts, because the kit's scan flop has only an inverted output. The inversion at
-every flop is in the netlist, which the test pattern tools read. The table gives each chain's length as
-``make scan-flush`` traced and then shifted it through the netlists of the release's databases (run
-signoff-11).
+every flop is in the netlist, which the test pattern tools read. An inverting chain puts out at
+``scan_out`` the complement of the bit that entered at ``scan_in`` as many shifts earlier as the chain has
+flops. The lengths in the table are those that ``make scan-flush`` traced and then shifted through the
+netlists of the release's databases (run signoff-11). The polarities, and which spine chain holds the
+enable registers, come from the same flush of the tile's ECO database and the top's routed database, both
+byte for byte the release's, with the top's final-stage netlist clean-up applied to a copy of the latter
+(run signoff-13); it traced and shifted the same lengths. The top's final and ECO stages after the route
+were not traced for polarity.
 
-=========== ================================================ ===================
-chains      path                                             flops
-=========== ================================================ ===================
-0 to 11     tile k, then lane k's stage                      5,271
-12 and 13   the spine, the decision strip and the east of    1,219 and 1,231
-            the spine
-=========== ================================================ ===================
+=========== ================================================ ========= ============
+chain       path                                             flops     polarity
+=========== ================================================ ========= ============
+0 to 11     tile k, then lane k's stage                      5,271     inverting
+12          the west of the spine                            1,219     inverting
+13          the decision strip and the east of the spine,    1,231     inverting
+            with the 12 enable registers and their lockup
+            latch
+=========== ================================================ ========= ============
 
-Chain k holds the tile's 5,236 flops and the lane stage's 35, and its ``scan_out`` port is driven by the
-stage's last flop. The flow splits the spine's and the strip's flops equally between chains 12 and 13 and
-puts the 12 enable registers, with their lockup latch, into the one that passes nearest them, so that chain
-holds 1,231 flops and the other 1,219. A full load of the longest chain takes 5,271 shifts, 52.7 us at
-100 MHz.
+Chain k holds the tile's 5,236 flops, whose chain does not invert, and the lane stage's 35, and its
+``scan_out`` port is driven by the stage's last flop. The flow splits the spine's and the strip's flops
+equally between chains 12 and 13, the westernmost half of the spine's into chain 12, and puts the 12 enable
+registers, with their lockup latch, behind the flop nearest them, which is on chain 13. A full load of the
+longest chain takes 5,271 shifts, 52.7 us at 100 MHz.
 
 Supplies and power grid
 -----------------------

@@ -605,7 +605,7 @@ Chains 0 to 11 pass through tiles 0 to 11, and lane k's stage is stitched into c
 so that chain stays in the row channel and its ``scan_out`` port is driven by the stage's last flop. The
 lookahead, region reset and enable registers join the top's own chains 12 and 13. Chains 0 to 11 are the
 longest, at 5,271 flops, so a full load takes 5,271 shifts, 52.7 us at 100 MHz. The integration notes
-(Scan) give every chain's length.
+(Scan) give every chain's length and polarity.
 Clock gates are the kit's ICG cell behind a wrapper with ``test_mode`` on its test enable.
 
 The 12 enable registers are stitched one after the other and followed by a lockup latch on the early tap.

@@ -1010,3 +1010,14 @@ first column.
      - 0
      - 75,577
      - 9,010.3
+   * - signoff-13, top
+     - mlse_top
+     - dddc463 (the RTL of a4ba738)
+     - on the rebuilt tile's views, every stage byte for byte the release's up to the route; the final stage had not ended when the records were written; scan flush on a copy of the route with the final stage's clean-up: 14 chains, 5,271 (0 to 11), 1,219 (12) and 1,231 (13, with the enable registers), all inverting
+     -
+     -
+     -
+     - 0
+     -
+     -
+     -

@@ -6,7 +6,7 @@ at 10:35 UTC, with ``build/`` linked to the folder of runs/signoff-12's tile reb
 stages up to the route. dddc463 has the RTL and testbench of a4ba738 (loop 1's checks through a scan shift,
 runs/signoff-12) and changes only records after it. The tile's synthesis ran again on the changed RTL and
 gave the same netlist (442901678c28), so the stages' content stamps were unchanged up to the route and the
-flow went on from the final stage. The machine is the one of signoff-12.
+flow went on from the final stage. The machine was of the kind of signoff-12's (15 cores at 2.0 GHz, 47 GB).
 
 Tile
 ----
@@ -86,3 +86,68 @@ Scan chain of the tile
 
 So the tile's chain does not invert: a pattern shifted in at ``scan_in`` leaves ``scan_out`` as it went in,
 5,236 shifts later.
+
+Top
+---
+
+The top's stages ran from its synthesis on the rebuilt tile's views, beside the tile's sign-off run. Each
+database so far is byte for byte the release's (that of runs/top-views-03 and runs/signoff-11)::
+
+    stage            seconds here   in signoff-11   sha256 (first 12), the same in both
+    synthesis                  22               9   8582faa8ca21 (netlist)
+    floorplan                  34              13   32760ffc2601
+    pins                       37              11   c87be3b0b62a
+    power grid                450             217   a6c78b73d891
+    global place              161              72   eea02e85006d
+    resize                     93              46   390bfe5876bf
+    detail place              473             263   24b55e3eb5f4
+    clock                   1,004             527   61c23251bc22
+    route                      67              31   87672d7b30fd
+
+The final stage started at 14:37 UTC. Its detailed route's first pass took 32 minutes and ended with 5,978
+markers, where the tile's took 27; the stage had not ended when this record was written.
+
+Scan chains of the top
+----------------------
+
+The top's final stage was still routing when this record was written, so the top's chains were traced on
+its routed database. ``python3 scripts/scan_flush.py`` with the tile's ECO database and the top's 9_route as
+it stands fails there on chains 12 and 13 ("a chain net scan_out[12]621 has 2 drivers (_16400_,
+output625)", and the same for chain 13): the RTL's tie-low of ``scan_out[12]`` and ``scan_out[13]`` (a tie
+cell and a buffer) is still in the routed database, and the final stage removes it
+(``remove_orphan_port_nets``). The other twelve chains passed (5,271 flops each, inverting). The final stage's two clean-ups were
+then applied to a copy of 9_route outside the repository, in OpenROAD with the flow's own procedures (4
+cells removed, 0 instances renamed), and the flush of that copy passed, 143 s::
+
+    mlse_top: build/mlse_top/9_clean.odb
+      22267 instances, 6475 simulated in the shift cone, 2870 scan flops, 12 tiles, other sequential cells: 1 u_reset_control.u_reset_sync.meta_n_reg
+      chain  0   scan_in[0] -> scan_out[0]   traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
+      chain  1   scan_in[1] -> scan_out[1]   traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
+      chain  2   scan_in[2] -> scan_out[2]   traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
+      chain  3   scan_in[3] -> scan_out[3]   traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
+      chain  4   scan_in[4] -> scan_out[4]   traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
+      chain  5   scan_in[5] -> scan_out[5]   traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
+      chain  6   scan_in[6] -> scan_out[6]   traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
+      chain  7   scan_in[7] -> scan_out[7]   traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
+      chain  8   scan_in[8] -> scan_out[8]   traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
+      chain  9   scan_in[9] -> scan_out[9]   traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
+      chain 10  scan_in[10] -> scan_out[10]  traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
+      chain 11  scan_in[11] -> scan_out[11]  traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
+      chain 12  scan_in[12] -> scan_out[12]  traced  1219 inverting measured  1219 first known  1219 unknown 0 wrong 0 lockups 0
+      chain 13  scan_in[13] -> scan_out[13]  traced  1231 inverting measured  1231 first known  1231 unknown 0 wrong 0 lockups 1
+      netlist 2.1 s, trace 1.8 s, models 0.0 s, cone 0.1 s, compile 1.0 s, simulation 49.9 s
+    scan-flush: PASS mlse_tile 1 chain of 5236 in 79 s, mlse_top 14 chains of 1219/1231/5271 in 55 s, 143 s
+
+The tile's 5,236 flops do not invert and each tile chain does, so the lane stage's 35 flops invert. Chain
+12 is the west of the spine and chain 13 the decision strip and the east of the spine with the enable
+registers and their lockup latch (``lockups 1``), as the global placement stage's log also says ("enable
+registers and lockup latch in the second spine chain after element 271", "1219 flops from scan_in[12] to
+scan_out[12]"). The lengths are those of signoff-11's flush of the release's final databases. The top's
+final and ECO stages were not traced.
+
+Not run
+-------
+
+At the current RTL the top has not reached its final database, so its whole sign-off run, flat timing, the
+clock report, idle power, cell mix and the scan flush of the final databases (``make scan-flush``) have not
+run. ``signoff run --release`` and the hand-off were not run again on either level.
