@@ -65,7 +65,7 @@ ones"); mutants 30 of 30 and 20 of 20 in control logic. Own checks that read no 
 tile's::
 
     PASS reset-x (148 s)            mlse_top 398 cycles, mlse_tile 277 cycles, 0 unknown control outputs
-    PASS workload-figures (76 s)   latency 75 cycles (at most 80)
+    PASS workload-figures (76 s)    latency 75 cycles (at most 80)
     PASS loop-slack (121 s)         loop 1 +6.0 ps (824 registers), loop 2 +10.5 ps (160 registers)
 
 Before the final stage ended, two scratch runs outside the repository looked at the routed database: the
@@ -79,7 +79,7 @@ Scan chain of the tile
 
 ``python3 scripts/scan_flush.py --levels tile`` on the tile's ECO database (f87d6ac98692), 125 s::
 
-    mlse_tile: build/mlse_tile/11_eco.odb
+    mlse_tile: /var/cache/rc2-build/mlse_tile/11_eco.odb
       75577 instances, 7443 simulated in the shift cone, 5236 scan flops, 0 tiles, other sequential cells: 0
       chain  0      scan_in -> scan_out      traced  5236 direct    measured  5236 first known  5236 unknown 0 wrong 0 lockups 0
     scan-flush: PASS mlse_tile 1 chain of 5236 in 114 s, 125 s
