@@ -199,10 +199,9 @@ every flop is in the netlist, which the test pattern tools read. An inverting ch
 ``scan_out`` the complement of the bit that entered at ``scan_in`` as many shifts earlier as the chain has
 flops. The lengths in the table are those that ``make scan-flush`` traced and then shifted through the
 netlists of the release's databases (run signoff-11). The polarities, and which spine chain holds the
-enable registers, come from the same flush of the tile's ECO database and the top's routed database, both
-byte for byte the release's, with the top's final-stage netlist clean-up applied to a copy of the latter
-(run signoff-13); it traced and shifted the same lengths. The top's final and ECO stages after the route
-were not traced for polarity.
+enable registers, come from the same flush of the tile's ECO database and the top's final-stage database,
+both byte for byte the release's (run signoff-13), which traced and shifted the same lengths. The top's ECO
+stage after its final stage was not traced for polarity.
 
 =========== ================================================ ========= ============
 chain       path                                             flops     polarity

@@ -1013,7 +1013,7 @@ first column.
    * - signoff-13, top
      - mlse_top
      - dddc463 (the RTL of a4ba738)
-     - on the rebuilt tile's views, every stage byte for byte the release's up to the route; the final stage had not ended when the records were written; scan flush on a copy of the route with the final stage's clean-up: 14 chains, 5,271 (0 to 11), 1,219 (12) and 1,231 (13, with the enable registers), all inverting
+     - on the rebuilt tile's views, every stage byte for byte the release's up to the final stage (6,055 s); the ECO stage had not ended when the records were written; scan flush of the final-stage database: 14 chains, 5,271 (0 to 11), 1,219 (12) and 1,231 (13, with the enable registers), all inverting
      -
      -
      -

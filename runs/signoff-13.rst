@@ -103,24 +103,23 @@ database so far is byte for byte the release's (that of runs/top-views-03 and ru
     detail place              473             263   24b55e3eb5f4
     clock                   1,004             527   61c23251bc22
     route                      67              31   87672d7b30fd
+    final                   6,055           2,516   0cf53af7058f
 
-The final stage started at 14:37 UTC. Its detailed route's first pass took 32 minutes and ended with 5,978
-markers, where the tile's took 27; the stage had not ended when this record was written.
+The ECO stage started at 16:18 UTC and had not ended when this record was written.
 
 Scan chains of the top
 ----------------------
 
-The top's final stage was still routing when this record was written, so the top's chains were traced on
-its routed database. ``python3 scripts/scan_flush.py`` with the tile's ECO database and the top's 9_route as
-it stands fails there on chains 12 and 13 ("a chain net scan_out[12]621 has 2 drivers (_16400_,
-output625)", and the same for chain 13): the RTL's tie-low of ``scan_out[12]`` and ``scan_out[13]`` (a tie
-cell and a buffer) is still in the routed database, and the final stage removes it
-(``remove_orphan_port_nets``). The other twelve chains passed (5,271 flops each, inverting). The final stage's two clean-ups were
-then applied to a copy of 9_route outside the repository, in OpenROAD with the flow's own procedures (4
-cells removed, 0 instances renamed), and the flush of that copy passed, 143 s::
+``make scan-flush`` with ``SCAN_FLUSH_TILE_DB`` on the tile's ECO database and ``SCAN_FLUSH_TOP_DB`` on the
+top's final-stage database (0cf53af7058f, the release's), since the top's ECO stage was still running::
 
-    mlse_top: build/mlse_top/9_clean.odb
-      22267 instances, 6475 simulated in the shift cone, 2870 scan flops, 12 tiles, other sequential cells: 1 u_reset_control.u_reset_sync.meta_n_reg
+    python3 scripts/scan_flush.py --out build/simchecks/scan_flush --tile-db /var/cache/rc2-build/mlse_tile/11_eco.odb --top-db /var/cache/rc2-build/mlse_top/10_final.odb
+    mlse_tile: /var/cache/rc2-build/mlse_tile/11_eco.odb
+      75577 instances, 7443 simulated in the shift cone, 5236 scan flops, 0 tiles, other sequential cells: 0
+      chain  0      scan_in -> scan_out      traced  5236 direct    measured  5236 first known  5236 unknown 0 wrong 0 lockups 0
+      netlist 4.6 s, trace 6.6 s, models 0.0 s, cone 0.3 s, compile 2.0 s, simulation 91.4 s
+    mlse_top: /var/cache/rc2-build/mlse_top/10_final.odb
+      24975 instances, 8354 simulated in the shift cone, 2870 scan flops, 12 tiles, other sequential cells: 1 u_reset_control.u_reset_sync.meta_n_reg
       chain  0   scan_in[0] -> scan_out[0]   traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
       chain  1   scan_in[1] -> scan_out[1]   traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
       chain  2   scan_in[2] -> scan_out[2]   traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
@@ -135,19 +134,26 @@ cells removed, 0 instances renamed), and the flush of that copy passed, 143 s::
       chain 11  scan_in[11] -> scan_out[11]  traced  5271 inverting measured  5271 first known  5271 unknown 0 wrong 0 lockups 0 through a tile
       chain 12  scan_in[12] -> scan_out[12]  traced  1219 inverting measured  1219 first known  1219 unknown 0 wrong 0 lockups 0
       chain 13  scan_in[13] -> scan_out[13]  traced  1231 inverting measured  1231 first known  1231 unknown 0 wrong 0 lockups 1
-      netlist 2.1 s, trace 1.8 s, models 0.0 s, cone 0.1 s, compile 1.0 s, simulation 49.9 s
-    scan-flush: PASS mlse_tile 1 chain of 5236 in 79 s, mlse_top 14 chains of 1219/1231/5271 in 55 s, 143 s
+      netlist 5.8 s, trace 2.0 s, models 0.0 s, cone 0.1 s, compile 1.2 s, simulation 52.5 s
+    scan-flush: PASS mlse_tile 1 chain of 5236 in 105 s, mlse_top 14 chains of 1219/1231/5271 in 62 s, 174 s
 
 The tile's 5,236 flops do not invert and each tile chain does, so the lane stage's 35 flops invert. Chain
 12 is the west of the spine and chain 13 the decision strip and the east of the spine with the enable
 registers and their lockup latch (``lockups 1``), as the global placement stage's log also says ("enable
 registers and lockup latch in the second spine chain after element 271", "1219 flops from scan_in[12] to
-scan_out[12]"). The lengths are those of signoff-11's flush of the release's final databases. The top's
-final and ECO stages were not traced.
+scan_out[12]"). The lengths are those of signoff-11's flush of the release's ECO databases. The top's ECO
+database was not traced at the current RTL.
+
+Earlier, while the top's final stage ran, the flush of the routed database 9_route failed on chains 12 and
+13 ("a chain net scan_out[12]621 has 2 drivers (_16400_, output625)", and the same for chain 13): the RTL's
+tie-low of ``scan_out[12]`` and ``scan_out[13]`` (a tie cell and a buffer) is still in the routed database,
+and the final stage removes it (``remove_orphan_port_nets``). The other twelve chains passed there. With
+the final stage's two clean-ups applied to a copy of 9_route outside the repository, the flush passed with
+the same lengths and polarities as above. Those two runs decided nothing that the run above does not show.
 
 Not run
 -------
 
-At the current RTL the top has not reached its final database, so its whole sign-off run, flat timing, the
-clock report, idle power, cell mix and the scan flush of the final databases (``make scan-flush``) have not
-run. ``signoff run --release`` and the hand-off were not run again on either level.
+At the current RTL the top has not reached its ECO database, so its whole sign-off run, flat timing, the
+clock report, idle power, cell mix and the scan flush of the ECO databases have not run. ``signoff run
+--release`` and the hand-off were not run again on either level.

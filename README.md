@@ -54,7 +54,7 @@ utilization stays open (Status).
 | root gates' gating checks | met | +198.2 ps setup and +500.1 ps hold at SS, +280.1 ps hold at FF, at the worst root gate | signoff-10 (make clock-report), signoff-11 |
 | boundary registers' clock arrival | within 44.5 ps of their mean | -31.0 to +27.9 ps at SS, -31.8 to +24.9 ps at FF (was -61.7 to +58.3 and -66.6 to +26.3 in signoff-08) | signoff-10 (make clock-report), signoff-11 |
 | port registers' clock arrival | within 44.5 ps of their mean | 29.2 ps at SS, 27.0 at TT, 27.0 at FF (sign-off clocks check, 10 of 10) | signoff-10, signoff-11 |
-| scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14; at the current RTL the tile's on its ECO database (not inverting) and the top's 14 on a copy of its routed database with the final stage's clean-up (all inverting) | signoff-10 (make scan-flush), signoff-11, signoff-13 |
+| scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14; at the current RTL the tile's on its ECO database (not inverting) and the top's 14 on its final-stage database (all inverting) | signoff-10 (make scan-flush), signoff-11, signoff-13 |
 | flat timing of the whole block | no negative slack | func: setup +5.4 ps at SS (inside the energy unit; top-to-tile +17.1, tile-to-top +144.9), hold +1.7 ps at FF (a scan link in the spine); shift: setup +4,536.4 ps at SS, hold +1.7 ps at FF; 0 failing endpoints | signoff-10 (make flat-timing), signoff-11 |
 | tile's views against flat timing | within 2% of the period (17.8 ps) | top-to-tile setup -3.2 ps at SS, tile-to-top setup -0.1, top-to-tile hold -10.2 at FF, tile-to-top hold +7.2; the hand-off check passes every step; the bank bus into g_tile[11], the worst top-to-tile path, reads +13.9 ps on the table views and +17.1 ps flat (top-views-03). The scalar views of the earlier release read the bank bus into g_tile[0] 19.5 ps better than flat timing (top-views-01) | signoff-10 (make handoff-check), top-views-03, top-views-01 |
 | DRC, top | sign-off's deck passes | passes, 6,172 s; 4,482 s in the clean run | signoff-10, signoff-11 |
@@ -182,17 +182,17 @@ Open:
 - The top's whole sign-off run has not been run at the current RTL, so gate-level simulation, equivalence and
   the layout checks of the top have not read it, and neither have the scan flush of the top, flat timing, the
   clock report, idle power and cell mix. Its netlist is the release's byte for byte (runs/signoff-12), and
-  its rebuild on the tile's rebuilt views gave the release's databases byte for byte up to the route; its
-  final stage had not ended at this commit (runs/signoff-13). This machine runs the flow 2 to 3 times slower
+  its rebuild on the tile's rebuilt views gave the release's databases byte for byte up to the final stage;
+  its ECO stage had not ended at this commit (runs/signoff-13). This machine runs the flow 2 to 3 times slower
   than that of runs/signoff-11 (the tile's final stage 10,274 s against 4,390), so the top's final and ECO
   stages and its sign-off run would take some 6 to 7 hours here, at the tile's ratio.
   `signoff run --release` and the hand-off have not been run again at the current RTL on either level.
 - The integration notes (Scan) now give each chain's length and polarity and say which spine chain holds the
-  enable registers, but the polarities come from a scan flush of the top's routed database with the final
-  stage's netlist clean-up applied to a copy (runs/signoff-13), since the top's final stage had not ended:
-  all 14 chains invert (the tile's own chain of 5,236 flops does not), and chain 13 holds the enable
-  registers. The lengths it traced are those of signoff-11's flush of the release's final databases. The
-  flush of the top's final database has not been run at the current RTL.
+  enable registers, but the polarities come from `make scan-flush` on the tile's ECO database and the top's
+  final-stage database, byte for byte the release's (runs/signoff-13), since the top's ECO stage had not
+  ended: all 14 chains invert (the tile's own chain of 5,236 flops does not), and chain 13 holds the enable
+  registers. The lengths it traced are those of signoff-11's flush of the release's ECO databases. The flush
+  of the top's ECO database has not been run at the current RTL.
 - CI (`.ci/run`) passed in a clean clone of a4ba738 with an empty HOME: 9 passed, 0 failed, about 30 min
   (runs/signoff-12); the commits after it change documents and records only.
 
