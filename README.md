@@ -182,11 +182,12 @@ Open:
 - The top's whole sign-off run has not been run at the current RTL, so gate-level simulation, equivalence and
   the layout checks of the top have not read it, and neither have the scan flush of the top's ECO database,
   flat timing, the clock report, idle power and cell mix. Its netlist is the release's byte for byte
-  (runs/signoff-12), and its rebuild on the tile's rebuilt views gave the release's databases byte for byte
-  up to the final stage; its ECO stage had not ended at this commit (runs/signoff-13). This machine runs the
-  flow 2 to 3 times slower than that of runs/signoff-11 (the tile's final stage 10,274 s against 4,390, the top's 6,055 against
-  2,516), so the top's ECO stage and its sign-off run would take some 4 to 5 hours here, at the top's ratio.
-  `signoff run --release` and the hand-off have not been run again at the current RTL on either level.
+  (runs/signoff-12), and its rebuild on the tile's rebuilt views gave the release's databases byte for byte up
+  to the final stage; its ECO stage had not ended at this commit (runs/signoff-13). This machine runs the flow
+  2 to 3 times slower than that of runs/signoff-11 (the tile's final stage 10,274 s against 4,390, the top's
+  6,055 against 2,516), so the top's ECO stage and its sign-off run would take some 4 to 5 hours here, at the
+  top's ratio. `signoff run --release` and the hand-off have not been run again at the current RTL on either
+  level.
 - The integration notes (Scan) now give each chain's length and polarity and say which spine chain holds the
   enable registers, but the polarities come from `make scan-flush` on the tile's ECO database and the top's
   final-stage database, byte for byte the release's (runs/signoff-13), since the top's ECO stage had not
