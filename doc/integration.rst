@@ -197,11 +197,9 @@ first stage.
 Each link of a chain inverts, because the kit's scan flop has only an inverted output. The inversion at
 every flop is in the netlist, which the test pattern tools read. An inverting chain puts out at
 ``scan_out`` the complement of the bit that entered at ``scan_in`` as many shifts earlier as the chain has
-flops. The lengths in the table are those that ``make scan-flush`` traced and then shifted through the
-netlists of the release's databases (run signoff-11). The polarities, and which spine chain holds the
-enable registers, come from the same flush of the tile's ECO database and the top's final-stage database,
-both byte for byte the release's (run signoff-13), which traced and shifted the same lengths. The top's ECO
-stage after its final stage was not traced for polarity.
+flops. The table gives each chain's length and polarity as ``make scan-flush`` traced and then shifted them
+through the netlists of the tile's ECO database and the top's final-stage database, both byte for byte the
+release's (run signoff-13). The top's ECO stage, which comes after its final stage, was not traced.
 
 =========== ================================================ ========= ============
 chain       path                                             flops     polarity

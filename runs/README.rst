@@ -1021,3 +1021,14 @@ first column.
      -
      -
      -
+   * - signoff-13, scratch copies of the route
+     - both
+     - dddc463 (scripts outside the repository)
+     - gate-level simulation and scan flush on the routed databases before the final stage ended: on 9_route as it stands the tile's final netlist does not build (a cell and a net named scan_enable_root; gatesim SIGNOFF FAIL) and the flush fails on scan_out at both levels (two drivers, the RTL's tie-low); with the final stage's two clean-ups on a copy, gatesim 24 of 24 and the flush passes with the lengths and polarities of the final databases
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,5 +1,5 @@
-Sign-off 13: the tile's whole sign-off run at the current RTL
-=============================================================
+Sign-off 13: the tile's whole sign-off run and the top's rebuild at the current RTL
+====================================================================================
 
 ``make signoff THREADS=8 SIGNOFF_JOBS=6 SIGNOFF_RECORD=1`` in a clean clone of dddc463 under /work, started
 at 10:35 UTC, with ``build/`` linked to the folder of runs/signoff-12's tile rebuild, which held the tile's
@@ -72,7 +72,9 @@ Before the final stage ended, two scratch runs outside the repository looked at 
 final stage's two netlist clean-ups (``remove_orphan_port_nets`` and ``rename_clashing_instances``) applied
 to a copy of 9_route, then ``signoff run --only gatesim`` with a configuration that named that copy (24 of 24
 passed, 583 s). Without the clean-ups the final netlist did not build (a cell and a net both named
-``scan_enable_root``). These runs decided nothing that the sign-off run above does not show.
+``scan_enable_root``: gatesim 12 of 13 items, SIGNOFF FAIL), and the scan flush of the tile failed on
+``scan_out`` ("a chain net scan_out22716 has 2 drivers"); on the clean copy it passed, 5,236 flops, not
+inverting. These runs decided nothing that the sign-off run above does not show.
 
 Scan chain of the tile
 ----------------------
