@@ -2,9 +2,9 @@ Own checks
 ==========
 
 Sign-off (the ``signoff`` command) judges each level against the specification's limits. The checks below
-cover what it leaves out. Each one is a make target that reads the final databases or the RTL, never starts
-a flow stage, fails when it cannot run, and has a bad case that it must fail. ``make signoff`` runs them all
-after the sign-off runs, and runs/ records their figures.
+cover what it leaves out. Each one is a make target that reads the ECO stage's databases or the RTL, never
+starts a flow stage, fails when it cannot run, and has a bad case that it must fail. ``make signoff`` runs
+them all after the sign-off runs, and runs/ records their figures.
 
 Checks by simulation
 --------------------
@@ -17,7 +17,7 @@ that must fail, and a check that cannot run (a missing database, tool or log lin
 Scan flush
 ~~~~~~~~~~
 
-``make scan-flush`` reads ``build/mlse_tile/10_final.odb`` and ``build/mlse_top/10_final.odb`` (or the
+``make scan-flush`` reads ``build/mlse_tile/11_eco.odb`` and ``build/mlse_top/11_eco.odb`` (or the
 databases named by ``SCAN_FLUSH_TILE_DB`` and ``SCAN_FLUSH_TOP_DB``). OpenROAD writes each as Verilog
 without taps, fill and decaps (``scripts/scan_flush.tcl``), and ``scripts/scan_flush.py`` traces every
 chain from its ``scan_in`` bit to its ``scan_out`` bit through buffers, inverters and lockup latches. It
@@ -78,8 +78,8 @@ Timing and layout checks outside sign-off
 Sign-off times each level on its own, and the top sees every tile only through the tile's Liberty view, so
 paths inside a tile are left out at the top and the views' clock-to-output stands in for the tile's own
 registers. We therefore time the whole block flat in OpenSTA as well, and measure the few layout targets
-that sign-off does not judge. Every check reads the final databases (``build/mlse_tile/10_final.odb`` and
-``build/mlse_top/10_final.odb``) and never starts a flow stage. ``STA_TILE_DB`` and ``STA_TOP_DB`` name
+that sign-off does not judge. Every check reads the ECO stage's databases (``build/mlse_tile/11_eco.odb``
+and ``build/mlse_top/11_eco.odb``) and never starts a flow stage. ``STA_TILE_DB`` and ``STA_TOP_DB`` name
 another stage for a look at an earlier database, and a missing database fails the check.
 
 =========================== =================================================================================

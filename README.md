@@ -176,8 +176,7 @@ Open:
   `move_cells_to_row_channels` a tile pin's box is read though only its average position is used, and one
   comment line in `flow/mlse_top/top.tcl` runs to 118 columns; when a row reset register leaves a clock leaf
   buffer with no load, only that buffer is removed, not a chain above it (the log does not say whether it
-  happened). Each edit there reruns the stage, so they wait for the next top run. doc/checks.rst says that the
-  scan flush reads the `10_final` databases, where its make target reads `11_eco`. A comment in
+  happened). Each edit there reruns the stage, so they wait for the next top run. A comment in
   `flow/mlse_top/scan_chains.tcl` calls the spine's second chain "chain 17"; it is chain 13.
 - The top's whole sign-off run has not been run at the current RTL, so gate-level simulation, equivalence and
   the layout checks of the top have not read it, and neither have the scan flush of the top's ECO database,
