@@ -198,8 +198,8 @@ Each link of a chain inverts, because the kit's scan flop has only an inverted o
 every flop is in the netlist, which the test pattern tools read. An inverting chain puts out at
 ``scan_out`` the complement of the bit that entered at ``scan_in`` as many shifts earlier as the chain has
 flops. The table gives each chain's length and polarity as ``make scan-flush`` traced and then shifted them
-through the netlists of the tile's ECO database and the top's final-stage database, both byte for byte the
-release's (run signoff-13). The top's ECO stage, which comes after its final stage, was not traced.
+through the netlists of both levels' ECO databases, the ones the GDS is streamed from, both byte for byte
+the release's (run signoff-14).
 
 =========== ================================================ ========= ============
 chain       path                                             flops     polarity

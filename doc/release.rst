@@ -38,8 +38,12 @@ bench, coverage and mutant checks pass on both levels and CI passes (runs/signof
 the same RTL, the tile's rebuild went on to its final and ECO stages and its views, every one byte for byte
 the release's, and the tile's whole sign-off run with ``--record`` gave SIGNOFF PASS, 27 checks, with the
 figures already in runs/signoff.csv; its gate-level simulation ran the new reset run on the synthesized and
-the final netlist (runs/signoff-13). The top's whole sign-off run, the release runs and the hand-off have not
-been run at the current RTL.
+the final netlist (runs/signoff-13). In the same build the top's ECO stage gave the release's database byte
+for byte (3d9947d5f89d), and ``signoff run --release`` gave SIGNOFF PASS on ``mlse_tile`` (28 checks, 16 of 16
+recorded figures matched, tile-rel-04) and on ``mlse_top`` (30 checks, 17 of 17 matched, DRC in 7,329 s,
+top-rel-04); the project's checks on both levels' ECO databases gave the figures of runs/signoff-10, cell mix
+failing as there, and ``make handoff`` wrote the hand-off again at dddc463 from the same databases
+(runs/signoff-14).
 
 The earlier release of this document (the tile of tile-route-05 and the top of top-clock-05, runs/signoff-09)
 had both release runs; its views' scalar check arcs read the top's slow pin edges 19.5 ps too well, which
@@ -55,11 +59,13 @@ applies the release bars and compares its figures with the record in runs/signof
 * ``mlse_tile``: ``signoff run signoff/mlse_tile.toml --release`` against the record of signoff-05:
   SIGNOFF PASS, 28 checks, setup +3.3 ps, hold +6.3 ps (tile-rel-01, runs/signoff-07), and again on the
   rebuilt database of signoff-08 (tile-rel-02, runs/top-clock-04). On the release's tile: SIGNOFF PASS,
-  28 checks, 16 of 16 recorded figures matched (tile-rel-03, runs/signoff-10).
+  28 checks, 16 of 16 recorded figures matched (tile-rel-03, runs/signoff-10), and the same at the current
+  RTL (tile-rel-04, runs/signoff-14).
 * ``mlse_top``: ``signoff run signoff/mlse_top.toml --record -j 6`` on the release's database: SIGNOFF
   PASS, 29 checks, setup +5.4 ps, hold +1.7 ps, DRC in 6,172 s (runs/signoff-10). Then
   ``signoff run signoff/mlse_top.toml --release -j 10`` (top-rel-03), against that record: SIGNOFF PASS,
-  30 checks, 17 of 17 recorded figures matched, DRC in 3,454 s (runs/signoff-10).
+  30 checks, 17 of 17 recorded figures matched, DRC in 3,454 s (runs/signoff-10), and the same at the
+  current RTL, DRC in 7,329 s on a slower machine (top-rel-04, runs/signoff-14).
 
 Both levels are signed off by the ``signoff`` command, with the release bars, on the release's databases;
 the block is not signed off as a whole while the tile's utilization stays open (below).
@@ -112,7 +118,10 @@ The release's views were written by ``make handoff HANDOFF_RUN=top-views-03`` fr
 (manifest: commit 0ec1384, tree clean, 23 files; the top's timing in it: func setup +5.4 ps at SS).
 ``make handoff-check`` passed every step on them: each view read back, and the top timed on the tile's
 Liberty agrees with flat timing within 10.2 ps on every boundary class (top-to-tile setup -3.2 ps at SS,
-tile-to-top -0.1, hold -10.2 and +7.2 at FF), against 17.8 ps allowed (runs/signoff-10).
+tile-to-top -0.1, hold -10.2 and +7.2 at FF), against 17.8 ps allowed (runs/signoff-10). At the current
+RTL ``make handoff HANDOFF_RUN=signoff-14`` wrote them again at dddc463 from the same databases, and every
+step of ``make handoff-check`` passed with the same figures, the manifest step in a run of its own, since the
+first run failed it on the missing record of the run (runs/signoff-14).
 
 Open items
 ----------

@@ -1032,3 +1032,36 @@ first column.
      -
      -
      -
+   * - signoff-14, tile-rel-04
+     - mlse_tile
+     - dddc463 (databases of signoff-13)
+     - signoff run --release: SIGNOFF PASS, 28 checks, 16 of 16 recorded figures matched
+     - +3.3
+     -
+     - +6.3
+     -
+     - 0
+     - 75,577
+     - 9,010.3
+   * - signoff-14, top
+     - mlse_top
+     - dddc463 (the RTL of a4ba738)
+     - ECO stage (6,974 s) byte for byte the release's (3d9947d5f89d); signoff run --release (top-rel-04): SIGNOFF PASS, 30 checks, 17 of 17 recorded figures matched (DRC 7,329 s); scan flush of both ECO databases: 14 chains as in signoff-13, all inverting; flat timing, clock report and idle power pass with signoff-10's figures, cell mix fails as there
+     - +5.4
+     - 0
+     - +1.7
+     -
+     - 0
+     - 25,022
+     - 3,523
+   * - signoff-14, hand-off
+     - both
+     - dddc463 (databases of signoff-14)
+     - make handoff HANDOFF_RUN=signoff-14: 23 files from the release's databases; make handoff-check FAIL on the manifest alone (the clone held no record runs/signoff-14.rst), every other step passing with signoff-10's figures (views within 10.2 ps of flat timing); the manifest step then passed alone from the main checkout with the record
+     - +5.4
+     -
+     - +1.7
+     -
+     -
+     -
+     -

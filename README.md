@@ -36,39 +36,42 @@ until the functional reset after it (4c6410a), and the testbench's reset run now
 (a4ba738). Both levels' synthesized netlists are byte for byte the release's, so the databases and views above
 are built from the current RTL's netlists (runs/signoff-12). At dddc463, which has that RTL, the tile was
 built again from its netlist, every database and view byte for byte the release's, and its whole sign-off run
-gave SIGNOFF PASS, 27 checks, with gate-level simulation of the new reset run (runs/signoff-13); the top's
-whole sign-off run has not been run at the current RTL. The block is not signed off as a whole: the tile's
-utilization stays open (Status).
+gave SIGNOFF PASS, 27 checks, with gate-level simulation of the new reset run (runs/signoff-13). There the
+top's ECO stage too gave the release's database byte for byte (3d9947d5f89d), and the release runs of both
+levels gave SIGNOFF PASS: the tile 28 checks with 16 of 16 recorded figures matched, the top 30 checks with
+17 of 17; the project's checks on both levels' ECO databases gave signoff-10's figures, cell mix failing as
+there, and the hand-off was written again from them (runs/signoff-14). The block is not signed off as a
+whole: the tile's utilization stays open (Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`) on the database of signoff-07 and that of signoff-08; on the release's tile (ECO swaps judged at both corners) 28 checks in a run that matched the record, and 28 checks with the release bars (16 of 16 recorded figures matched); 27 checks with `--record` in one `make signoff` from a clean checkout of aeea72b, on the same database rebuilt byte for byte; 27 checks with `--record` at dddc463 (the current RTL), the database again rebuilt byte for byte from the same netlist | signoff-07, top-clock-04, top-views-01, signoff-10, signoff-11, signoff-13 |
-| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the release's database (DRC in 6,172 s); 30 checks with the release bars (`--release`, 17 of 17 recorded figures matched, DRC in 3,454 s); 29 checks with `--record` in one `make signoff` from a clean checkout of aeea72b, on the same database rebuilt byte for byte (DRC in 4,482 s) | signoff-10, signoff-11 |
+| tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks with the release bars (`--release`) on the database of signoff-07 and that of signoff-08; on the release's tile (ECO swaps judged at both corners) 28 checks in a run that matched the record, and 28 checks with the release bars (16 of 16 recorded figures matched); 27 checks with `--record` in one `make signoff` from a clean checkout of aeea72b, on the same database rebuilt byte for byte; 27 checks with `--record` at dddc463 (the current RTL), the database again rebuilt byte for byte from the same netlist, and 28 checks with the release bars on it (16 of 16 recorded figures matched) | signoff-07, top-clock-04, top-views-01, signoff-10, signoff-11, signoff-13, signoff-14 |
+| top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks in the recorded run on the release's database (DRC in 6,172 s); 30 checks with the release bars (`--release`, 17 of 17 recorded figures matched, DRC in 3,454 s); 29 checks with `--record` in one `make signoff` from a clean checkout of aeea72b, on the same database rebuilt byte for byte (DRC in 4,482 s); 30 checks with the release bars at dddc463 (the current RTL), the database again rebuilt byte for byte from the same netlist (17 of 17 recorded figures matched, DRC in 7,329 s) | signoff-10, signoff-11, signoff-14 |
 | setup at SS, tile, routed | no negative slack | +3.3 ps (was -165.8 in signoff-01) | signoff-05, signoff-07, signoff-11, signoff-13 |
 | hold at FF, tile, routed | no negative slack | +6.3 ps | signoff-05, signoff-07, signoff-11, signoff-13 |
 | transition, tile | 320 ps | every pin within the limit (was 19 pins up to 339.5 ps), after 53 nets were split ahead of the final route | signoff-05, tile-route-05, signoff-11, signoff-13 |
 | clock slew at TT, tile | 60 ps | every clock pin within 60 ps | signoff-05, signoff-11, signoff-13 |
-| setup at SS, top, routed | no negative slack | +5.4 ps, met at every corner and mode (sign-off slack check, 36 of 36), on the tile's table views; +5.4 ps in the ECO stage's own timing | signoff-10, top-views-03, signoff-11 |
-| hold at FF, top, routed | no negative slack | +1.7 ps (sign-off slack check); +1.7 ps in the ECO stage's own timing, on a scan link in the spine's south-west corner | signoff-10, top-views-03, signoff-11 |
-| transition, top | 320 ps | every pin within the limit in every mode (sign-off electrical check, 13 of 13) | signoff-10, signoff-11 |
-| root gates' gating checks | met | +198.2 ps setup and +500.1 ps hold at SS, +280.1 ps hold at FF, at the worst root gate | signoff-10 (make clock-report), signoff-11 |
-| boundary registers' clock arrival | within 44.5 ps of their mean | -31.0 to +27.9 ps at SS, -31.8 to +24.9 ps at FF (was -61.7 to +58.3 and -66.6 to +26.3 in signoff-08) | signoff-10 (make clock-report), signoff-11 |
-| port registers' clock arrival | within 44.5 ps of their mean | 29.2 ps at SS, 27.0 at TT, 27.0 at FF (sign-off clocks check, 10 of 10) | signoff-10, signoff-11 |
-| scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14; at the current RTL the tile's on its ECO database (not inverting) and the top's 14 on its final-stage database (all inverting) | signoff-10 (make scan-flush), signoff-11, signoff-13 |
-| flat timing of the whole block | no negative slack | func: setup +5.4 ps at SS (inside the energy unit; top-to-tile +17.1, tile-to-top +144.9), hold +1.7 ps at FF (a scan link in the spine); shift: setup +4,536.4 ps at SS, hold +1.7 ps at FF; 0 failing endpoints | signoff-10 (make flat-timing), signoff-11 |
-| tile's views against flat timing | within 2% of the period (17.8 ps) | top-to-tile setup -3.2 ps at SS, tile-to-top setup -0.1, top-to-tile hold -10.2 at FF, tile-to-top hold +7.2; the hand-off check passes every step; the bank bus into g_tile[11], the worst top-to-tile path, reads +13.9 ps on the table views and +17.1 ps flat (top-views-03). The scalar views of the earlier release read the bank bus into g_tile[0] 19.5 ps better than flat timing (top-views-01) | signoff-10 (make handoff-check), top-views-03, top-views-01 |
-| DRC, top | sign-off's deck passes | passes, 6,172 s; 4,482 s in the clean run | signoff-10, signoff-11 |
-| static IR drop | tile 1.0%, top 2.0% | tile 0.40%, top 1.54% (VSS at g_tile[8]; VDD 1.26%) (sign-off ir check) | signoff-05, signoff-10, signoff-11, signoff-13 (tile) |
+| setup at SS, top, routed | no negative slack | +5.4 ps, met at every corner and mode (sign-off slack check, 36 of 36), on the tile's table views; +5.4 ps in the ECO stage's own timing | signoff-10, top-views-03, signoff-11, signoff-14 |
+| hold at FF, top, routed | no negative slack | +1.7 ps (sign-off slack check); +1.7 ps in the ECO stage's own timing, on a scan link in the spine's south-west corner | signoff-10, top-views-03, signoff-11, signoff-14 |
+| transition, top | 320 ps | every pin within the limit in every mode (sign-off electrical check, 13 of 13) | signoff-10, signoff-11, signoff-14 |
+| root gates' gating checks | met | +198.2 ps setup and +500.1 ps hold at SS, +280.1 ps hold at FF, at the worst root gate | signoff-10 (make clock-report), signoff-11, signoff-14 |
+| boundary registers' clock arrival | within 44.5 ps of their mean | -31.0 to +27.9 ps at SS, -31.8 to +24.9 ps at FF (was -61.7 to +58.3 and -66.6 to +26.3 in signoff-08) | signoff-10 (make clock-report), signoff-11, signoff-14 |
+| port registers' clock arrival | within 44.5 ps of their mean | 29.2 ps at SS, 27.0 at TT, 27.0 at FF (sign-off clocks check, 10 of 10) | signoff-10, signoff-11, signoff-14 |
+| scan flush | every chain shifts known, right bits | every chain: the tile's one of 5,236 flops, the top's 14; at the current RTL, on both levels' ECO databases, the tile's not inverting and the top's 14 all inverting | signoff-10 (make scan-flush), signoff-11, signoff-13, signoff-14 |
+| flat timing of the whole block | no negative slack | func: setup +5.4 ps at SS (inside the energy unit; top-to-tile +17.1, tile-to-top +144.9), hold +1.7 ps at FF (a scan link in the spine); shift: setup +4,536.4 ps at SS, hold +1.7 ps at FF; 0 failing endpoints | signoff-10 (make flat-timing), signoff-11, signoff-14 |
+| tile's views against flat timing | within 2% of the period (17.8 ps) | top-to-tile setup -3.2 ps at SS, tile-to-top setup -0.1, top-to-tile hold -10.2 at FF, tile-to-top hold +7.2; the hand-off check passes every step; the bank bus into g_tile[11], the worst top-to-tile path, reads +13.9 ps on the table views and +17.1 ps flat (top-views-03). The scalar views of the earlier release read the bank bus into g_tile[0] 19.5 ps better than flat timing (top-views-01) | signoff-10 (make handoff-check), top-views-03, top-views-01, signoff-14 |
+| DRC, top | sign-off's deck passes | passes, 6,172 s; 4,482 s in the clean run; 7,329 s at the current RTL, on a slower machine | signoff-10, signoff-11, signoff-14 |
+| static IR drop | tile 1.0%, top 2.0% | tile 0.40%, top 1.54% (VSS at g_tile[8]; VDD 1.26%) (sign-off ir check) | signoff-05, signoff-10, signoff-11, signoff-13 (tile), signoff-14 |
 | throughput | at least 9.88 pairs per cycle (12 tiles x 224/272) | 9.882 | signoff-10 (make workload-figures), signoff-11, signoff-12, signoff-13 |
 | latency, pins to pins at full rate | at most 80 cycles | 75 | signoff-10 (make workload-figures), signoff-11, signoff-12, signoff-13 |
 | die area | tile 17,640 to 17,650 um^2, top 281,000 to 281,050 um^2 | tile 17,646.5 um^2 (132.84 um square), top 281,021.8 um^2 (629.36 x 446.52 um) | signoff-05, top-route-05, signoff-11 |
 | tile size | 48,000 cells (the size check allows 1.5 times when synthesized) | 64,000 synthesized, 75,577 placed and routed | tile-route-05, signoff-13 |
-| tile utilization | 52% at the frozen outline | 53.1% (130.68 um core): **open** | tile-route-05, signoff-11 (make cell-mix) |
-| SLVT share | at most 28% of cells at each level | tile 11.3%, top 1.02% | tile-route-05, signoff-10 (make cell-mix), signoff-11 |
-| router markers after detailed route | none | tile 0, top 0 (final and ECO round) | tile-route-05, top-views-03, signoff-11 |
-| idle power | at most 15% of full load | block 1.29% at TT (6.112 against 475.178 mW), 12 tiles 0.66% (6.33% at SS) | signoff-10 (make idle-power), signoff-11 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 (survivors 11, 14, 90, 91, 99, 100, 103, doc/verification.rst); the check passes at both levels | signoff-05, signoff-10, signoff-11, signoff-12, signoff-13 (tile) |
-| coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-05, signoff-10, signoff-11, signoff-12, signoff-13 (tile) |
+| tile utilization | 52% at the frozen outline | 53.1% (130.68 um core): **open** | tile-route-05, signoff-11, signoff-14 (make cell-mix) |
+| SLVT share | at most 28% of cells at each level | tile 11.3%, top 1.02% | tile-route-05, signoff-10 (make cell-mix), signoff-11, signoff-14 |
+| router markers after detailed route | none | tile 0, top 0 (final and ECO round) | tile-route-05, top-views-03, signoff-11, signoff-13 (tile), signoff-14 (top) |
+| idle power | at most 15% of full load | block 1.29% at TT (6.112 against 475.178 mW), 12 tiles 0.66% (6.33% at SS) | signoff-10 (make idle-power), signoff-11, signoff-14 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | tile 30 of 30 and 20 of 20, top 28 of 30 and 15 of 20 (survivors 11, 14, 90, 91, 99, 100, 103, doc/verification.rst); the check passes at both levels | signoff-05, signoff-10, signoff-11, signoff-12, signoff-13 (tile), signoff-14 (top) |
+| coverage | 90% of lines and branches | passes at both levels (sign-off coverage check) | signoff-05, signoff-10, signoff-11, signoff-12, signoff-13 (tile), signoff-14 (top) |
 
 ## Size
 
@@ -143,6 +146,16 @@ Closed:
   Gate-level simulation ran the new reset run, with its two shifts, on the synthesized and the final netlist
   from three random starts and from all ones; the four-state reset run, the workload figures and loop slack
   passed. The scan flush of the tile's ECO database traces its chain as 5,236 flops, not inverting.
+- The top at the current RTL and both release runs (runs/signoff-14, the same clone): the top's ECO stage gave
+  the release's database byte for byte (3d9947d5f89d), so every database of both levels built from the current
+  RTL's netlists is the release's. `signoff run --release` gave SIGNOFF PASS on the tile, 28 checks, 16 of 16
+  recorded figures matched, and on the top, 30 checks, 17 of 17 matched (DRC in 7,329 s), its gate-level
+  simulation running the new reset run on the top's synthesized and final netlists. On both levels' ECO
+  databases the scan flush traced and shifted all 14 chains with the lengths and polarities of the integration
+  notes, flat timing, the clock report and idle power (1.29%) passed with signoff-10's figures, and cell mix
+  failed as there on the tile's utilization. The hand-off was written again from these databases; its check
+  passed every step but the manifest, which failed at first because the clone did not yet hold the run's
+  record, and passed alone once the record was there.
 - The tiles' scan inputs as synthesized, the top's gate-level runs with the tile RTL's transition-metric
   assertion held off until the first window start, the top grid's VSS drop, and the mutants that survived
   signoff-01.
@@ -178,21 +191,9 @@ Open:
   buffer with no load, only that buffer is removed, not a chain above it (the log does not say whether it
   happened). Each edit there reruns the stage, so they wait for the next top run. A comment in
   `flow/mlse_top/scan_chains.tcl` calls the spine's second chain "chain 17"; it is chain 13.
-- The top's whole sign-off run has not been run at the current RTL, so gate-level simulation, equivalence and
-  the layout checks of the top have not read it, and neither have the scan flush of the top's ECO database,
-  flat timing, the clock report, idle power and cell mix. Its netlist is the release's byte for byte
-  (runs/signoff-12), and its rebuild on the tile's rebuilt views gave the release's databases byte for byte up
-  to the final stage; its ECO stage had not ended at this commit (runs/signoff-13). This machine runs the flow
-  2 to 3 times slower than that of runs/signoff-11 (the tile's final stage 10,274 s against 4,390, the top's
-  6,055 against 2,516), so the top's ECO stage and its sign-off run would take some 4 to 5 hours here, at the
-  top's ratio. `signoff run --release` and the hand-off have not been run again at the current RTL on either
-  level.
-- The integration notes (Scan) now give each chain's length and polarity and say which spine chain holds the
-  enable registers, but the polarities come from `make scan-flush` on the tile's ECO database and the top's
-  final-stage database, byte for byte the release's (runs/signoff-13), since the top's ECO stage had not
-  ended: all 14 chains invert (the tile's own chain of 5,236 flops does not), and chain 13 holds the enable
-  registers. The lengths it traced are those of signoff-11's flush of the release's ECO databases. The flush
-  of the top's ECO database has not been run at the current RTL.
+- At the current RTL `make signoff` has not run as one command: its steps ran by hand across runs/signoff-13
+  and signoff-14, and the top's sign-off run with `--record` was not run again, since its release run compared
+  all 17 recorded figures.
 - CI (`.ci/run`) passed in a clean clone of a4ba738 with an empty HOME: 9 passed, 0 failed, about 30 min
   (runs/signoff-12); the commits after it change documents and records only.
 
