@@ -142,4 +142,5 @@ Known and not in this release:
   against the top's 20 to 30 ps clock edge (runs/top-views-01).
 
 CI passed in a clean clone of aeea72b with an empty HOME: 9 passed, 0 failed, 613 s (runs/signoff-11), and
-in one of a4ba738: 9 passed, 0 failed (runs/signoff-12).
+in one of a4ba738: 9 passed, 0 failed (runs/signoff-12), and in one of ca8584c: 9 passed, 0 failed, 1,380 s
+(runs/signoff-14).

@@ -199,5 +199,14 @@ Not run
 ``make signoff`` did not run as one command here; its steps ran by hand as above, and the tile's recorded
 sign-off run, the four-state reset run, the workload figures and loop slack are those of signoff-13 on the
 same databases. The top's sign-off run with ``--record`` was not run at the current RTL: its release run
-compared every recorded figure instead. The GDS of both levels was not compared with the release's. CI was
-not run again.
+compared every recorded figure instead. The GDS of both levels was not compared with the release's.
+
+CI
+--
+
+``env -i PATH=$PATH HOME=<an empty folder> bash .ci/run`` in a clean clone of ca8584c, the commit that first
+held this record, 1,380 s::
+
+    pass signoff_function (598 s)
+    pass tile_coverage (149 s)
+    ci: 9 passed, 0 failed

@@ -195,7 +195,7 @@ Open:
   and signoff-14, and the top's sign-off run with `--record` was not run again, since its release run compared
   all 17 recorded figures.
 - CI (`.ci/run`) passed in a clean clone of a4ba738 with an empty HOME: 9 passed, 0 failed, about 30 min
-  (runs/signoff-12); the commits after it change documents and records only.
+  (runs/signoff-12), and in one of ca8584c: 9 passed, 0 failed, 1,380 s (runs/signoff-14).
 
 ## Building and testing
 
