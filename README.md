@@ -191,6 +191,8 @@ Open:
   buffer with no load, only that buffer is removed, not a chain above it (the log does not say whether it
   happened). Each edit there reruns the stage, so they wait for the next top run. A comment in
   `flow/mlse_top/scan_chains.tcl` calls the spine's second chain "chain 17"; it is chain 13.
+  `scripts/signoff_all.sh` runs the tile's sign-off run again on every call of `make signoff`, even when the
+  tile's databases have not changed.
 - At the current RTL `make signoff` has not run as one command: its steps ran by hand across runs/signoff-13
   and signoff-14, and the top's sign-off run with `--record` was not run again, since its release run compared
   all 17 recorded figures.
