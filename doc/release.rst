@@ -39,11 +39,8 @@ the same RTL, the tile's rebuild went on to its final and ECO stages and its vie
 the release's, and the tile's whole sign-off run with ``--record`` gave SIGNOFF PASS, 27 checks, with the
 figures already in runs/signoff.csv; its gate-level simulation ran the new reset run on the synthesized and
 the final netlist (runs/signoff-13). In the same build the top's ECO stage gave the release's database byte
-for byte (3d9947d5f89d), and ``signoff run --release`` gave SIGNOFF PASS on ``mlse_tile`` (28 checks, 16 of 16
-recorded figures matched, tile-rel-04) and on ``mlse_top`` (30 checks, 17 of 17 matched, DRC in 7,329 s,
-top-rel-04); the project's checks on both levels' ECO databases gave the figures of runs/signoff-10, cell mix
-failing as there, and ``make handoff`` wrote the hand-off again at dddc463 from the same databases
-(runs/signoff-14).
+for byte (3d9947d5f89d), and both levels' release runs (below), the project's checks and the hand-off ran
+again on these databases (runs/signoff-14).
 
 The earlier release of this document (the tile of tile-route-05 and the top of top-clock-05, runs/signoff-09)
 had both release runs; its views' scalar check arcs read the top's slow pin edges 19.5 ps too well, which

@@ -197,9 +197,10 @@ Not run
 -------
 
 ``make signoff`` did not run as one command here; its steps ran by hand as above, and the tile's recorded
-sign-off run, the four-state reset run, the workload figures and loop slack are those of signoff-13 on the
-same databases. The top's sign-off run with ``--record`` was not run at the current RTL: its release run
-compared every recorded figure instead. The GDS of both levels was not compared with the release's.
+sign-off run and loop slack are those of signoff-13 on the same databases, and the four-state reset run and
+the workload figures, which read no database, those of signoff-13 at the same RTL. The top's sign-off run with
+``--record`` was not run at the current RTL: its release run compared every recorded figure instead. The GDS
+of both levels was not compared with the release's.
 
 CI
 --

@@ -37,11 +37,9 @@ until the functional reset after it (4c6410a), and the testbench's reset run now
 are built from the current RTL's netlists (runs/signoff-12). At dddc463, which has that RTL, the tile was
 built again from its netlist, every database and view byte for byte the release's, and its whole sign-off run
 gave SIGNOFF PASS, 27 checks, with gate-level simulation of the new reset run (runs/signoff-13). There the
-top's ECO stage too gave the release's database byte for byte (3d9947d5f89d), and the release runs of both
-levels gave SIGNOFF PASS: the tile 28 checks with 16 of 16 recorded figures matched, the top 30 checks with
-17 of 17; the project's checks on both levels' ECO databases gave signoff-10's figures, cell mix failing as
-there, and the hand-off was written again from them (runs/signoff-14). The block is not signed off as a
-whole: the tile's utilization stays open (Status).
+top's ECO database too came out as the release's byte for byte, and both levels' release runs gave SIGNOFF
+PASS (runs/signoff-14, under Status). The block is not signed off as a whole: the tile's utilization stays
+open (Status).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -146,19 +144,21 @@ Closed:
   Gate-level simulation ran the new reset run, with its two shifts, on the synthesized and the final netlist
   from three random starts and from all ones; the four-state reset run, the workload figures and loop slack
   passed. The scan flush of the tile's ECO database traces its chain as 5,236 flops, not inverting.
-- The top at the current RTL and both release runs (runs/signoff-14, the same clone): the top's ECO stage gave
-  the release's database byte for byte (3d9947d5f89d), so every database of both levels built from the current
-  RTL's netlists is the release's. `signoff run --release` gave SIGNOFF PASS on the tile, 28 checks, 16 of 16
-  recorded figures matched, and on the top, 30 checks, 17 of 17 matched (DRC in 7,329 s), its gate-level
-  simulation running the new reset run on the top's synthesized and final netlists. On both levels' ECO
-  databases the scan flush traced and shifted all 14 chains with the lengths and polarities of the integration
-  notes, flat timing, the clock report and idle power (1.29%) passed with signoff-10's figures, and cell mix
-  failed as there on the tile's utilization. The hand-off was written again from these databases; its check
-  passed every step but the manifest, which failed at first because the clone did not yet hold the run's
-  record, and passed alone once the record was there.
+- The top at the current RTL and both release runs (runs/signoff-14, the same clone of dddc463): the top's ECO
+  stage gave the release's database byte for byte (3d9947d5f89d), so every database of both levels built from
+  the current RTL's netlists is the release's. `signoff run --release` gave SIGNOFF PASS on the tile, 28
+  checks, 16 of 16 recorded figures matched, and on the top, 30 checks, 17 of 17 matched (DRC in 7,329 s), its
+  gate-level simulation running the new reset run on the top's synthesized and final netlists. On both levels'
+  ECO databases the scan flush traced and shifted all 14 chains with the lengths and polarities of the
+  integration notes, flat timing, the clock report and idle power (1.29%) passed with signoff-10's figures,
+  and cell mix failed as there on the tile's utilization. The hand-off was written again from these databases;
+  its check passed every step but the manifest, which failed at first because the clone did not yet hold the
+  run's record, and passed alone once the record was there.
 - The tiles' scan inputs as synthesized, the top's gate-level runs with the tile RTL's transition-metric
   assertion held off until the first window start, the top grid's VSS drop, and the mutants that survived
   signoff-01.
+- CI (`.ci/run`) passed in a clean clone of a4ba738 with an empty HOME: 9 passed, 0 failed, about 30 min
+  (runs/signoff-12), and in one of ca8584c: 9 passed, 0 failed, 1,380 s (runs/signoff-14).
 
 Open:
 - Tile utilization (`make cell-mix`) is 53.13% against 52%, since the delay-mapped netlist is 7% larger and
@@ -196,8 +196,6 @@ Open:
 - At the current RTL `make signoff` has not run as one command: its steps ran by hand across runs/signoff-13
   and signoff-14, and the top's sign-off run with `--record` was not run again, since its release run compared
   all 17 recorded figures.
-- CI (`.ci/run`) passed in a clean clone of a4ba738 with an empty HOME: 9 passed, 0 failed, about 30 min
-  (runs/signoff-12), and in one of ca8584c: 9 passed, 0 failed, 1,380 s (runs/signoff-14).
 
 ## Building and testing
 
